@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second time later, by reading: concrete cases were worked through the plan
+step by step, and only faults that could be shown with a failing case were
+kept. The table gives each finding, its severity, the change made to the
+specification and the test or run that covers it. Findings DR-1 to DR-10
+come from the first review and DR-11 to DR-16 from the second. Bench runs
+are named by their plusargs in the design files (slice bench
+``crd_slice_tb``, top bench ``crd_top_tb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-1
+     - A lane FIFO is written 64 bits a cycle, but the credit rules let the
+       DMA send 64 beats of one stream on consecutive cycles, and only 32
+       of them can be written.
+     - serious
+     - Beats for one slice at least two cycles apart, each written as two
+       words. A beat that breaks the spacing is dropped and counted, and
+       its container slice is marked bad.
+     - slice bench, spacing run
+   * - DR-2
+     - The CRC result arrives with a block's last beat, long after most
+       records of the block have left.
+     - serious
+     - Each container slice ends with a trailer record carrying the CRC
+       and error status of all its blocks. Records count only after a good
+       trailer.
+     - top bench, CRC run
+   * - DR-3
+     - Corrupt input hangs the subsystem: an RL of 0xFFFFFFFF holds the
+       egress merge on one slice, and an unsupported block is never
+       drained.
+     - serious
+     - Every input bound is checked. On a breach the container slice is
+       drained and every remaining record closes as an error record.
+     - slice and top benches, corrupt runs
+   * - DR-4
+     - A core reset alone in mid-traffic leaves the DMA holding old
+       credits, and a record cut short on the egress is joined to the next.
+     - serious
+     - Link state on both links. ``ing_link_up`` and ``ing_link_ack`` gate
+       the initial credits, ``egr_link_up`` falls in reset.
+     - top bench, core reset run
+   * - DR-5
+     - Reference positions past the window wrap and return wrong bases,
+       and four long container slices span more than the window.
+     - serious
+     - Circular window with the loaded range ``[low, high)``, credits only
+       into free words, reads above ``high`` wait, a container slice whose
+       span exceeds the window is flagged.
+     - top bench, window run
+   * - DR-6
+     - The CRAM 3.0 order-1 layout decodes four quarters in lockstep, and
+       merging qualities in read order would need most of the block held.
+     - serious
+     - The interleaved order-1 layout with its own order code. The
+       quartered layout is flagged and drained. The conflict with standard
+       CRAM 3.0 files remains an open item of the specification.
+     - slice bench, order-1 run
+   * - DR-7
+     - FP takes up to 150 byte values and AP deltas at 10x pass 64, more
+       than a table row holds.
+     - serious
+     - An order-0 series may span four rows at one symbol every four
+       cycles. More symbols are flagged.
+     - slice bench, wide-series run
+   * - DR-8
+     - Order-1 integer series can take all 64 rows of a lane and leave
+       other series without a row.
+     - moderate
+     - Rows are allocated per lane as headers arrive, and a container
+       slice whose tables do not fit is flagged and drained.
+     - slice bench, table run
+   * - DR-9
+     - With 10 um macro halos the 24 slice macros take more area than the
+       core of the 252 um outline.
+     - moderate
+     - 2 um halos on closed macro edges, pin-access channels at pin edges,
+       outline fixed after placement.
+     - slice placement run, floorplan check script
+   * - DR-10
+     - The ingress credit outputs, timed from the clock pin with up to
+       430 ps of latency, miss the 590 ps budget.
+     - none
+     - No fix. Budgets count from the mean clock arrival at the
+       registers, so absolute latency cancels. Port registers must lie
+       within 30 ps of the mean, so the top's tree is balanced.
+     - top run through the clock tree, sign-off clocks and slack
+   * - DR-11
+     - Slice 0 still needs word 0, so ``high`` stops at 2048. Slice 3 holds
+       the egress merge with a record that needs word 2048, and slice 0
+       cannot send the records that would raise ``low``. All four slices
+       hang.
+     - serious
+     - A record is offered to the egress only once all its bases are
+       built. Once started it waits only for its quality scores, which do
+       not depend on the reference.
+     - top bench, window run
+   * - DR-12
+     - A reference block of 3,000 words has a bad bit in word 10. The
+       slice reads word 10, finishes and sends a good trailer before the
+       block's CRC fails.
+     - serious
+     - Reference blocks hold at most 256 words within one 256-word page,
+       ``high`` advances only at a block's end, and a failed block marks
+       its page bad, which reads return as ``ref_rsp_bad``.
+     - top bench, CRC run
+   * - DR-13
+     - An idle slice either holds ``low`` at its last word, so another
+       slice waits forever, or drops out of ``low``, so a word that a
+       later header needs is overwritten.
+     - serious
+     - Headers are sent in position order. An idle slice counts with the
+       start word of the header most recently sent to it, or the newest
+       header start, taken from the header's first beat at ingress.
+     - top bench, window run
+   * - DR-14
+     - A corrupt size field or a dropped beat makes a drain by header
+       sizes remove parts of the following blocks, and later good
+       container slices are lost.
+     - serious
+     - The block input records each block's end as it arrives, also for a
+       dropped beat, and a drain moves each stream to that end.
+     - slice bench, spacing and corrupt runs
+   * - DR-15
+     - After a core reset between two records the DMA repeats the
+       container slice, and the records sent before the reset are kept
+       twice.
+     - moderate
+     - When ``egr_link_up`` falls, the analysis engine discards every
+       record of a container slice whose trailer it has not received. The
+       top bench's receiver follows this rule.
+     - top bench, core reset run
+   * - DR-16
+     - ``ring_rst_n`` falls just before the ring edge that sets a
+       handshake request. Its asynchronous assertion reaches the
+       synchronous-reset data registers inside their setup window, and the
+       core takes a mixed window base.
+     - serious
+     - Both resets are synchronized by two flip-flops for assertion as
+       well as release, so every register sees a reset edge in one cycle.
+       The minimum lengths were rechecked with the added cycles.
+     - top bench, reset runs at each cycle of a transfer

@@ -1,0 +1,221 @@
+Frogfish-CRD specification
+==========================
+
+Frogfish-CRD decodes CRAM records against a reference window. One subsystem
+is a top level, ``crd_top``, with the ingress, a bank array of eight
+256x256 SRAMs holding the reference window, a 4x8 crossbar, the egress merge
+and the control ring, around four instances of one hardened decoder slice,
+``crd_slice``. The chip carries four subsystems, one per DMA cluster. The
+kit is ASAP7 and the core clock is 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
+Ports, formats and registers are given in the interface manual (Frogfish-CRD
+interface); this document gives the structure behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+     - macros
+   * - top
+     - ``crd_top``
+     - 1
+     - 28,000
+     - 8 x ``fakeram7_256x256``
+   * - slice
+     - ``crd_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 69,000
+     - 18 x ``fakeram7_64x256``, 6 x ``fakeregfile_128x64``
+
+The slice parameter ``LANES`` (default 6, accepted 2 to 7) sets the number of
+rANS lanes. Each lane owns three ``fakeram7_64x256`` (its table) and one
+``fakeregfile_128x64`` (its FIFO). The slice is instantiated without a
+parameter override.
+
+Decoding
+--------
+
+A container slice is one header block (series 0) and one block for each of
+the series 1 to 13, all on the streams of one slice. The slice decodes one
+container slice at a time. Its block unpacker parses the header block, then
+each series block's rANS header and frequency table, writes the cumulative
+frequency rows into the tables of the series' lane and loads the series'
+decoding context. The lanes then decode every series ahead of use into a
+small symbol buffer for each series. The record rebuilder takes the
+integer series through the ITF8 decoder and the byte series directly,
+fetches reference words and builds each read's bases. The output packer
+sends the record header, then merges the bases with the quality scores of
+series QS in read order.
+
+Lanes and series
+   QS is decoded by lane 0 alone. Series 0 to 12 are spread over lanes 1 to
+   ``LANES-1``: series ``s`` uses lane ``1 + s % (LANES-1)``. Series 0 is not
+   decoded, but its stream uses the lane's FIFO like the others. The lane
+   FIFO (128 words of 64 bits) is split into equal regions, one for each
+   stream of the lane, of ``128 / P`` words, where ``P`` is the number of the
+   lane's streams rounded up to a power of two. At ``LANES = 6`` lane 0 has
+   one region of 128 words, lanes 1 to 3 three regions of 32 words and lanes
+   4 and 5 two regions of 64 words. A stream's initial credits are its
+   region's words divided by two.
+
+Table rows
+   A row holds 64 cumulative frequencies of 12 bits (slot ``k`` in bits
+   ``12k+11:12k``) across the three SRAMs of the lane. Slots are the
+   series' symbols in increasing byte order, and the slice keeps each
+   series' symbol map (slot to byte). An order-0 series with at most 64
+   symbols uses one row. An order-0 series with more uses four rows, in
+   which slot ``k`` of row ``r`` is the byte ``64r + k`` itself. An order-1
+   series uses one row for each context that its table lists, and the
+   context of a symbol is its slot. Rows are handed out in order as the
+   unpacker meets the series of a container slice, and are all free again
+   at the next container slice. A container slice whose tables need more
+   than 64 rows in a lane is flagged (``evt_table``) and drained.
+
+Lane pipeline
+   Symbol ``j`` of a series is decoded by state ``j % 4``. A lane issues one
+   state a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - issue
+     - choose the series and state, form the row address (row base, plus
+       the previous slot of this state in order 1, plus the row chosen from
+       the state in a wide order-0 series)
+   * - table read
+     - the SRAMs read the row, which is registered
+   * - compare
+     - the state's low 12 bits against the 64 cumulative frequencies, giving
+       slot, start and frequency
+   * - multiply
+     - ``freq * (x >> 12)``
+   * - add and renormalize
+     - ``x = product + (x & 0xfff) - start``, then while ``x < 2^23`` up to
+       two bytes enter from the series' byte window, in state order
+
+The state is needed again at compare, so each state's loop is compare,
+multiply, add and renormalize, and one spare cycle. In order 1 the slot of a
+symbol is known after compare, three cycles before that state's next issue.
+A series therefore decodes one symbol a cycle while it is chosen. A wide
+order-0 series chooses its row from the state itself and issues one state
+every four cycles. The lane may switch series between any two issues: each
+series keeps its own four states, its next state index, its byte window and
+read position, and its symbol buffer, and is chosen only while that buffer
+has room.
+
+Reference reads
+   The rebuilder requests the words of each read in order, at most four
+   outstanding, and takes reference runs several bases a cycle. A record is
+   offered to the egress only once all its bases are built, so a slice that
+   holds the egress merge never waits for the reference.
+
+Errors
+   Every input bound of the interface manual is checked where the value is
+   first seen. On a breach the slice raises the event, stops decoding the
+   container slice, moves every stream of it to the block end that the
+   block input recorded, and closes each remaining record as an error
+   record. The trailer follows with the container slice's status.
+
+Throughput
+   With six lanes, lane 0 decodes the 150 quality scores of a read in 150
+   cycles, and the other series need far fewer symbols a read on lanes 1 to
+   5. The packer takes one quality score a cycle, so a slice emits one
+   150-base read every 160 cycles or less. With fewer lanes the other
+   series fold onto lanes 1 to ``LANES-1``, and the interval grows once a
+   lane has more than 160 symbols a read.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - reaches
+   * - ``core_clk``
+     - 909 ps
+     - 10 ns
+     - every datapath register, both levels
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the control ring, top level only
+
+The clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for
+hold, with 5% OCV on cells and nets and 10% on the SRAMs, which have a
+typical view only. In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and
+both clocks run at 100 MHz.
+
+Each reset is synchronized on its own clock by two flip-flops, for its
+assertion as well as its release, and the synchronizer is bypassed by
+``scan_mode``. Every register has a synchronous reset or none. The
+synchronized core reset reaches each slice through two more registers. A
+core reset therefore acts four cycles after ``core_rst_n`` falls and ends
+four cycles after it rises. The minimum lengths are 64 ``core_clk`` cycles
+and 4 ``ring_clk`` cycles; 64 core cycles (58 ns) also cover five ring
+cycles, so the ring side always sees a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core domain
+     - ring domain
+   * - core reset alone
+     - all state cleared, links down, counters and configuration cleared
+     - an access that waits on the core ends with status 2
+   * - ring reset alone
+     - keeps its configuration and counters, keeps decoding
+     - ring registers to defaults, frame in flight dropped
+   * - both
+     - as core reset
+     - as ring reset
+
+The ring writes configuration into the core domain through a held-data
+handshake (request toggled on the ring side, synchronized, data sampled
+once the synchronized request is seen, acknowledge toggled back) and reads
+core counters the same way.
+
+Reference read pipeline
+-----------------------
+
+The pipeline has the same length for every bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - 0
+     - slice request register
+     - slice, at its port
+   * - 1
+     - top request register
+     - center, at that slice's port
+   * - 2
+     - bank address register, after arbitration
+     - beside the bank's pin edge
+   * - 3
+     - the SRAM takes the address
+     - bank
+   * - 4
+     - bank read register, 256 bits
+     - beside the bank's pin edge
+   * - 5
+     - crossbar output register, 8:1 select
+     - center
+   * - 6
+     - return register
+     - center, at the slice's port
+   * - 7
+     - slice response register
+     - slice, at its port
+
+Uncontended latency, with the word loaded, is 7 cycles for every bank.
