@@ -273,10 +273,11 @@ Container slice header (series 0)
    * - 21 to 63
      - 0
 
-The substitution matrix follows CRAM 3.0: for reference base ``R`` its byte
-holds four 2-bit codes, bits 7:6 for code 0 down to bits 1:0 for code 3, each
-naming one of the other four bases in the order A, C, G, T, N with ``R``
-left out.
+The substitution matrix follows CRAM 3.0. For reference base ``R`` its byte
+holds the 2-bit code of each of the other four bases, taken in the order A,
+C, G, T, N with ``R`` left out: bits 7:6 for the first of them down to bits
+1:0 for the last. A BS code ``c`` therefore selects the base whose field
+holds ``c``.
 
 Data series block (series 1 to 13)
    A rANS 4x8 stream as in CRAM 3.0 with one change to order 1:
@@ -336,6 +337,39 @@ Accepted profile and limits
      - 1-based, at most the read length, not decreasing
    * - reference window
      - 2,048 words (131,072 bases)
+
+Decoding rules
+   These rules decide every case that the limits leave open.
+
+   * Header and table checks run in this order: the window, then series 1
+     to 13 in series order (order code, table, then the lane's rows). The
+     first failure sets the error of the container slice.
+   * The window check fails if the start word lies below the window base or
+     the span covers more than 2,048 words.
+   * An order code other than 0x00 and 0x81, a table whose symbols or
+     contexts are not in increasing order, a context whose frequencies do
+     not sum to 4,096, and a table or initial states that run past the block
+     are layout errors (0x01 is a layout error too). A symbol run past byte
+     255 and an order-1 symbol map of more than 64 entries are bound errors.
+   * An order-1 series has one symbol map, the sorted union of its contexts
+     and of the symbols of all its contexts, and uses one table row for each
+     entry. The context of a symbol is its map entry. An order-0 series
+     uses one row, or four above 64 symbols. A lone symbol has frequency
+     4,096.
+   * The readable bytes of a series end at its compressed size or 4 bytes
+     before its block end, whichever comes first. A symbol is delivered
+     only if its decoding step, the renormalization included, stays within
+     them, and only if its context has a table.
+   * A record breaches a bound if it needs a symbol that was not delivered,
+     if RL is not 1 to 256, an AP delta is above 2^24, FN, FP or DL is above
+     256, a feature code is not ``X``, ``I``, ``D`` or ``S``, a BS code is
+     above 3, a feature position is 0, beyond RL or before the next base to
+     build, an insertion or soft clip runs past RL, a soft clip neither
+     starts at position 1 nor ends at RL, or its reference range leaves the
+     span of its container slice. BF, CF and MQ are not checked, and the
+     record carries their low bits.
+   * Symbols left in a series after the last record are not an error.
+   * A reference code other than 1, 2, 4, 8 and 15 reads as ``N``.
 
 A read's bases are built in read order: reference bases are copied between
 features, ``X`` replaces the reference base through the substitution matrix,
@@ -549,11 +583,19 @@ A read record has ``ceil(RL / 8)`` more beats. Beat ``b`` carries positions
 beyond the read length are 0. Error records and trailers are one beat.
 
 Status bits: 0 CRC, 1 spacing, 2 bound, 3 layout, 4 table, 5 window,
-6 reference page bad. A trailer with status 0 is good.
+6 reference page bad. A trailer's status is the OR of every status bit of
+its container slice, and a trailer with status 0 is good. An error record
+carries kind, status (the one bit of the error that stopped decoding) and
+record index, and every other field is 0. A read record's status is 0, or
+bit 6 if a word of its reference range lies in a bad page. The reference
+range runs from the alignment position to the last reference base that the
+read copies, substitutes or deletes.
 
 Errors and records
-   A CRC error does not stop decoding: the records are sent as decoded,
-   and the trailer carries the CRC bit. A breach found in a record's data
+   A CRC error or a dropped beat does not stop decoding: the records are
+   decoded from the bytes that reached the lane FIFO, and the trailer
+   carries the CRC or spacing bit. The top's CRC covers every beat, the
+   dropped one included. A breach found in a record's data
    (a field out of bounds, or a series that runs past its compressed or raw
    size where the record needs it) turns that record and every later record
    of the container slice into error records, whose status names the

@@ -219,3 +219,128 @@ The pipeline has the same length for every bank:
      - slice, at its port
 
 Uncontended latency, with the word loaded, is 7 cycles for every bank.
+
+Floorplan
+---------
+
+The top die is about 680 by 525 um. The slices sit in the four corners, and
+a center column about 160 um wide runs from the south edge to the north edge
+between the west and the east slices. It holds the banks, the crossbar and
+the top logic. The banks form two columns of four, with their pin edges
+facing the crossbar between them. A 12 um channel between the north and
+south slices carries the ingress from the west edge to the center, and
+another the egress from the center to the east edge. Ring, scan, clock and
+reset pins are on the south edge within the center column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - port edge faces
+   * - ``u_slice0``
+     - north-west
+     - R0
+     - east
+   * - ``u_slice1``
+     - north-east
+     - MY
+     - west
+   * - ``u_slice2``
+     - south-west
+     - MX
+     - east
+   * - ``u_slice3``
+     - south-east
+     - R180
+     - west
+
+Every slice port is on the slice's east edge in R0, in the half nearest the
+die center, with the reference port nearest the center. One pin plan then
+serves all four placements, because mirroring keeps the port edge facing
+the center column.
+
+Top signals cross the banks on M5 to M7, since the SRAMs obstruct M1 to M4,
+and cross the slices only on M7. The top's clock tree is balanced so that
+the west and east edge registers and the center logic reach one latency
+within 30 ps, matched to the slices' internal latency from their views.
+Port budgets count from the mean clock arrival at the registers, so the
+tree's absolute latency does not enter them.
+
+Slice outline
+   In R0 the lane tables stand along the west and north edges with their
+   pin edges facing the lane logic, and each lane's FIFO sits between its
+   lane and the block input. The unpacker, ITF8 decoder, rebuilder and
+   packer are near the east edge and the ports. Macros have a 2 um halo on
+   their closed edges and a pin-access channel at their pin edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 18 x ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 28,010
+   * - 6 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 1,685
+   * - 69,000 cells at about 0.15 um2
+     - 10,400
+   * - sum
+     - 40,095
+   * - core at 63% utilization
+     - 63,640, about 252 x 252 um
+
+With 2 um halos the macros take 36,850 um2, so cells and halos fill 74% of
+that core. Utilization is (standard cells and taps + macros) / core area.
+The outline is fixed at RTL freeze from the synthesized cell count.
+
+Layers and power
+   Signals use M1 to M6 in the slice and M1 to M7 at the top. The slice
+   grid ends in M6 straps, which are its power pins. The top grid has M8
+   and M9 straps with via stacks through M7 to the slice pins. Supply comes
+   from flip-chip bumps at a 50 um pitch per rail, VDD and VSS interleaved,
+   and the IR analysis feeds each rail at its bumps. The 3% static drop is
+   split into 2.0% at the top, from the bumps to every pin including the
+   slice pins, and 1.0% inside the slice, because the drops of the two
+   levels add. SRAM power for the analysis is 3.0 mW per 256x256, 1.5 mW per
+   64x256 and 1.0 mW per 128x64, one access a cycle; these are estimates.
+
+Threshold voltages
+   LVT is the primary flavor for flip-flops and clock buffers. SLVT is used
+   only where needed, at most 28% of cells, and RVT recovers leakage.
+
+Design for test
+---------------
+
+Full scan with 16 chains. Chain ``k`` runs from ``scan_in[k]`` through the
+top's own segment, then through chain ``k`` of ``u_slice0`` to ``u_slice3``,
+and ends at ``scan_out[k]``. A lockup latch sits at every hop between
+levels, and no chain ends on a synchronizer's first stage. Clock gates are
+ICG cells behind a wrapper, with the test enable on ``scan_en``. In shift
+mode both clocks run at 100 MHz from their own ports.
+
+DMA and analysis engine rules
+-----------------------------
+
+The subsystem relies on these rules of its neighbours:
+
+* The DMA sends beats of one slice at least two cycles apart, uses a credit
+  for each beat, clears its credits whenever ``ing_link_up`` falls, and
+  answers ``ing_link_up`` with ``ing_link_ack``.
+* The DMA sends container slice headers in position order, and the
+  reference in order from word 0 of the window, in blocks of at most 256
+  words that never cross a multiple of 256 words.
+* The analysis engine keeps a container slice's records only after its good
+  trailer, and when ``egr_link_up`` falls it discards every record of a
+  container slice whose trailer has not arrived.
+
+Open items
+----------
+
+* The interleaved order-1 layout differs from the CRAM 3.0 order-1 layout,
+  which splits a block's output into four quarters decoded in lockstep.
+  Merging qualities in read order from that layout would need three
+  quarters of the block held (1.1 MB for a 10,000-read quality block), which
+  no memory of the plan can hold. Standard CRAM 3.0 files with order-1
+  blocks are therefore not accepted; such a block is flagged and drained.
