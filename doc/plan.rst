@@ -67,8 +67,9 @@ Table rows
    series' symbol map (slot to byte). An order-0 series with at most 64
    symbols uses one row. An order-0 series with more uses four rows, in
    which slot ``k`` of row ``r`` is the byte ``64r + k`` itself. An order-1
-   series uses one row for each context that its table lists, and the
-   context of a symbol is its slot. Rows are handed out in order as the
+   series has one symbol map, the union of its contexts and of their
+   symbols, uses one row for each map entry, and the context of a symbol is
+   its slot. Rows are handed out in order as the
    unpacker meets the series of a container slice, and are all free again
    at the next container slice. A container slice whose tables need more
    than 64 rows in a lane is flagged (``evt_table``) and drained.
