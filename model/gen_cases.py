@@ -1,0 +1,471 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from crd_model import blocks, decoder, itf8, rans, reads, vectors  # noqa: E402
+from crd_model.blocks import SERIES  # noqa: E402
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+FLAG_SLICE_CASE = 1
+FLAG_TOP_CASE = 2
+
+
+def check(condition, message):
+    if not condition:
+        raise SystemExit(f"gen_cases: {message}")
+
+
+def positions_after(rng, start, count, low, high):
+    out = []
+    position = start
+    for _ in range(count):
+        position += rng.randint(low, high)
+        out.append(position)
+    return out
+
+
+def framed_blocks(container_slice):
+    framed = {}
+    for series, content in reads.block_contents(container_slice).items():
+        data = blocks.frame(content)
+        change = container_slice.frame_override.get(series)
+        framed[series] = change(data) if change else data
+    return framed
+
+
+def container_beats(container_slice, stream_of):
+    out = []
+    framed = framed_blocks(container_slice)
+    for series in range(14):
+        data = framed[series]
+        out += vectors.block_beats(stream_of(series), data, crc_bad=not blocks.crc_good(data))
+    return out
+
+
+def expected_records(container_slice, window, status=0):
+    out = []
+    for index, read in enumerate(container_slice.reads):
+        page = 0
+        if read.reference_end > read.position and window.bad(read.position, read.reference_end):
+            page = decoder.STATUS_PAGE
+        status |= page
+        out.append(decoder.Record(decoder.KIND_READ, page, read.length, read.position, read.flags,
+                                  read.mapping_quality, read.compression_flags, index, read.bases, read.qualities))
+    out.append(decoder.trailer(status, container_slice.number, len(container_slice.reads)))
+    return out
+
+
+class Case:
+    top = False
+
+    def __init__(self, name, seed, window_base, words):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.window_base = window_base
+        self.origin = window_base * blocks.WORD_BASES
+        self.reference = reads.make_reference(self.rng, window_base, words)
+        self.containers = []
+        self.expect = []
+
+    def add(self, container_slice, error=None, slice_index=0):
+        self.containers.append((slice_index, container_slice))
+        self.expect.append(error)
+        return container_slice
+
+    def slice_errors(self, slice_index):
+        return [error for (index, _), error in zip(self.containers, self.expect) if index == slice_index]
+
+
+class SliceCase(Case):
+    def __init__(self, name, seed, window_base, words):
+        super().__init__(name, seed, window_base, words)
+        self.drops = []
+        self.bad_pages = set()
+        self.reorder = None
+
+    def beats(self):
+        out = []
+        for number, (_, container_slice) in enumerate(self.containers):
+            beats = container_beats(container_slice, lambda series: series)
+            for series, beat_number in [(s, b) for (n, s, b) in self.drops if n == number]:
+                places = [k for k, beat in enumerate(beats) if beat[0] == series]
+                beats[places[beat_number]][1] |= blocks.FLAG_DROP
+            out += beats
+        return self.reorder(out) if self.reorder else out
+
+    def build(self, lanes):
+        beats = self.beats()
+        words = self.reference.words()
+        records, errors = decoder.decode_slice_case(beats, self.window_base, words, self.bad_pages, lanes)
+        return beats, {0: records}, {0: errors}, words, self.bad_pages
+
+    def window(self):
+        return decoder.Window(self.window_base, self.reference.words(), self.bad_pages)
+
+
+class TopCase(Case):
+    top = True
+
+    def __init__(self, name, seed, window_base, words, sizes=(blocks.PAGE_WORDS,)):
+        super().__init__(name, seed, window_base, words)
+        self.bad_blocks = set()
+        self.reference_first = False
+        # reference blocks never cross a page
+        self.reference_blocks = []
+        start = 0
+        while start < words:
+            size = sizes[len(self.reference_blocks) % len(sizes)]
+            end = min(start + size, (start // blocks.PAGE_WORDS + 1) * blocks.PAGE_WORDS, words)
+            self.reference_blocks.append((start, end))
+            start = end
+
+    def reference_beats(self, number):
+        start, end = self.reference_blocks[number]
+        data = blocks.reference_block(self.reference.words()[start:end])
+        if number in self.bad_blocks:
+            data = data[:-4] + bytes(value ^ 0xFF for value in data[-4:])
+        return vectors.block_beats(blocks.REFERENCE_STREAM, data, crc_bad=not blocks.crc_good(data))
+
+    def beats(self):
+        out = []
+        loaded = 0
+        for slice_index, container_slice in sorted(self.containers, key=lambda item: item[1].start):
+            # load the words that the reads need ahead of the header
+            ends = [read.reference_end for read in container_slice.reads]
+            need = (max(ends) - 1) // blocks.WORD_BASES - self.window_base + 1 if ends else 0
+            if self.reference_first:
+                need = len(self.reference_blocks) * blocks.PAGE_WORDS
+            while loaded < len(self.reference_blocks) and self.reference_blocks[loaded][0] < need:
+                out += self.reference_beats(loaded)
+                loaded += 1
+            out += container_beats(container_slice, lambda series, s=slice_index: s * 16 + series)
+        while loaded < len(self.reference_blocks):
+            out += self.reference_beats(loaded)
+            loaded += 1
+        return out
+
+    def build(self, lanes):
+        beats = self.beats()
+        records, errors, words, _ = decoder.decode_top(beats, self.window_base, lanes)
+        check(words == self.reference.words(), f"{self.name}: loaded reference differs")
+        return beats, records, errors, words, None
+
+    def window(self):
+        bad_pages = {start // blocks.PAGE_WORDS for number, (start, _) in enumerate(self.reference_blocks)
+                     if number in self.bad_blocks}
+        return decoder.Window(self.window_base, self.reference.words(), bad_pages)
+
+
+def run_of_slices(case, first_number, counts, position, profile=None):
+    out = []
+    for number, count in enumerate(counts, first_number):
+        positions = positions_after(case.rng, position, count, 20, 90)
+        container_slice = reads.make_container_slice(case.rng, case.reference, number, positions, [150] * count,
+                                                     profile)
+        position = container_slice.start + container_slice.span
+        out.append(container_slice)
+    return out
+
+
+def rl_breach(container_slice, record):
+    def change(_):
+        return itf8.encode_all([0xFFFFFFFF if index == record else read.length
+                                for index, read in enumerate(container_slice.reads)])
+    container_slice.series_override["RL"] = change
+
+
+def alphabet_257(content):
+    # symbol 0, then a run from 1 whose count of 255 passes byte 255
+    table = bytes([0x00, 16, 0x01, 0xFF]) + bytes([16] * 255) + bytes([0])
+    body = table + rans.LOWER.to_bytes(4, "little") * 4 + bytes(8)
+    return bytes([rans.ORDER_0]) + len(body).to_bytes(4, "little") + content[5:9] + body
+
+
+# slice cases
+
+def slice_workload():
+    case = SliceCase("slice_workload", 101, 0x1000, 64)
+    positions = positions_after(case.rng, case.origin + 40, 40, 20, 70)
+    case.add(reads.make_container_slice(case.rng, case.reference, 7, positions, [150] * 40))
+    return case
+
+
+def slice_layout():
+    case = SliceCase("slice_layout", 102, 0x0800, 48)
+    good, quartered, after = run_of_slices(case, 20, [8, 8, 8], case.origin + 10)
+    quartered.orders["QS"] = rans.ORDER_1_QUARTERED
+    case.add(good)
+    case.add(quartered, "layout")
+    case.add(after)
+    return case
+
+
+def slice_wide():
+    case = SliceCase("slice_wide", 103, 0x2400, 32)
+    count = 72
+    positions = positions_after(case.rng, case.origin + 16, count, 5, 25)
+    places = [[spot] for spot in case.rng.sample(range(1, 151), count)]
+    profile = reads.Profile(substitutions=(1, 1), insertion=0, deletion=0, clip=0)
+    container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 3, positions, [150] * count,
+                                                          profile, substitution_positions=places))
+    check(rans.parse(reads.block_contents(container_slice)[SERIES["FP"]]).wide(), "slice_wide: FP is not wide")
+    return case
+
+
+def slice_table():
+    case = SliceCase("slice_table", 104, 0x0100, 64)
+    count = 40
+    lengths = case.rng.sample(range(60, 100), count)
+    positions = positions_after(case.rng, case.origin + 20, count, 10, 60)
+    first = reads.make_container_slice(case.rng, case.reference, 40, positions, lengths,
+                                       reads.Profile(substitutions=(1, 3)))
+    for name in ("BF", "RL", "AP", "MQ", "FP"):
+        first.orders[name] = rans.ORDER_1_INTERLEAVED
+    case.add(first, "table")
+    case.add(run_of_slices(case, 41, [8], first.start + first.span)[0])
+    return case
+
+
+def slice_corrupt():
+    case = SliceCase("slice_corrupt", 105, 0x0300, 48)
+    breach, alphabet, good = run_of_slices(case, 50, [8, 8, 8], case.origin + 10)
+    rl_breach(breach, 3)
+    alphabet.block_override[SERIES["MQ"]] = alphabet_257
+    case.add(breach, "bound")
+    case.add(alphabet, "bound")
+    case.add(good)
+    return case
+
+
+def flip_in_stream(case, container_slice, series):
+    # pick a flip after which every record still decodes, so that only the CRC reports it
+    stream_start = rans.parse(reads.block_contents(container_slice)[series]).stream_start
+    candidates = [(stream_start + offset, bit) for offset in range(8, 40) for bit in range(8)]
+    case.rng.shuffle(candidates)
+    good = [read.qualities for read in container_slice.reads]
+    for offset, bit in candidates:
+        def change(data, offset=offset, bit=bit):
+            changed = bytearray(data)
+            changed[offset] ^= 1 << bit
+            return bytes(changed)
+        container_slice.frame_override[series] = change
+        beats = container_beats(container_slice, lambda s: s)
+        records, errors = decoder.decode_slice_case(beats, case.window_base, case.reference.words(), set(), 6)
+        if errors == [None] and [record.qualities for record in records[:-1]] != good:
+            return offset, bit
+    check(False, "no bit flip decodes to the end")
+
+
+def slice_crc():
+    case = SliceCase("slice_crc", 106, 0x0040, 40)
+    first, second = run_of_slices(case, 60, [10, 6], case.origin + 25)
+    case.flip = flip_in_stream(case, first, SERIES["QS"])
+    case.add(first)
+    case.add(second)
+    return case
+
+
+def slice_spacing():
+    case = SliceCase("slice_spacing", 107, 0x0500, 40)
+    first, second = run_of_slices(case, 70, [10, 6], case.origin + 25)
+    stream_start = rans.parse(reads.block_contents(first)[SERIES["QS"]]).stream_start
+    case.drops.append((0, SERIES["QS"], stream_start // blocks.BEAT_BYTES + 8))
+    case.add(first, "bound")
+    case.add(second)
+    return case
+
+
+def slice_burst():
+    case = SliceCase("slice_burst", 108, 0x0600, 64)
+    whole, paired = run_of_slices(case, 80, [12, 12], case.origin + 12, reads.Profile(substitutions=(3, 6)))
+    case.add(whole)
+    case.add(paired)
+    pair = (SERIES["QS"], SERIES["FP"])
+
+    # second container slice: QS and FP beats alternate at its end
+    def reorder(beats):
+        second = [k for k, beat in enumerate(beats) if beat[0] == 0 and beat[1] & blocks.FLAG_SOB][1]
+        head, tail = beats[:second], beats[second:]
+        qs = [beat for beat in tail if beat[0] == pair[0]]
+        fp = [beat for beat in tail if beat[0] == pair[1]]
+        mixed = []
+        for index in range(max(len(qs), len(fp))):
+            mixed += qs[index:index + 1] + fp[index:index + 1]
+        return head + [beat for beat in tail if beat[0] not in pair] + mixed
+
+    case.reorder = reorder
+    return case
+
+
+def slice_lengths():
+    case = SliceCase("slice_lengths", 109, 0x0700, 48)
+    lengths = [1, 2, 7, 8, 9, 15, 16, 17, 63, 64, 65, 127, 128, 129, 200, 255, 256, 256, 1, 150]
+    positions = positions_after(case.rng, case.origin + 8, len(lengths), 0, 60)
+    profile = reads.Profile(substitutions=(0, 3), insertion=0.3, deletion=0.3, clip=0.3)
+    case.add(reads.make_container_slice(case.rng, case.reference, 90, positions, lengths, profile))
+    return case
+
+
+# top cases
+
+def top_slice(case, slice_index, number, count, start, end, error=None, length=150, profile=None):
+    positions = sorted(case.rng.sample(range(start, end - length - 40), count))
+    container_slice = reads.make_container_slice(case.rng, case.reference, number, positions, [length] * count,
+                                                 profile, start=start)
+    return case.add(container_slice, error, slice_index)
+
+
+def top_workload():
+    case = TopCase("top_workload", 201, 0x3000, 3840, sizes=(256, 96, 160))
+    each = 480 * blocks.WORD_BASES
+    for number in range(8):
+        start = case.origin + number * each + 7
+        top_slice(case, number % 4, 100 + number, 12, start, start + each - 7)
+    return case
+
+
+def top_latency():
+    case = TopCase("top_latency", 202, 0x0010, 512)
+    case.reference_first = True
+    profile = reads.Profile(insertion=0, deletion=0, clip=0)
+    for slice_index in range(4):
+        first_word = 24 + 100 * slice_index + slice_index
+        positions = [case.origin + (first_word + 3 * k) * blocks.WORD_BASES + case.rng.randint(0, 40)
+                     for k in range(6)]
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 110 + slice_index,
+                                                              positions, [150] * 6, profile), None, slice_index)
+        banks = {word % blocks.BANKS for read in container_slice.reads
+                 for word in range(read.position // 64 - case.window_base,
+                                   (read.reference_end - 1) // 64 - case.window_base + 1)}
+        check(banks == set(range(blocks.BANKS)), f"top_latency: slice {slice_index} misses a bank")
+    return case
+
+
+def top_contention():
+    case = TopCase("top_contention", 203, 0x0020, 192)
+    profile = reads.Profile(substitutions=(0, 2), insertion=0, deletion=0, clip=0)
+    start = case.origin + 5 * blocks.WORD_BASES
+    positions = [case.origin + (8 * k + 5) * blocks.WORD_BASES for k in range(20)]
+    for slice_index in range(4):
+        case.add(reads.make_container_slice(case.rng, case.reference, 120 + slice_index, positions, [64] * 20,
+                                            profile, start=start), None, slice_index)
+    return case
+
+
+def top_window():
+    case = TopCase("top_window", 204, 0x1800, 2816, sizes=(128,))
+    each = 700 * blocks.WORD_BASES
+    wrap = case.origin + 2047 * blocks.WORD_BASES + 20
+    for slice_index in range(4):
+        start = case.origin + slice_index * each
+        positions = case.rng.sample(range(start + 16, start + each - 300), 7)
+        positions.append(wrap if slice_index == 2 else case.rng.randrange(start + 16, start + each - 300))
+        case.add(reads.make_container_slice(case.rng, case.reference, 130 + slice_index, sorted(positions),
+                                            [150] * 8, start=start), None, slice_index)
+    boundary = case.origin + 2048 * blocks.WORD_BASES
+    crossing = [read for read in case.containers[2][1].reads if read.position < boundary < read.reference_end]
+    check(crossing, "top_window: no read crosses window word 2048")
+    return case
+
+
+def top_window_span():
+    case = TopCase("top_window_span", 205, 0x0200, 1024)
+    each = 110 * blocks.WORD_BASES
+    for number, slice_index in enumerate([0, 1, 2, 3, 1, 0, 1, 2, 3]):
+        start = case.origin + 16 + number * each
+        container_slice = top_slice(case, slice_index, 140 + number, 6, start, start + each,
+                                    "window" if number == 1 else None)
+        if number == 1:
+            container_slice.span = 200000
+    return case
+
+
+def top_bad_page():
+    case = TopCase("top_bad_page", 206, 0x0400, 1280)
+    case.bad_blocks.add(2)
+    for slice_index in range(4):
+        start = case.origin + (150 + 250 * slice_index) * blocks.WORD_BASES
+        top_slice(case, slice_index, 160 + slice_index, 8, start, start + 400 * blocks.WORD_BASES)
+    return case
+
+
+def top_corrupt():
+    case = TopCase("top_corrupt", 207, 0x0080, 1536)
+    each = 90 * blocks.WORD_BASES
+    plan = [(0, 8, "bound"), (1, 10, None), (2, 10, None), (3, 10, None),
+            (0, 8, "bound"), (1, 10, None), (2, 10, None), (3, 10, None),
+            (0, 8, "layout"), (0, 17, None)]
+    made = []
+    for number, (slice_index, count, error) in enumerate(plan):
+        start = case.origin + 20 + number * each
+        made.append(top_slice(case, slice_index, 170 + number, count, start, start + each, error))
+    rl_breach(made[0], 3)
+    made[4].block_override[SERIES["MQ"]] = alphabet_257
+    made[8].orders["QS"] = rans.ORDER_1_QUARTERED
+    return case
+
+
+SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
+               slice_burst, slice_lengths]
+TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt]
+
+
+def verify_clean(case, records):
+    # container slices that decode cleanly must give back the generator's reads
+    window = case.window()
+    taken = {slice_index: 0 for slice_index in records}
+    for (slice_index, container_slice), error in zip(case.containers, case.expect):
+        count = container_slice.count() + 1
+        got = records[slice_index][taken[slice_index]:taken[slice_index] + count]
+        taken[slice_index] += count
+        changed = container_slice.series_override or container_slice.block_override or container_slice.frame_override
+        if error is None and not changed:
+            carried = got[-1].status & (decoder.STATUS_CRC | decoder.STATUS_SPACING)
+            check(got == expected_records(container_slice, window, carried),
+                  f"{case.name}: container slice {container_slice.number} differs from the generator")
+    check(all(taken[index] == len(records[index]) for index in records), f"{case.name}: records left over")
+
+
+def write_all(names, out, lanes, quiet=False):
+    for make in SLICE_CASES + TOP_CASES:
+        if names and make.__name__ not in names:
+            continue
+        case = make()
+        command = "model/gen_cases.py" + (f" --lanes {lanes}" if lanes != 6 else "") + f" {case.name}"
+        beats, records, errors, words, bad_pages = case.build(lanes)
+        if lanes == 6:
+            for slice_index, found in errors.items():
+                wanted = case.slice_errors(slice_index)
+                check(found == wanted, f"{case.name}: slice {slice_index} ends {found}, expected {wanted}")
+            verify_clean(case, records)
+        reads_per_slice = {index: sum(record.kind == decoder.KIND_READ for record in records[index])
+                           for index in records}
+        check(len(set(reads_per_slice.values())) == 1, f"{case.name}: slices differ in read records")
+        params = [case.window_base, sum(1 << index for index in records), 0, 0, 0,
+                  next(iter(reads_per_slice.values())), FLAG_TOP_CASE if case.top else FLAG_SLICE_CASE, 0]
+        params += [reads_per_slice.get(index, 0) for index in range(4)]
+        params += [sum(len(record.beats()) for record in records.get(index, [])) for index in range(4)]
+        vectors.write_case(os.path.join(out, case.name), command, params, beats, records, words, bad_pages)
+        if not quiet:
+            print(f"{case.name}: {len(beats)} beats, {sum(params[12:16])} record beats, {len(words)} words, "
+                  f"ends {[errors[index] for index in sorted(errors)]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, default=6)
+    parser.add_argument("--out")
+    parser.add_argument("cases", nargs="*")
+    options = parser.parse_args()
+    # the committed cases are for the default lane count
+    if options.lanes != 6 and not options.out:
+        parser.error("--lanes other than 6 needs --out")
+    write_all(options.cases, options.out or CASES_DIR, options.lanes)
+
+
+if __name__ == "__main__":
+    main()
