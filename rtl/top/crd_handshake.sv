@@ -1,0 +1,84 @@
+module crd_handshake (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        start,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic        complete,
+  output logic [31:0] read_data,
+
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [7:0]  access_address,
+  output logic [31:0] access_write_data,
+  input  logic [31:0] access_read_data
+);
+
+  logic        request;
+  logic        ring_acknowledge;
+  logic        held_write;
+  logic [7:0]  held_address;
+  logic [31:0] held_write_data;
+  logic        core_request;
+  logic        seen;
+  logic        acknowledge;
+  logic [31:0] read_hold;
+
+  // ring side
+  crd_sync #(.WIDTH(1)) u_acknowledge_sync (
+    .clk      (ring_clk),
+    .async_in (acknowledge),
+    .sync_out (ring_acknowledge)
+  );
+
+  // after a ring reset alone the core may see one more toggle, which then
+  // makes a read and changes nothing
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      request <= 1'b0;
+      held_write <= 1'b0;
+      held_address <= '0;
+    end else if (start) begin
+      request <= ~request;
+      held_write <= write;
+      held_address <= address;
+    end
+    if (start) begin
+      held_write_data <= write_data;
+    end
+  end
+
+  assign complete = ring_acknowledge == request;
+  assign read_data = read_hold;
+
+  // core side, the held data is stable once the request toggle is seen
+  crd_sync #(.WIDTH(1)) u_request_sync (
+    .clk      (core_clk),
+    .async_in (request),
+    .sync_out (core_request)
+  );
+
+  // in core reset the acknowledge follows one cycle behind, so the ring
+  // sees the reset before any acknowledge that the reset caused
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      seen <= core_request;
+      acknowledge <= seen;
+    end else if (core_request != seen) begin
+      seen <= core_request;
+      acknowledge <= core_request;
+    end
+    if (access_valid) begin
+      read_hold <= access_read_data;
+    end
+  end
+
+  assign access_valid = core_rst_n & (core_request != seen);
+  assign access_write = held_write;
+  assign access_address = held_address;
+  assign access_write_data = held_write_data;
+
+endmodule

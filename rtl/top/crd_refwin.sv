@@ -1,0 +1,310 @@
+module crd_refwin (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               ref_valid,
+  input  logic [127:0]       ref_data,
+  input  logic               ref_sob,
+  input  logic               ref_eob,
+  input  logic               ref_crc_bad,
+  output logic               ref_credit,
+
+  input  logic               header_valid,
+  input  logic [1:0]         header_slice,
+  input  logic [23:0]        header_word,
+  input  logic [3:0]         ctl_enable,
+
+  input  logic [3:0]         ref_req_valid,
+  input  logic [3:0][23:0]   ref_req_word,
+  output logic [3:0]         ref_req_credit,
+  output logic [3:0]         ref_rsp_valid,
+  output logic [3:0][255:0]  ref_rsp_data,
+  output logic [3:0]         ref_rsp_bad,
+  input  logic [3:0]         ref_low_valid,
+  input  logic [3:0][23:0]   ref_low_word,
+
+  output logic [3:0]         top_request_valid,
+  output logic [3:0][23:0]   top_request_word,
+
+  output logic [23:0]        window_low,
+  output logic [23:0]        window_high
+);
+
+  localparam int WINDOW_WORDS = crd_pkg::WINDOW_WORDS;
+  localparam int CREDIT_LIMIT = 32;
+
+  // pair beats into words at the write pointer
+  logic [23:0]  write_pointer;
+  logic         write_phase;
+  logic [127:0] first_beat;
+  logic         write_now;
+  logic [255:0] write_data;
+  logic [7:0]   page_bad;
+  logic [23:0]  last_word;
+
+  assign write_now = ref_valid & ~ref_eob & write_phase & ~ref_sob;
+  assign last_word = write_pointer - 24'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      write_phase <= 1'b0;
+      window_high <= '0;
+      page_bad <= '0;
+    end else begin
+      if (ref_valid && !ref_eob) begin
+        write_phase <= ~write_now;
+      end
+      if (write_now) begin
+        write_pointer <= write_pointer + 24'd1;
+      end
+      if (write_now && (write_pointer[7:0] == 8'd0)) begin
+        page_bad[write_pointer[10:8]] <= 1'b0;
+      end
+
+      // high moves only once the block's crc is known
+      if (ref_valid && ref_eob) begin
+        window_high <= write_pointer;
+        if (ref_crc_bad) begin
+          page_bad[last_word[10:8]] <= 1'b1;
+        end
+      end
+    end
+    if (ref_valid && !ref_eob && !write_now) begin
+      first_beat <= ref_data;
+    end
+    if (write_now) begin
+      write_data <= {ref_data, first_beat};
+    end
+  end
+
+  // window low over the enabled slices
+  logic [3:0]        low_valid;
+  logic [3:0]        low_valid_last;
+  logic [3:0][23:0]  low_word;
+  logic [3:0][2:0]   headers_waiting;
+  logic [3:0][23:0]  waiting_start;
+  logic [23:0]       newest_start;
+  logic [3:0][23:0]  slice_low;
+  logic [3:0]        slice_counted;
+  logic [23:0]       pair_low [2];
+  logic [1:0]        pair_counted;
+  logic [23:0]       minimum_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_valid <= '0;
+      low_valid_last <= '0;
+    end else begin
+      low_valid <= ref_low_valid;
+      low_valid_last <= low_valid;
+    end
+    low_word <= ref_low_word;
+  end
+
+  // a header counts for its slice until the slice starts working on it
+  for (genvar slice = 0; slice < 4; slice++) begin : g_header
+    logic arrived;
+    logic taken;
+
+    assign arrived = header_valid && (header_slice == slice);
+    assign taken = low_valid[slice] && !low_valid_last[slice] && (headers_waiting[slice] != 3'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        headers_waiting[slice] <= '0;
+        waiting_start[slice] <= '0;
+      end else begin
+        if (arrived && !taken && (headers_waiting[slice] != 3'd7)) begin
+          headers_waiting[slice] <= headers_waiting[slice] + 3'd1;
+        end else if (taken && !arrived) begin
+          headers_waiting[slice] <= headers_waiting[slice] - 3'd1;
+        end
+
+        // with several waiting this keeps the oldest start, which is the lowest
+        if (arrived && ((headers_waiting[slice] == 3'd0) || (taken && headers_waiting[slice] == 3'd1))) begin
+          waiting_start[slice] <= header_word;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_start <= '0;
+      slice_counted <= '0;
+    end else begin
+      if (header_valid) begin
+        newest_start <= header_word;
+      end
+      slice_counted <= ctl_enable;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      if (low_valid[slice]) begin
+        slice_low[slice] <= low_word[slice];
+      end else if (headers_waiting[slice] != 3'd0) begin
+        slice_low[slice] <= waiting_start[slice];
+      end else begin
+        slice_low[slice] <= newest_start;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [23:0] first_low;
+      logic [23:0] second_low;
+      first_low = slice_counted[2 * pair] ? slice_low[2 * pair] : '1;
+      second_low = slice_counted[2 * pair + 1] ? slice_low[2 * pair + 1] : '1;
+      pair_low[pair] = (first_low < second_low) ? first_low : second_low;
+    end
+    pair_counted[0] = slice_counted[0] | slice_counted[1];
+    pair_counted[1] = slice_counted[2] | slice_counted[3];
+    minimum_low = (pair_low[0] < pair_low[1]) ? pair_low[0] : pair_low[1];
+  end
+
+  // with no slice enabled the low stays where it was
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_low <= '0;
+    end else if (|pair_counted) begin
+      window_low <= minimum_low;
+    end
+  end
+
+  // reference credits, counted in beats: granted beats still to come are held
+  // against the space of the window above the write pointer. One beat of slack
+  // lets the crc beat of a block that fills the window through, and a data beat
+  // that takes it instead only waits as the first half of a word, unwritten.
+  logic [25:0] space_limit;
+  logic [25:0] space_taken;
+  logic [5:0]  outstanding;
+  logic        grant;
+
+  assign grant = (outstanding < 6'(CREDIT_LIMIT)) && (space_taken <= space_limit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space_limit <= 26'(2 * WINDOW_WORDS);
+      space_taken <= '0;
+      outstanding <= '0;
+      ref_credit <= 1'b0;
+    end else begin
+      space_limit <= {1'b0, window_low, 1'b0} + 26'(2 * WINDOW_WORDS);
+      if (grant && !(ref_valid && ref_eob)) begin
+        space_taken <= space_taken + 26'd1;
+      end else if (!grant && ref_valid && ref_eob) begin
+        space_taken <= space_taken - 26'd1;
+      end
+      outstanding <= outstanding + 6'(grant) - 6'(ref_valid);
+      ref_credit <= grant;
+    end
+  end
+
+  // top request registers at the slice ports, then the waiting requests with
+  // the oldest in entry 0; an empty queue lets the request register arbitrate
+  logic [3:0]            request_valid;
+  logic [3:0][23:0]      request_word;
+  logic [3:0][3:0][23:0] queue_word;
+  logic [3:0][2:0]       queue_count;
+  logic [3:0]            queue_pop;
+  logic [3:0]            head_valid;
+  logic [3:0][23:0]      head_word;
+  logic [3:0]            head_ready;
+  logic [7:0][3:0]       bank_request;
+  logic [7:0][3:0]       bank_grant;
+  logic [3:0][7:0]       head_row;
+  logic [3:0]            head_bad;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= ref_req_valid;
+    end
+    request_word <= ref_req_word;
+  end
+
+  assign top_request_valid = request_valid;
+  assign top_request_word = request_word;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_queue
+    logic       queue_empty;
+    logic       push;
+    logic [2:0] push_entry;
+
+    assign queue_empty = queue_count[slice] == 3'd0;
+    assign head_valid[slice] = ~queue_empty | request_valid[slice];
+    assign head_word[slice] = queue_empty ? request_word[slice] : queue_word[slice][0];
+    assign head_ready[slice] = head_valid[slice] && (head_word[slice] < window_high);
+    assign head_row[slice] = head_word[slice][10:3];
+    assign head_bad[slice] = page_bad[head_word[slice][10:8]];
+    assign push = request_valid[slice] && !(queue_empty && queue_pop[slice]);
+    assign push_entry = queue_count[slice] - 3'(queue_pop[slice]);
+
+    always_comb begin
+      queue_pop[slice] = 1'b0;
+      for (int bank = 0; bank < 8; bank++) begin
+        queue_pop[slice] = queue_pop[slice] | bank_grant[bank][slice];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_count[slice] <= '0;
+        ref_req_credit[slice] <= 1'b0;
+      end else begin
+        queue_count[slice] <= queue_count[slice] + 3'(push) - 3'(queue_pop[slice] && !queue_empty);
+        ref_req_credit[slice] <= queue_pop[slice];
+      end
+      for (int entry = 0; entry < 4; entry++) begin
+        if (push && (push_entry == 3'(entry))) begin
+          queue_word[slice][entry] <= request_word[slice];
+        end else if (queue_pop[slice] && entry < 3) begin
+          queue_word[slice][entry] <= queue_word[slice][entry + 1];
+        end
+      end
+    end
+  end
+
+  // bank array
+  logic [7:0]        bank_valid;
+  logic [7:0][1:0]   bank_slice;
+  logic [7:0]        bank_bad;
+  logic [7:0][255:0] bank_data;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    for (genvar slice = 0; slice < 4; slice++) begin : g_request
+      assign bank_request[bank][slice] = head_ready[slice] && (head_word[slice][2:0] == bank);
+    end
+
+    crd_bank u_bank (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .read_request  (bank_request[bank]),
+      .read_row      (head_row),
+      .read_bad      (head_bad),
+      .read_grant    (bank_grant[bank]),
+      .write_request (write_now && (write_pointer[2:0] == bank)),
+      .write_row     (write_pointer[10:3]),
+      .write_data    (write_data),
+      .out_valid     (bank_valid[bank]),
+      .out_slice     (bank_slice[bank]),
+      .out_bad       (bank_bad[bank]),
+      .out_data      (bank_data[bank])
+    );
+  end
+
+  crd_xbar u_xbar (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .bank_valid (bank_valid),
+    .bank_slice (bank_slice),
+    .bank_bad   (bank_bad),
+    .bank_data  (bank_data),
+    .rsp_valid  (ref_rsp_valid),
+    .rsp_bad    (ref_rsp_bad),
+    .rsp_data   (ref_rsp_data)
+  );
+
+endmodule
