@@ -6,7 +6,8 @@ second time later, by reading: concrete cases were worked through the plan
 step by step, and only faults that could be shown with a failing case were
 kept. The table gives each finding, its severity, the change made to the
 specification and the test or run that covers it. Findings DR-1 to DR-10
-come from the first review and DR-11 to DR-16 from the second. Bench runs
+come from the first review, DR-11 to DR-16 from the second, and DR-17 from
+the review of the lane count chosen at first synthesis. Bench runs
 are named by their plusargs in the design files (slice bench
 ``crd_slice_tb``, top bench ``crd_top_tb``).
 
@@ -151,3 +152,18 @@ are named by their plusargs in the design files (slice bench
        well as release, so every register sees a reset edge in one cycle.
        The minimum lengths were rechecked with the added cycles.
      - top bench, reset runs at each cycle of a transfer
+   * - DR-17
+     - First synthesis gave 139,000 slice cells at six lanes, 117,000 at
+       three and 111,000 at two, against the estimate of 69,000. At two
+       lanes lane 1 carries twelve decoded series and the header stream,
+       so its FIFO regions shrink to 8 words (4 beats) and its 64 table
+       rows serve every table of those series. A 5-beat header block and
+       tables of several hundred bytes pass through a 4-beat region.
+     - moderate
+     - ``LANES`` is 2, the count nearest the estimate. Every unit reads its
+       stream as the bytes arrive and frees words as it goes, so no block
+       needs to fit its region. Lane 1 decodes about 20 symbols of a
+       typical read, far below the 160-cycle interval. A container slice
+       whose order-1 integer tables need more than 64 rows on lane 1 is
+       flagged and drained, which the table run shows.
+     - slice bench, workload, table and wide-series runs at ``LANES`` = 2

@@ -641,7 +641,15 @@ header's first beat at ingress (bytes 8 to 11, divided by 64, less the window
 base). The DMA must send container slice headers in position order.
 
 Reference credits are returned only while the write pointer plus the words
-of beats granted but not yet received stays below ``low + 2048``.
+of beats granted but not yet received stays below ``low + 2048``, with one
+beat of slack: otherwise a block that fills the window exactly could never
+receive the credit of its CRC beat. A data beat that takes the slack waits,
+unwritten, as the first half of its word.
+
+A page's bad mark clears when its first word is written again. An idle
+slice with several headers waiting counts with the oldest of their starts.
+A header start below the window base counts as word 0. With no slice
+enabled, ``low`` holds its value.
 
 A read of a word at or above ``high`` waits in its slice's queue until the
 word is loaded. If a bank write and a read meet on one bank in one cycle,
@@ -771,6 +779,12 @@ its event, read and write clears:
      - ``WINDOW``
    * - 0x16
      - ``RECORDS``
+
+A write to a read-only register, or an access to an address that the
+node does not have, returns status 3. Every access passes through the core
+domain, so any access made during a core reset returns status 2. A frame
+that arrives while its node is busy with another, or that is cut short, is
+dropped. Latency values saturate at 255.
 
 A write to a counter sets it to 0. If an event arrives in the cycle in which
 the write takes effect in the core domain, the counter reads 1 afterwards.

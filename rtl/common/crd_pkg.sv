@@ -1,7 +1,7 @@
 package crd_pkg;
 
   // rANS lanes of a slice, set from the cell count at first synthesis
-  localparam int SLICE_LANES = 6;
+  localparam int SLICE_LANES = 2;
 
   // series codes
   localparam int SERIES_COUNT = 14;

@@ -1,0 +1,139 @@
+Frogfish-CRD slice budgets
+==========================
+
+The slice ``crd_slice`` is hardened once and placed four times in ``crd_top``, so every path through a
+slice port is split between the two levels. The slice is timed alone against port delays, and the top
+is timed against the slice's timing views. This document derives the floorplan sizes that the split
+rests on and the port budgets that follow from them.
+
+Floorplan
+---------
+
+Both levels use the slow corner and a period of 909 ps. The slice holds its 24 SRAM macros, and the
+top holds its eight banks and the four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 18
+     - 28,010
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 6
+     - 1,685
+   * - ``fakeram7_256x256``
+     - 33.25 x 84
+     - 8
+     - 22,344
+
+The slice's core is sized for 63% utilization, counting standard cells, taps and macros over the core
+area. The plan of 69,000 cells (about 10,000 um2 of cells and taps) gives a core of about 63,000 um2
+and a die of about 252 um. The first released slice RTL synthesizes to more than twice that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells at synthesis (139,322 cells, 35,551 registers)
+     - 19,927
+   * - scan flip-flops in place of plain ones (35,551 x 0.073)
+     - 2,592
+   * - taps
+     - 350
+   * - macros
+     - 29,695
+   * - total
+     - 52,564
+   * - core at 63%
+     - 83,435
+
+The core is therefore 288.96 um square, and the die is 293.28 um square with a core margin of 2.16 um
+(eight rows). The die side is a whole number of M4 pitches (0.048 um), so that a copy mirrored upside
+down keeps its M4 pins on the top's tracks. The macros need 5 x 46.8 um of the core's height (three
+table rows on the west edge, two on the north edge) and six table widths with three pin-access
+channels across it, which leaves channels of 28.4 um.
+
+The top's die follows from the slices in its corners. A core margin of 4.5 um and 12 um channels
+between the north and south slices give a height of 2 x 293.28 + 12 + 2 x 4.5 = 607.56 um. A centre
+column of 167 um holds the two bank columns (2 x 33.25 um), a 10 um channel beside each slice and the
+crossbar between the banks, which gives a width of 2 x 293.28 + 167 + 2 x 4.5 = 762.56 um. At the
+planned slice size the same sums give the plan's 680 x 525 um.
+
+Slice port budgets
+------------------
+
+The top registers every slice signal within 60 um of the slice port, on both sides: the slice request
+register feeds a top request register at the port, and a return register at the port feeds the slice
+response register. A slice port path therefore holds, outside the slice, one register and at most
+60 um of wire. Each side gets 35% of the period (318 ps), counted from the mean clock arrival at the
+slice's registers, so the slice keeps 591 ps less uncertainty and setup for its own part of the path.
+
+.. list-table:: Outside part of a slice input path, slow corner
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - top register, clock to output
+     - 60
+   * - 60 um of M4 and M5 wire and one buffer
+     - 40
+   * - 5% late derate on both
+     - 5
+   * - top register clocked early against the slice's mean arrival
+     - 80
+   * - margin for repair and detailed routing
+     - 133
+   * - budget (35% of 909 ps)
+     - 318
+
+.. list-table:: Outside part of a slice output path, slow corner
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - 60 um of M4 and M5 wire and one buffer
+     - 40
+   * - top register setup
+     - 30
+   * - 5% late derate on both
+     - 4
+   * - top register clocked late against the slice's mean arrival
+     - 80
+   * - margin for repair and detailed routing
+     - 164
+   * - budget (35% of 909 ps)
+     - 318
+
+The 80 ps allow for the top's own clock tree, which is balanced to the latency that the slice's
+timing views give at the clock pin, to miss that latency at a register beside the port. Hold is
+counted from a minimum delay of 0 on both sides, so the slice itself holds every port path against a
+register that is clocked at its mean arrival.
+
+In shift mode every port of the slice has 35% of the 10 ns period on each side. The top's own port
+budgets are set by its sign-off limits and are counted from the mean clock arrival in the same way.
+
+.. list-table:: Slice port delays
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay, min to max (ps)
+     - output delay, min to max (ps)
+   * - all but ``core_clk``
+     - func
+     - 0 to 318
+     - 0 to 318
+   * - all but ``core_clk``
+     - shift
+     - 0 to 3,500
+     - 0 to 3,500
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads 11 fF, which is 60 um of wire
+and one register input. The slice's timing views are written without the drivers.
