@@ -1,0 +1,139 @@
+FLOW_HOME ?= /opt/orfs/flow
+include tools/tools.mk
+
+BUILD := build
+LEVELS := crd_slice crd_top
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ABSTRACT_SOURCE ?= 6_final
+CORNER_VIEWS := slow typ fast
+THREADS ?= 4
+
+.PHONY: all signoff synth floorplan place cts grt route final gds abstract clean FORCE
+all: gds
+
+# sources: the design file's list where it exists, else the folders with packages first
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+folder_files = $(filter %_pkg.sv,$(sort $(wildcard $(1)))) $(filter-out %_pkg.sv,$(sort $(wildcard $(1))))
+RTL_crd_slice := $(or $(call design_files,crd_slice),$(call folder_files,rtl/common/*.sv) $(call folder_files,rtl/slice/*.sv))
+RTL_crd_top := $(or $(call design_files,crd_top),$(call folder_files,rtl/common/*.sv) $(call folder_files,rtl/slice/*.sv) $(call folder_files,rtl/top/*.sv))
+
+# macros of each level, read after the cells
+SLICE_VIEWS := $(BUILD)/crd_slice/abstract
+MACROS_crd_slice := $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeregfile_128x64.lib
+MACROS_crd_top := $(KIT_LIB)/fakeram7_256x256.lib $(SLICE_VIEWS)/crd_slice_slow.lib
+BOXES_crd_top := crd_slice
+
+# the layout flow of one level, in its own build folder
+results = $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/base
+logs = $(CURDIR)/$(BUILD)/$(1)/logs/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
+
+# content keys: a stage runs only when the content of its inputs (the earlier stage's key among them)
+# or the variables given on the command line differ from what it was last built from, so unchanged
+# stages are reused
+overrides = $(filter-out STAGE=% ABSTRACT_SOURCE=% THREADS=% BUILD=% RTL_%,$(filter %=%,$(MAKEOVERRIDES)))
+fresh = mkdir -p $(@D) && { cat $(1); echo '$(2) $(overrides)'; } | sha256sum > $@.key.new && \
+	if [ -e $@ ] && cmp -s $@.key.new $@.key; then rm $@.key.new; echo "$@: unchanged"; exit 0; fi
+done = mv $@.key.new $@.key && touch $@
+held = $(foreach file,$(2),-o $(call results,$(1))/$(file))
+
+# synthesis
+$(BUILD)/%/synth.v: FORCE
+	@$(call fresh,tools/synth.tcl constraints/$*_func.sdc $(RTL_$*) $(MACROS_$*),$(BOXES_$*)); \
+	HARD_LIBS="$(MACROS_$*)" HARD_MACROS="$(BOXES_$*)" \
+	$(SYNTHESIZE) $* $(BUILD)/$* constraints/$*_func.sdc $(RTL_$*) > $(BUILD)/$*/synth.log 2>&1 && \
+	$(done)
+
+# layout stages; each clears its own and later results, then runs the flow with the earlier ones held
+$(BUILD)/%/floorplan.done: $(BUILD)/%/synth.v FORCE
+	@$(call fresh,$<.key flow/common.mk flow/$*/config.mk flow/$*/floorplan.tcl flow/$*/pins.tcl flow/$*/grid.tcl flow/scan_swap.tcl); \
+	mkdir -p $(call results,$*) && rm -f $(call results,$*)/[1-6]_* && \
+	cp $< $(call results,$*)/1_2_yosys.v && cp constraints/$*_func.sdc $(call results,$*)/1_2_yosys.sdc && \
+	$(call orfs,$*) $(call held,$*,1_2_yosys.v 1_2_yosys.sdc) floorplan && $(done)
+
+$(BUILD)/%/place.done: $(BUILD)/%/floorplan.done FORCE
+	@$(call fresh,$<.key flow/scan_stitch.tcl); \
+	rm -f $(call results,$*)/[3-6]_* && \
+	$(call orfs,$*) $(call held,$*,2_floorplan.odb 2_floorplan.sdc) place && $(done)
+
+$(BUILD)/%/cts.done: $(BUILD)/%/place.done FORCE
+	@$(call fresh,$<.key flow/pre_cts.tcl flow/post_cts.tcl); \
+	rm -f $(call results,$*)/[4-6]_* && \
+	$(call orfs,$*) $(call held,$*,3_place.odb 3_place.sdc) cts && $(done)
+
+$(BUILD)/%/grt.done: $(BUILD)/%/cts.done FORCE
+	@$(call fresh,$<.key); \
+	rm -f $(call results,$*)/[5-6]_* && \
+	$(call orfs,$*) $(call held,$*,4_cts.odb 4_cts.sdc) grt && $(done)
+
+$(BUILD)/%/route.done: $(BUILD)/%/grt.done FORCE
+	@$(call fresh,$<.key); \
+	rm -f $(call results,$*)/5_[2-3]_* $(call results,$*)/5_route.* $(call results,$*)/6_* && \
+	$(call orfs,$*) $(call held,$*,5_1_grt.odb 5_1_grt.sdc) route && $(done)
+
+$(BUILD)/%/final.done: $(BUILD)/%/route.done FORCE
+	@$(call fresh,$<.key $(wildcard flow/$*/final_rc.tcl)); \
+	rm -f $(call results,$*)/6_* && \
+	$(call orfs,$*) $(call held,$*,5_route.odb 5_route.sdc) \
+	  $(call logs,$*)/6_report.log $(call results,$*)/6_final.v $(call results,$*)/6_final.sdc $(call results,$*)/6_final.def && \
+	$(done)
+
+$(BUILD)/%/gds.done: $(BUILD)/%/final.done FORCE
+	@$(call fresh,$<.key); \
+	$(call orfs,$*) $(call held,$*,6_final.def 6_final.v) gds && $(done)
+
+# the slice's views for the top, one session for each corner
+ABSTRACT_STAGE := $(if $(filter 3_place,$(ABSTRACT_SOURCE)),place,final)
+
+$(SLICE_VIEWS)/crd_slice_slow.lib: $(BUILD)/crd_slice/$(ABSTRACT_STAGE).done FORCE
+	@$(call fresh,$<.key flow/common.mk flow/write_views.tcl constraints/crd_slice_func.sdc,$(ABSTRACT_SOURCE)); \
+	rm -f $(call results,crd_slice)/crd_slice_*.lib $(call results,crd_slice)/crd_slice.lef && \
+	for corner in $(CORNER_VIEWS); do \
+	  $(call orfs,crd_slice) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner FLOW_VIEWS=1 \
+	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  cp $(call results,crd_slice)/crd_slice_$$corner.lib $(SLICE_VIEWS)/ || exit 1; \
+	done; \
+	cp $(call results,crd_slice)/crd_slice.lef $(SLICE_VIEWS)/ && $(done)
+
+$(BUILD)/crd_top/synth.v: $(SLICE_VIEWS)/crd_slice_slow.lib
+$(BUILD)/crd_top/gds.done: $(BUILD)/crd_slice/gds.done
+
+# reports on a stage: the floorplan and scan check, timing and area, and a picture (make check-crd_slice STAGE=3_place)
+STAGE ?= 3_place
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LEFS_crd_slice := $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeregfile_128x64.lef
+LEFS_crd_top := $(KIT_LEF)/fakeram7_256x256.lef $(SLICE_VIEWS)/crd_slice.lef
+
+check-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl CHECK_STAGE=$(STAGE) RUN_LOG_NAME_STEM=check_$(STAGE)
+	grep -q "^layout check: PASS" $(call logs,$*)/check_$(STAGE).log
+
+report-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/report_stage.tcl REPORT_STAGE=$(STAGE) RUN_LOG_NAME_STEM=report_$(STAGE)
+
+image-%:
+	LAYOUT_DB=$(call results,$*)/$(STAGE).odb LAYOUT_DEF=$(BUILD)/$*/$(STAGE).def $(LAYOUT_SHELL) scripts/write_def.tcl
+	LAYOUT_LEFS="$(LEFS_$*)" LAYOUT_DEF=$(BUILD)/$*/$(STAGE).def LAYOUT_IMAGE=$(BUILD)/$*/$(STAGE).png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
+
+# one command a stage and level: make synth-crd_slice, place-crd_top, ...
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
+$(foreach stage,floorplan place cts grt route final gds,$(foreach level,$(LEVELS),$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).done)))
+$(foreach stage,synth floorplan place cts grt route final gds,$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
+abstract: $(SLICE_VIEWS)/crd_slice_slow.lib
+
+# the top's supply feed points follow its core
+signoff/crd_top_bumps.toml: scripts/bump_sources.py flow/common.mk flow/crd_top/config.mk
+	python3 scripts/bump_sources.py $$($(call orfs,crd_top) print-CORE_AREA | sed -n 's/^CORE_AREA: //p') > $@
+
+# every level to GDS, then sign-off on each
+signoff: gds-crd_slice gds-crd_top signoff/crd_top_bumps.toml
+	signoff run signoff/crd_slice.toml
+	signoff run signoff/crd_top.toml
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+.SECONDARY:
+FORCE:

@@ -1,0 +1,39 @@
+# times in ps, loads in fF
+
+# core clock
+create_clock -name core_clk -period 909 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+
+# test controls
+# the layout flow sets FLOW_SCAN_FREE, so that shift paths get hold repair there
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  # scan_en and scan_mode are 0 in functional operation
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# port electrical
+# the slice's timing views are written without drivers, because a view would count the clock port's driver into every arc
+if {![info exists ::env(FLOW_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set data_inputs [all_inputs -no_clocks]
+set_load 11 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# block input, reference, record and control ports
+# the top registers each of these within 60 um of the port
+set_input_delay {*}$core -max 318 $data_inputs
+set_input_delay {*}$core -min 0 $data_inputs
+set_output_delay {*}$core -max 318 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

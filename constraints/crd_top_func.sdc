@@ -1,0 +1,82 @@
+# times in ps, loads in fF
+
+# core clock
+create_clock -name core_clk -period 909 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+
+# test controls
+# the layout flow sets FLOW_SCAN_FREE, so that shift paths get hold repair there
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  # scan_en and scan_mode are 0 in functional operation
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+} else {
+  # scan ports switch only in shift, at 10 ns: the flow keeps their hold repair and drops their setup at 909 ps
+  set_false_path -setup -from [get_ports {scan_en scan_in*}]
+  # the chains' ends likewise
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# ingress link
+set_input_delay {*}$core -max 590 [get_ports -filter "direction == input" ing_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" ing_*]
+set_output_delay {*}$core -max 590 [get_ports -filter "direction == output" ing_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" ing_*]
+
+# egress link
+set_input_delay {*}$core -max 410 [get_ports -filter "direction == input" egr_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" egr_*]
+set_output_delay {*}$core -max 410 [get_ports -filter "direction == output" egr_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" egr_*]
+
+# control ring
+set_input_delay {*}$ring -max 5000 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# scan ports, static in functional operation
+set_input_delay {*}$core -max 454 [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode scan_in*}]
+set_output_delay {*}$core -max 454 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# asynchronous resets
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# each reset enters a two-stage synchronizer on its own clock, so only the wire to the first stage is bounded
+set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# a reset edge is resolved by the synchronizer, so it has no hold requirement
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# core and ring crossings
+# counters and acknowledges cross to the ring by a held-data handshake whose request passes two
+# synchronizer stages, so the held data needs to arrive within one core period
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# configuration and requests cross to the core by the same handshake
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# the clocks are asynchronous and the handshake holds the data for two cycles of the capturing clock
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the same holds from ring to core
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -1,0 +1,40 @@
+# times in ps, loads in fF
+
+# shift clocks
+# the tester drives both clocks from one source, so they are timed as one synchronous pair
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+
+# scan shift
+# both test controls are held at 1 for the whole shift
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# all ports at the tester's 35% of the period
+set core_inputs [get_ports -filter "direction == input" {core_rst_n ing_* egr_* scan_*}]
+set core_outputs [get_ports -filter "direction == output" {ing_* egr_* scan_*}]
+set_input_delay {*}$core -max 3500 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3500 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$ring -max 3500 [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_* ring_rst_n}]
+set_output_delay {*}$ring -max 3500 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]

@@ -1,0 +1,149 @@
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+
+# the clock port that a clock pin traces back to, through clock gates
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# a port's net, made if the netlist leaves the port open
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# a net that loses its last sink takes its tie cell along
+proc release {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    odb::dbInst_destroy [[lindex $iterms 0] getInst]
+  }
+  if {![llength [$net getITerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# scan flip-flops by clock domain (the ring domain first, so that every chain ends in the core domain)
+# and, inside a domain, in strips across the die with the direction alternating
+set domains {}
+foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+  set inst [$block findInst [get_full_name $cell]]
+  lassign [$inst getLocation] x y
+  dict lappend domains [clock_root [$inst findITerm CLK]] [list $x $y $inst]
+}
+set roots [lsort -unique [dict keys $domains]]
+set roots [concat [lsearch -all -inline -exact $roots ring_clk] \
+  [lsearch -all -inline -not -regexp $roots {^(ring_clk|core_clk)$}] [lsearch -all -inline -exact $roots core_clk]]
+set order {}
+foreach root $roots {
+  set flops [lsort -integer -index 0 [dict get $domains $root]]
+  set strip [expr {max(1, ([llength $flops] + $chains - 1) / $chains)}]
+  set count 0
+  for {set start 0} {$start < [llength $flops]} {incr start $strip} {
+    set part [lsort -integer -index 1 [lrange $flops $start [expr {$start + $strip - 1}]]]
+    if {$count % 2} {
+      set part [lreverse $part]
+    }
+    lappend order {*}$part
+    incr count
+  }
+  puts "scan: [llength $flops] flip-flops on clock [expr {$root eq {} ? {(none)} : $root}]"
+}
+
+# hardened blocks on each chain, after the block's own segment, in name order
+set blocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master findMTerm {scan_in[0]}] ne "NULL"} {
+    lappend blocks [$inst getName]
+  }
+}
+set blocks [lsort -dictionary $blocks]
+
+set total [llength $order]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set segment [lrange $order $first $last]
+
+  # no chain ends on a synchronizer's first stage
+  set tail_inst [lindex $segment end 2]
+  if {[llength $segment] > 1 && [string match *first_stage* [$tail_inst getName]]} {
+    set segment [lreplace $segment end-1 end [lindex $segment end] [lindex $segment end-1]]
+  }
+
+  set tail [port_net $block "scan_in\[$chain\]"]
+  foreach item $segment {
+    set inst [lindex $item 2]
+    [$inst findITerm SI] connect $tail
+    set tail [[$inst findITerm QN] getNet]
+    if {$tail eq "NULL"} {
+      set tail [odb::dbNet_create $block "scan_link_[$inst getId]"]
+      [$inst findITerm QN] connect $tail
+    }
+  }
+
+  foreach name $blocks {
+    set inst [$block findInst $name]
+    set input [$inst findITerm "scan_in\[$chain\]"]
+    set old [$input getNet]
+    $input disconnect
+    release $old
+    $input connect $tail
+    set output [$inst findITerm "scan_out\[$chain\]"]
+    set tail [$output getNet]
+    if {$tail eq "NULL" || [llength [$tail getITerms]] > 1 || [llength [$tail getBTerms]]} {
+      if {$tail ne "NULL"} {
+        $output disconnect
+        release $tail
+      }
+      set tail [odb::dbNet_create $block "scan_hop_${chain}_$name"]
+      $output connect $tail
+    }
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    $port disconnect
+    release $old
+  }
+  if {[llength [$tail getBTerms]]} {
+    error "scan chain $chain ends on a net that already drives a port"
+  }
+  $port connect $tail
+  puts "scan: chain $chain holds [llength $segment] flip-flops and [llength $blocks] block segments"
+}

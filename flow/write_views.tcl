@@ -1,0 +1,24 @@
+# one session for each corner, which CORNERS names
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(ABSTRACT_SOURCE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+set built [expr {[string index $stage 0] >= 4}]
+set ::clock_tree_built $built
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+
+# the view counts from the clock pin, so the source latency stays out of it
+set_clock_latency -source 0 [all_clocks]
+set corner $::env(CORNERS)
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
