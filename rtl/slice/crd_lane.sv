@@ -70,6 +70,7 @@ module crd_lane #(
   logic [13:0][6:0]   fetch_address;
   logic [13:0]        fetch_grant;
   logic [13:0][1:0]   pop_count;
+  logic [13:0][1:0]   pop_bound;
   logic [13:0]        drain;
   logic [13:0][7:0]   first_byte;
   logic [13:0][7:0]   second_byte;
@@ -103,6 +104,7 @@ module crd_lane #(
         .fetch_grant   (fetch_grant[s]),
         .fetch_data    (fifo_read_data),
         .pop_count     (pop_count[s]),
+        .pop_bound     (pop_bound[s]),
         .drain         (drain[s]),
         .next_block    (next_block),
         .first_byte    (first_byte[s]),
@@ -124,12 +126,14 @@ module crd_lane #(
       end
 
       assign pop_count[s] = (unpack_pop && (unpack_series == 4'(s))) ? 2'd1 : renormalize_pop[s];
+      assign pop_bound[s] = (p5_valid && (p5_series == 4'(s))) ? 2'd2 : 2'((unpack_pop && (unpack_series == 4'(s))));
       assign drain[s] = abort || skip_seen[s] || finished[s];
     end else begin : g_off
       assign stream_read_words[s] = 8'd0;
       assign fetch_request[s] = 1'b0;
       assign fetch_address[s] = 7'd0;
       assign pop_count[s] = 2'd0;
+      assign pop_bound[s] = 2'd0;
       assign drain[s] = 1'b0;
       assign first_byte[s] = 8'd0;
       assign second_byte[s] = 8'd0;
@@ -246,9 +250,8 @@ module crd_lane #(
   logic        p5_valid;
   logic [3:0]  p5_series;
   logic [1:0]  p5_state;
-  logic [32:0] p5_product;
-  logic [11:0] p5_low;
-  logic [11:0] p5_start;
+  logic [22:0] p5_product_high;
+  logic [23:0] p5_product_low;
   logic [7:0]  p5_symbol;
   logic        p5_no_table;
 
@@ -264,7 +267,7 @@ module crd_lane #(
   logic        p5_live;
   logic        breach;
 
-  assign sum = p5_product + {21'd0, p5_low} - {21'd0, p5_start};
+  assign sum = {p5_product_high, 10'd0} + {{9{p5_product_low[23]}}, p5_product_low};
   assign byte_need = 2'(sum < 33'h0800000) + 2'(sum < 33'h0008000);
   assign p5_live = p5_valid && !failed[p5_series] && !abort;
 
@@ -713,13 +716,13 @@ module crd_lane #(
     end
   end
 
-  // multiply stage
+  // multiply stage; the product is kept in two halves, and the low half
+  // takes x & 0xfff - start as well, so the add stage has a short sum
   always_ff @(posedge clk) begin
     p5_series <= p4_series;
     p5_state <= p4_state;
-    p5_product <= p4_frequency * p4_x[31:12];
-    p5_low <= p4_x[11:0];
-    p5_start <= p4_start;
+    p5_product_high <= p4_frequency * p4_x[31:22];
+    p5_product_low <= 24'(p4_frequency * p4_x[21:12]) + 24'(p4_x[11:0]) - 24'(p4_start);
     p5_no_table <= p4_no_table;
     p5_symbol <= p4_symbol;
   end

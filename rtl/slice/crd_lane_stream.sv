@@ -18,6 +18,7 @@ module crd_lane_stream #(
   input  logic         fetch_grant,
   input  logic [63:0]  fetch_data,
   input  logic [1:0]   pop_count,
+  input  logic [1:0]   pop_bound,
   input  logic         drain,
   input  logic         next_block,
   output logic [7:0]   first_byte,
@@ -172,13 +173,14 @@ module crd_lane_stream #(
   assign second_byte = ring[head + 5'd1];
   assign exhausted = at_end && !fetch_pending;
 
-  // bytes in the window next cycle; a word granted now is left out, which
-  // costs nothing with four words of room and keeps the arbiter off this path
+  // bytes in the window next cycle, at least; a word granted now is left
+  // out, and a symbol in the add stage counts as two bytes whatever it
+  // takes, which keeps the arbiter and the add stage off this path
   always_comb begin
     if (drain || next_block) begin
       supply_next = 6'd0;
     end else begin
-      supply_next = byte_count - 6'(pop_count) + (fetch_pending ? (pending_last ? 6'd4 : 6'd8) : 6'd0);
+      supply_next = byte_count - 6'(pop_bound) + (fetch_pending ? (pending_last ? 6'd4 : 6'd8) : 6'd0);
     end
   end
 
