@@ -25,10 +25,15 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } else {
   # scan ports switch only in shift, at 10 ns: the flow keeps their hold repair and drops their setup at 909 ps
-  set_false_path -setup -from [get_ports {scan_en scan_in*}]
+  set_false_path -setup -from [get_ports {scan_en scan_mode scan_in*}]
   # the chains' ends likewise
   set_false_path -setup -to [get_ports scan_out*]
 }
+
+# scan hops between levels
+# a slice's scan input reaches only the SI pin of its chain's first scan flip-flop, which is captured
+# only with scan_en at 1, so the hop's setup is left to the shift mode and its hold is kept here
+set_false_path -setup -to [get_pins u_slice*/scan_in*]
 
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -9,7 +9,7 @@ rests on and the port budgets that follow from them.
 Floorplan
 ---------
 
-Both levels use the slow corner and a period of 909 ps. The slice holds its 24 SRAM macros, and the
+Both levels use the slow corner and a period of 909 ps. The slice holds its eight SRAM macros, and the
 top holds its eight banks and the four slices.
 
 .. list-table::
@@ -21,50 +21,53 @@ top holds its eight banks and the four slices.
      - area (um2)
    * - ``fakeram7_64x256``
      - 33.25 x 46.8
-     - 18
-     - 28,010
+     - 6
+     - 9,337
    * - ``fakeregfile_128x64``
      - 8.36 x 33.6
-     - 6
-     - 1,685
+     - 2
+     - 562
    * - ``fakeram7_256x256``
      - 33.25 x 84
      - 8
      - 22,344
 
 The slice's core is sized for 63% utilization, counting standard cells, taps and macros over the core
-area. The plan of 69,000 cells (about 10,000 um2 of cells and taps) gives a core of about 63,000 um2
-and a die of about 252 um. The first released slice RTL synthesizes to more than twice that:
+area. The plan of 69,000 cells at six lanes gives a die of about 252 um. The slice RTL at ``LANES = 2``
+synthesizes to 111,405 cells, of which 29,643 are registers, and holds six table SRAMs and two FIFOs:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - standard cells at synthesis (139,322 cells, 35,551 registers)
-     - 19,927
-   * - scan flip-flops in place of plain ones (35,551 x 0.073)
-     - 2,592
+   * - standard cells at synthesis
+     - 16,706
+   * - scan flip-flops in place of plain ones (29,643 x 0.073)
+     - 2,164
    * - taps
-     - 350
-   * - macros
-     - 29,695
+     - 193
+   * - 6 x ``fakeram7_64x256`` and 2 x ``fakeregfile_128x64``
+     - 9,898
    * - total
-     - 52,564
+     - 28,961
    * - core at 63%
-     - 83,435
+     - 45,970
 
-The core is therefore 288.96 um square, and the die is 293.28 um square with a core margin of 2.16 um
-(eight rows). The die side is a whole number of M4 pitches (0.048 um), so that a copy mirrored upside
-down keeps its M4 pins on the top's tracks. The macros need 5 x 46.8 um of the core's height (three
-table rows on the west edge, two on the north edge) and six table widths with three pin-access
-channels across it, which leaves channels of 28.4 um.
+The core is therefore 214.4 um square. The die was set at 218.592 um square (4,554 M4 pitches of
+0.048 um) from a first netlist 40 um2 smaller, with a core margin of 2.16 um (eight rows), which gives a
+core of 214.272 um and 63.1% utilization. The
+die side is a whole number of M4 pitches, so that a copy mirrored upside down keeps its M4 pins on the
+top's tracks. Every table is mirrored so that its pins face east. One lane's three tables stand on the
+west edge, one above the other, and take 3 x 49.68 um of the core's height. The other lane's three
+stand side by side along the north edge, 20 um above the west stack, each with a pin channel of
+(214.272 - 3 x 33.25) / 4 = 28.4 um in front of it. Each FIFO stands halfway between its lane's tables
+and the block input pins, with its pins facing east.
 
-The top's die follows from the slices in its corners. A core margin of 4.5 um and 12 um channels
-between the north and south slices give a height of 2 x 293.28 + 12 + 2 x 4.5 = 607.56 um. A centre
-column of 167 um holds the two bank columns (2 x 33.25 um), a 10 um channel beside each slice and the
-crossbar between the banks, which gives a width of 2 x 293.28 + 167 + 2 x 4.5 = 762.56 um. At the
-planned slice size the same sums give the plan's 680 x 525 um.
+The top's die follows from the slices in its corners. A core margin of 4.5 um and a 12 um channel
+between the north and south slices give a height of 2 x 218.592 + 12 + 2 x 4.5 = 458.184 um. A centre
+column of 160 um holds the two bank columns (2 x 33.25 um), a 10 um channel beside each slice and the
+crossbar between the banks, which gives a width of 2 x 218.592 + 160 + 2 x 4.5 = 606.184 um.
 
 Slice port budgets
 ------------------

@@ -16,11 +16,11 @@ export FLOW_SCAN_FREE = 1
 export FLOW_SDC = $(SDC_FILE)
 
 # floorplan: the slice's die side, derived in the budgets document, a whole number of M4 pitches
-SLICE_SIZE = 293.28
+SLICE_SIZE = 218.592
 SLICE_MARGIN = 2.16
 TOP_MARGIN = 4.5
 TOP_CHANNEL = 12
-TOP_COLUMN = 167
+TOP_COLUMN = 160
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export FLOW_PIN_EDGE_KEEPOUT = 3

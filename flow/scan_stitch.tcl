@@ -93,6 +93,19 @@ foreach inst [$block getInsts] {
 }
 set blocks [lsort -dictionary $blocks]
 
+# a lockup latch, open while the clock is low, holds each hop between levels for half a cycle, so
+# that skew between the top's tree and a block's inner tree can't break hold in shift
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set lockup_clock [[$block findBTerm core_clk] getNet]
+proc lockup {block master clock name input} {
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm D] connect $input
+  [$latch findITerm CLK] connect $clock
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
 set total [llength $order]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
@@ -122,7 +135,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set old [$input getNet]
     $input disconnect
     release $old
-    $input connect $tail
+    $input connect [lockup $block $lockup_master $lockup_clock "scan_lockup_${chain}_$name" $tail]
     set output [$inst findITerm "scan_out\[$chain\]"]
     set tail [$output getNet]
     if {$tail eq "NULL" || [llength [$tail getITerms]] > 1 || [llength [$tail getBTerms]]} {
@@ -135,6 +148,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
+  if {[llength $blocks]} {
+    set tail [lockup $block $lockup_master $lockup_clock "scan_lockup_${chain}_out" $tail]
+  }
+
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   if {$old ne "NULL"} {
@@ -145,5 +162,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     error "scan chain $chain ends on a net that already drives a port"
   }
   $port connect $tail
-  puts "scan: chain $chain holds [llength $segment] flip-flops and [llength $blocks] block segments"
+  puts "scan: chain $chain holds [llength $segment] flip-flops, [llength $blocks] block segments and [expr {[llength $blocks] ? [llength $blocks] + 1 : 0}] lockup latches"
 }
+global_connect

@@ -275,6 +275,9 @@ proc next_link {net chain depth inversions} {
       if {$pin eq "SI" || $pin eq "scan_in\[$chain\]"} {
         return [list $pin [$iterm getInst]]
       }
+      if {$pin eq "D" && [string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+        return [list latch [$iterm getInst]]
+      }
     }
   }
   if {$depth < 8} {
@@ -303,14 +306,18 @@ verdict scan:enable [expr {$loose == 0}] "$loose scan flip-flops off scan_en"
 set seen {}
 set lengths {}
 set broken {}
+set bare_hops 0
 for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set ended 0
   set last ""
+  set latched 0
+  set in_block 0
   for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
     lassign [next_link $net $chain 0 0] kind inst
     if {$kind eq "port"} {
+      incr bare_hops [expr {$in_block && !$latched}]
       set ended 1
       break
     } elseif {$kind eq "SI"} {
@@ -318,8 +325,16 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
       incr length
       set last [$inst getName]
       set net [[$inst findITerm QN] getNet]
+      set latched 0
+      set in_block 0
+    } elseif {$kind eq "latch"} {
+      set net [[$inst findITerm Q] getNet]
+      set latched 1
     } elseif {$kind ne ""} {
+      incr bare_hops [expr {!$latched}]
       set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+      set latched 0
+      set in_block 1
     } else {
       break
     }
@@ -335,6 +350,7 @@ set twice [llength [dict filter $seen value {[2-9]*}]]
 set missing [expr {[llength $scan_flops] - [dict size $seen]}]
 verdict scan:chains [expr {[llength $broken] == 0 && $twice == 0 && $missing == 0}] \
   "broken: [expr {[llength $broken] ? $broken : {none}}], flip-flops off the chains $missing, on two $twice"
+verdict scan:lockup [expr {$bare_hops == 0}] "$bare_hops hops between levels without a lockup latch"
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 verdict scan:balance [expr {$spread <= 2}] "own flip-flops per chain [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 

@@ -28,45 +28,33 @@ set step 2.16
 proc snap {value origin grid} {
   expr {$origin + floor(($value - $origin) / $grid + 1e-6) * $grid}
 }
-
-# six table columns: pairs face each other across a channel, back-to-back pairs stand one step apart
-set channel [expr {($x1 - $x0 - 6 * $table_width - 2 * $step) / 3.0}]
-set column_x {}
-set x $x0
-for {set column 0} {$column < 6} {incr column} {
-  lappend column_x [snap $x $x0 $site]
-  set x [expr {$x + $table_width + ($column % 2 == 0 ? $channel : $step)}]
-}
 set pitch [expr {ceil(($table_height + $step) / $step - 1e-6) * $step}]
 
-# table slots of three: two west columns of three, and two north rows of two groups of three
-set top_row [snap [expr {$y1 - $table_height}] 0 $step]
-set north_rows [list [expr {$top_row - $pitch}] $top_row]
+# every table is mirrored so that its pins face east, toward the lane logic and the ports
+set north_y [snap [expr {$y1 - $table_height}] 0 $step]
+set stacks [expr {int(($north_y - $y0 + $step) / (3 * $pitch))}]
+set channel [expr {($x1 - $x0 - 3 * $table_width) / 3.0}]
 set slots {}
-foreach column {0 1} {
+
+# west edge: stacks of three tables, one above the other
+for {set stack 0} {$stack < $stacks} {incr stack} {
   set slot {}
   foreach level {0 1 2} {
-    lappend slot [list [lindex $column_x $column] [expr {$y0 + $level * $pitch}] [expr {$column % 2 ? "R0" : "MY"}]]
+    lappend slot [list $x0 [expr {$y0 + (3 * $stack + $level) * $pitch}]]
   }
   lappend slots $slot
 }
-foreach y $north_rows {
-  foreach group {{0 1 2} {3 4 5}} {
-    set slot {}
-    foreach column $group {
-      lappend slot [list [lindex $column_x $column] $y [expr {$column % 2 ? "R0" : "MY"}]]
-    }
-    lappend slots $slot
-  }
-}
 
-# the pins take the lower half of the east edge
+# north edge: three tables side by side, each pin edge facing an equal channel that opens south
+set slot {}
+for {set column 0} {$column < 3} {incr column} {
+  lappend slot [list [snap [expr {$x0 + $column * ($table_width + $channel)}] $x0 $site] $north_y]
+}
+lappend slots $slot
+
+# the block input pins sit above the reference pins at the foot of the east edge
 set port_x $x1
-set port_y [expr {($y0 + $y1) / 4.0}]
-
-proc distance {ax ay bx by} {
-  expr {hypot($ax - $bx, $ay - $by)}
-}
+set port_y [expr {$y0 + ($y1 - $y0) / 8.0}]
 
 # lane 0 (quality scores, the busiest) takes the slot nearest the block ports, and so on
 set ranked {}
@@ -77,36 +65,36 @@ foreach slot $slots {
     set cx [expr {$cx + [lindex $place 0] + $table_width / 2.0}]
     set cy [expr {$cy + [lindex $place 1] + $table_height / 2.0}]
   }
-  lappend ranked [list [distance [expr {$cx / 3}] [expr {$cy / 3}] $port_x $port_y] $slot [expr {$cx / 3}] [expr {$cy / 3}]]
+  set cx [expr {$cx / 3}]
+  set cy [expr {$cy / 3}]
+  lappend ranked [list [expr {hypot($cx - $port_x, $cy - $port_y)}] $slot $cx $cy]
 }
 set ranked [lsort -real -index 0 $ranked]
 if {$lanes > [llength $ranked]} {
   error "$lanes lanes need more table slots than the [llength $ranked] of this floorplan"
 }
 
-set lane_centres {}
+# the FIFO's pins are 24 nm squares on its edge, 24 nm from the ends of its own M4 rails: with the
+# edge 2 or 8 nm past an M5 track the router left some 300 spacing markers at the pins, with 20 nm none
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_offset [expr {double([lindex [$m5_grid getGridX] 0]) / $dbu}]
+set m5_pitch [expr {double([lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]) / $dbu}]
+
+# each FIFO halfway between the centre of its lane's tables and the block input, pins east
 for {set lane 0} {$lane < $lanes} {incr lane} {
   lassign [lindex $ranked $lane] -> slot cx cy
   foreach place $slot name [lrange $tables [expr {3 * $lane}] [expr {3 * $lane + 2}]] {
-    lassign $place x y orientation
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    place_macro -macro_name $name -location $place -orientation MY
   }
-  lappend lane_centres [list $cx $cy]
-}
-
-# FIFO sites: one row under the north tables, pins east toward the block input
-set fifo_y [snap [expr {[lindex $north_rows 0] - $step - $fifo_height}] 0 $step]
-set fifo_first [expr {[lindex $column_x 1] + $table_width + $channel}]
-set fifo_last [expr {$x1 - $fifo_width - $channel}]
-set fifo_sites {}
-for {set site_index 0} {$site_index < 6} {incr site_index} {
-  lappend fifo_sites [snap [expr {$fifo_first + $site_index * ($fifo_last - $fifo_first) / 5.0}] $x0 $site]
-}
-
-# FIFOs take the sites in the order of their lanes across the die, so that no two lanes' wires cross
-set by_x [lsort -real -index 1 [lmap lane [lsearch -all $lane_centres *] {list $lane [lindex $lane_centres $lane 0]}]]
-foreach entry $by_x fx [lrange $fifo_sites 0 [expr {$lanes - 1}]] {
-  place_macro -macro_name [lindex $fifos [lindex $entry 0]] -location [list $fx $fifo_y] -orientation MY
+  set fx [snap [expr {($cx + $port_x) / 2.0 - $fifo_width / 2.0}] $x0 $site]
+  for {set steps 0} {abs(fmod($fx + $fifo_width - $m5_offset, $m5_pitch) - 0.020) > 0.003} {incr steps} {
+    if {$steps == 8} {
+      error "no site near [format %.3f $fx] um puts the FIFO's pin edge 20 nm past an M5 track"
+    }
+    set fx [expr {$fx + $site}]
+  }
+  set fy [snap [expr {($cy + $port_y) / 2.0 - $fifo_height / 2.0}] 0 $step]
+  place_macro -macro_name [lindex $fifos $lane] -location [list $fx $fy] -orientation MY
 }
 
 # halos: the rows are cut 2 um round every macro, and a pin edge keeps a wider strip free of cells in

@@ -80,3 +80,39 @@ foreach inst [$block getInsts] {
   }
   $strip setSoft
 }
+
+# the ingress credit outputs have 590 ps from their registers to the west pins, too little for the
+# 250 um from the centre column: their registers, and the inverters after them, are held at the west
+# end of the channel between the slices
+set channel_low [expr {[[$block findInst [lindex $slices 2]] getBBox] yMax}]
+set channel_high [expr {[[$block findInst [lindex $slices 0]] getBBox] yMin}]
+set margin [expr {round(($halo + 0.5) * $dbu)}]
+set credit_region [odb::dbRegion_create $block ingress_credit]
+odb::dbBox_create $credit_region [$core xMin] [expr {$channel_low + $margin}] \
+  [expr {[$core xMin] + round(30 * $dbu)}] [expr {$channel_high - $margin}]
+set credit_group [odb::dbGroup_create $credit_region ingress_credit]
+set held 0
+foreach bterm [$block getBTerms] {
+  if {![string match ing_credit_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || !([[$driver getMaster] isSequential] || [regexp {^(INV|BUF)} [[$driver getMaster] getName]])} {
+      break
+    }
+    $credit_group addInst $driver
+    incr held
+    if {[[$driver getMaster] isSequential]} {
+      break
+    }
+    set net [[lindex [lmap iterm [$driver getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}] 0] getNet]
+  }
+}
+puts "floorplan: $held cells of the ingress credit outputs held at the west edge"
