@@ -430,14 +430,18 @@ def verify_clean(case, records):
     check(all(taken[index] == len(records[index]) for index in records), f"{case.name}: records left over")
 
 
+# SLICE_LANES of the RTL package
+LANES = 2
+
+
 def write_all(names, out, lanes, quiet=False):
     for make in SLICE_CASES + TOP_CASES:
         if names and make.__name__ not in names:
             continue
         case = make()
-        command = "model/gen_cases.py" + (f" --lanes {lanes}" if lanes != 6 else "") + f" {case.name}"
+        command = "model/gen_cases.py" + (f" --lanes {lanes}" if lanes != LANES else "") + f" {case.name}"
         beats, records, errors, words, bad_pages = case.build(lanes)
-        if lanes == 6:
+        if lanes == LANES:
             for slice_index, found in errors.items():
                 wanted = case.slice_errors(slice_index)
                 check(found == wanted, f"{case.name}: slice {slice_index} ends {found}, expected {wanted}")
@@ -457,13 +461,13 @@ def write_all(names, out, lanes, quiet=False):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=6)
+    parser.add_argument("--lanes", type=int, default=LANES)
     parser.add_argument("--out")
     parser.add_argument("cases", nargs="*")
     options = parser.parse_args()
-    # the committed cases are for the default lane count
-    if options.lanes != 6 and not options.out:
-        parser.error("--lanes other than 6 needs --out")
+    # the committed cases are for the design's lane count
+    if options.lanes != LANES and not options.out:
+        parser.error(f"--lanes other than {LANES} needs --out")
     write_all(options.cases, options.out or CASES_DIR, options.lanes)
 
 
