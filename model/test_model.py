@@ -340,7 +340,7 @@ class CasesTest(unittest.TestCase):
 
     def test_committed_cases_are_current(self):
         with tempfile.TemporaryDirectory() as folder:
-            gen_cases.write_all([], folder, 6, quiet=True)
+            gen_cases.write_all([], folder, gen_cases.LANES, quiet=True)
             committed = os.path.join(HERE, "..", "tests", "cases")
             for name in sorted(os.listdir(folder)):
                 for file_name in sorted(os.listdir(os.path.join(folder, name))):
