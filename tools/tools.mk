@@ -11,3 +11,10 @@ LAYOUT_SHELL = $(LAYOUT_EXE) -no_init -threads 4 -exit
 # simulation and equivalence
 SIMULATE = poppy sim
 PROVE = eqcheck --config
+
+# the design tools must be on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
