@@ -137,3 +137,12 @@ clean:
 
 .SECONDARY:
 FORCE:
+
+# a stage's layout as DEF, which sign-off reads (make def-crd_slice STAGE=3_place)
+def-%:
+	LAYOUT_DB=$(call results,$*)/$(STAGE).odb LAYOUT_DEF=$(BUILD)/$*/$(STAGE).def $(LAYOUT_SHELL) scripts/write_def.tcl
+
+# every check of the project, as CI runs it
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

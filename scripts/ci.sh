@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# every check of the project, the layout at full size beside the verification; prints "N passed, N failed"
+set -u
+cd "$(dirname "$0")/.."
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+threads=${THREADS:-4}
+results="$out/results.txt"
+: > "$results"
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "pass $name $((SECONDS - start)) s" >> "$results"
+  else
+    echo "FAIL $name $((SECONDS - start)) s (log $out/$name.log)" >> "$results"
+    return 1
+  fi
+}
+
+# a sign-off run passes on its exit code, and only with a verdict line
+verdict() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log" 2>&1
+  local code=$?
+  grep -E "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log" | tail -n 1
+  [ $code -eq 0 ] && grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log"
+}
+
+# the checks of a level's layout, beside the next level's flow
+layout_checks() {
+  local level=$1
+  step "$level-check-place" make check-"$level" STAGE=3_place THREADS="$threads"
+  step "$level-check-final" make check-"$level" STAGE=6_final THREADS="$threads"
+  step "$level-report" make report-"$level" STAGE=6_final THREADS="$threads" &&
+    step "$level-gate" python3 scripts/flow_gate.py "$level"
+  step "$level-place-def" make def-"$level" STAGE=3_place &&
+    step "$level-early" verdict "$out/$level-early.signoff" signoff/"$level".toml \
+      --early "build/$level/3_place.def" --out "$out/early_$level"
+}
+
+layout() {
+  if ! step crd_slice-gds make gds-crd_slice THREADS="$threads"; then
+    echo "FAIL crd_slice-checks not run, no layout" >> "$results"
+    echo "FAIL crd_top-layout not run, no slice layout" >> "$results"
+    return 1
+  fi
+  layout_checks crd_slice &
+  if step slice-views make abstract THREADS="$threads" && step crd_top-gds make gds-crd_top THREADS="$threads"; then
+    layout_checks crd_top
+  else
+    echo "FAIL crd_top-checks not run, no top layout" >> "$results"
+  fi
+  wait
+}
+
+verification() {
+  step model python3 -m unittest discover -s model -p 'test_*.py'
+  for level in crd_slice crd_top; do
+    step "$level-bench" verdict "$out/$level-bench.signoff" signoff/"$level".toml \
+      --only lock,design,bench,mutants --out "$out/bench_$level"
+  done
+}
+
+layout &
+verification &
+wait
+
+cat "$results"
+passed=$(grep -c '^pass' "$results")
+failed=$(grep -c '^FAIL' "$results")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
