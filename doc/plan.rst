@@ -16,23 +16,28 @@ interface); this document gives the structure behind them.
    * - level
      - module
      - instances
-     - own cells (estimate)
+     - own cells (planned)
+     - own cells (synthesized)
      - macros
    * - top
      - ``crd_top``
      - 1
      - 28,000
+     - 46,364
      - 8 x ``fakeram7_256x256``
    * - slice
      - ``crd_slice``
      - ``u_slice0`` to ``u_slice3``
      - 69,000
-     - 18 x ``fakeram7_64x256``, 6 x ``fakeregfile_128x64``
+     - 111,405
+     - 6 x ``fakeram7_64x256``, 2 x ``fakeregfile_128x64``
 
-The slice parameter ``LANES`` (default 6, accepted 2 to 7) sets the number of
-rANS lanes. Each lane owns three ``fakeram7_64x256`` (its table) and one
-``fakeregfile_128x64`` (its FIFO). The slice is instantiated without a
-parameter override.
+The slice parameter ``LANES`` (accepted 2 to 7) sets the number of rANS
+lanes. Each lane owns three ``fakeram7_64x256`` (its table) and one
+``fakeregfile_128x64`` (its FIFO). ``LANES`` is 2, set from the first
+synthesis as the count nearest the planned 69,000 cells (2 lanes gave
+111,276 cells, 7 lanes 147,113). The subsystem therefore holds 40 SRAM
+macros. The slice is instantiated without a parameter override.
 
 Decoding
 --------
@@ -55,9 +60,9 @@ Lanes and series
    decoded, but its stream uses the lane's FIFO like the others. The lane
    FIFO (128 words of 64 bits) is split into equal regions, one for each
    stream of the lane, of ``128 / P`` words, where ``P`` is the number of the
-   lane's streams rounded up to a power of two. At ``LANES = 6`` lane 0 has
-   one region of 128 words, lanes 1 to 3 three regions of 32 words and lanes
-   4 and 5 two regions of 64 words. A stream's initial credits are its
+   lane's streams rounded up to a power of two. At ``LANES = 2`` lane 0 has
+   one region of 128 words and lane 1 sixteen regions of 8 words, of which
+   13 are used. A stream's initial credits are its
    region's words divided by two.
 
 Table rows
@@ -122,12 +127,12 @@ Errors
    record. The trailer follows with the container slice's status.
 
 Throughput
-   With six lanes, lane 0 decodes the 150 quality scores of a read in 150
-   cycles, and the other series need far fewer symbols a read on lanes 1 to
-   5. The packer takes one quality score a cycle, so a slice emits one
-   150-base read every 160 cycles or less. With fewer lanes the other
-   series fold onto lanes 1 to ``LANES-1``, and the interval grows once a
-   lane has more than 160 symbols a read.
+   Lane 0 decodes the 150 quality scores of a read in 150 cycles, and lane
+   1 decodes the other series, which need far fewer symbols a read. The
+   packer takes one quality score a cycle, so a slice emits one 150-base
+   read every 160 cycles or less. With more lanes the other series spread
+   over lanes 1 to ``LANES-1``. The interval grows once a lane has more
+   than 160 symbols a read.
 
 Clocks, modes and resets
 ------------------------
@@ -224,7 +229,7 @@ Uncontended latency, with the word loaded, is 7 cycles for every bank.
 Floorplan
 ---------
 
-The top die is about 680 by 525 um. The slices sit in the four corners, and
+The top die is 606.184 by 458.184 um. The slices sit in the four corners, and
 a center column about 160 um wide runs from the south edge to the north edge
 between the west and the east slices. It holds the banks, the crossbar and
 the top logic. The banks form two columns of four, with their pin edges
@@ -281,20 +286,21 @@ Slice outline
 
    * - item
      - area (um2)
-   * - 18 x ``fakeram7_64x256`` (33.25 x 46.8 um)
-     - 28,010
-   * - 6 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
-     - 1,685
-   * - 69,000 cells at about 0.15 um2
-     - 10,400
+   * - 6 x ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 9,337
+   * - 2 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 562
+   * - 111,405 synthesized cells, scan flip-flops and taps
+     - 19,063
    * - sum
-     - 40,095
+     - 28,961
    * - core at 63% utilization
-     - 63,640, about 252 x 252 um
+     - 45,970, about 214.4 x 214.4 um
 
-With 2 um halos the macros take 36,850 um2, so cells and halos fill 74% of
-that core. Utilization is (standard cells and taps + macros) / core area.
-The outline is fixed at RTL freeze from the synthesized cell count.
+The die is 218.592 um square with a 2.16 um core margin. Utilization is
+(standard cells and taps + macros) / core area. The outline is fixed at RTL
+freeze from the synthesized cell count. The derivation, and that of the top
+die, is in Frogfish-CRD slice budgets, section Floorplan.
 
 Layers and power
    Signals use M1 to M6 in the slice and M1 to M7 at the top. The slice
