@@ -142,6 +142,10 @@ FORCE:
 def-%:
 	LAYOUT_DB=$(call results,$*)/$(STAGE).odb LAYOUT_DEF=$(BUILD)/$*/$(STAGE).def $(LAYOUT_SHELL) scripts/write_def.tcl
 
+# signal nets left without wires on a routed stage (make unrouted-crd_slice STAGE=6_final)
+unrouted-%:
+	LAYOUT_DB=$(call results,$*)/$(STAGE).odb $(LAYOUT_SHELL) scripts/count_unrouted.tcl > $(BUILD)/$*/unrouted_$(STAGE).log
+
 # every check of the project, as CI runs it
 .PHONY: ci
 ci:

@@ -37,6 +37,7 @@ layout_checks() {
   step "$level-check-place" make check-"$level" STAGE=3_place THREADS="$threads"
   step "$level-check-final" make check-"$level" STAGE=6_final THREADS="$threads"
   step "$level-report" make report-"$level" STAGE=6_final THREADS="$threads" &&
+    step "$level-unrouted" make unrouted-"$level" STAGE=6_final &&
     step "$level-gate" python3 scripts/flow_gate.py "$level"
   step "$level-place-def" make def-"$level" STAGE=3_place &&
     step "$level-early" verdict "$out/$level-early.signoff" signoff/"$level".toml \

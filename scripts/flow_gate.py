@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds a level's routed layout to its gate: no routing or antenna violations, and no negative
-setup or hold slack unless a row of signoff/pending names it (key gate:LEVEL:setup or gate:LEVEL:hold)."""
+setup or hold slack unless a row of signoff/pending names it (key gate-LEVEL-setup or gate-LEVEL-hold),
+and no signal net without wires."""
 import json
 import re
 import sys
@@ -32,7 +33,8 @@ def listed(key):
 
 route = logs / "5_2_route.json"
 report = logs / "report_6_final.log"
-for needed in (route, report):
+unrouted = root / level / "unrouted_6_final.log"
+for needed in (route, report, unrouted):
     if not needed.exists():
         failures.append(f"{needed}: missing")
 if failures:
@@ -60,8 +62,18 @@ for name, key in (("wns_slow", "setup"), ("whs_fast", "hold")):
     if value is None:
         continue
     print(f"{name} {value:.1f} ps")
-    if value < 0 and not listed(f"gate:{level}:{key}"):
-        failures.append(f"{name} {value:.1f} ps, not listed as gate:{level}:{key}")
+    if value < 0 and not listed(f"gate-{level}-{key}"):
+        failures.append(f"{name} {value:.1f} ps, not listed as gate-{level}-{key}")
+
+wires = unrouted.read_text()
+for name in ("routed_nets", "unrouted_nets"):
+    value = figure(wires, name)
+    if value is not None:
+        print(f"{name} {value:.0f}")
+        if name == "unrouted_nets" and value:
+            failures.append(f"signal nets without wires: {value:.0f}")
+        if name == "routed_nets" and not value:
+            failures.append("no routed nets")
 
 print("\n".join(failures))
 print(f"gate {level}: {'FAIL' if failures else 'PASS'}")
