@@ -146,6 +146,19 @@ def-%:
 unrouted-%:
 	LAYOUT_DB=$(call results,$*)/$(STAGE).odb $(LAYOUT_SHELL) scripts/count_unrouted.tcl > $(BUILD)/$*/unrouted_$(STAGE).log
 
+# hand-off views of a routed level: GDS, LEF, Liberty for each corner, netlist, SPEF and constraints
+# (make handoff-crd_top); each corner's view is written in a session of its own
+HANDOFF := $(BUILD)/handoff
+handoff-%: $(BUILD)/%/gds.done
+	mkdir -p $(HANDOFF)/$*
+	for corner in $(CORNER_VIEWS); do \
+	  $(call orfs,$*) ABSTRACT_SOURCE=6_final CORNERS=$$corner FLOW_VIEWS=1 \
+	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
+	  cp $(call results,$*)/$*_$$corner.lib $(HANDOFF)/$*/ || exit 1; \
+	done
+	cp $(addprefix $(call results,$*)/,$*.lef 6_final.gds 6_final.v 6_final.spef) $(HANDOFF)/$*/
+	cp constraints/$*_func.sdc constraints/$*_shift.sdc $(HANDOFF)/$*/
+
 # every check of the project, as CI runs it
 .PHONY: ci
 ci:
