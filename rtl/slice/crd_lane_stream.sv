@@ -163,9 +163,14 @@ module crd_lane_stream #(
     end
   end
 
+  // the word is written through a decoded index, because a variable
+  // part-select target reaches gate-level simulation as a partly
+  // out-of-range select, which Verilator reads as zero
   always_ff @(posedge clk) begin
-    if (fetch_pending) begin
-      ring[8*tail +: 8] <= fetch_data;
+    for (int word = 0; word < 4; word++) begin
+      if (fetch_pending && (tail == 2'(word))) begin
+        ring[8*word +: 8] <= fetch_data;
+      end
     end
   end
 

@@ -107,9 +107,14 @@ module crd_packer (
   assign take = collecting && quality_valid && !quality_error && ring_room && (!take_last || !pending_full);
   assign quality_ready = take || quality_bad;
 
+  // decoded index for the same reason as the lane stream's byte window
   always_comb begin
     merged = assembly;
-    merged[8 * filled +: 8] = quality_data;
+    for (int position = 0; position < 8; position++) begin
+      if (filled == 3'(position)) begin
+        merged[8 * position +: 8] = quality_data;
+      end
+    end
   end
 
   assign ring_push = take && (filled == 3'd7 || take_last);
