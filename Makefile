@@ -58,7 +58,7 @@ $(BUILD)/%/place.done: $(BUILD)/%/floorplan.done FORCE
 	$(call orfs,$*) $(call held,$*,2_floorplan.odb 2_floorplan.sdc) place && $(done)
 
 $(BUILD)/%/cts.done: $(BUILD)/%/place.done FORCE
-	@$(call fresh,$<.key flow/pre_cts.tcl flow/post_cts.tcl); \
+	@$(call fresh,$<.key flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl); \
 	rm -f $(call results,$*)/[4-6]_* && \
 	$(call orfs,$*) $(call held,$*,3_place.odb 3_place.sdc) cts && $(done)
 
@@ -114,8 +114,9 @@ report-%:
 
 image-%:
 	LAYOUT_DB=$(call results,$*)/$(STAGE).odb LAYOUT_DEF=$(BUILD)/$*/$(STAGE).def $(LAYOUT_SHELL) scripts/write_def.tcl
-	LAYOUT_LEFS="$(LEFS_$*)" LAYOUT_DEF=$(BUILD)/$*/$(STAGE).def LAYOUT_IMAGE=$(BUILD)/$*/$(STAGE).png \
+	LAYOUT_LEFS="$(LEFS_$*)" LAYOUT_DEF=$(BUILD)/$*/$(STAGE).def LAYOUT_IMAGE=$(BUILD)/$*/$(STAGE)_full.png LAYOUT_WIDTH=$(or $(DRAW_WIDTH),1800) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
+	python3 scripts/shrink_image.py $(BUILD)/$*/$(STAGE)_full.png $(BUILD)/$*/$(STAGE).png 900
 
 # one command a stage and level: make synth-crd_slice, place-crd_top, ...
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
@@ -159,7 +160,23 @@ handoff-%: $(BUILD)/%/gds.done
 	cp $(addprefix $(call results,$*)/,$*.lef 6_final.gds 6_final.v 6_final.spef) $(HANDOFF)/$*/
 	cp constraints/$*_func.sdc constraints/$*_shift.sdc $(HANDOFF)/$*/
 
+# flat timing of the routed top with the slices' routed netlists and parasitics, at both corners and in
+# both modes, one session each (make flat-timing)
+flat-timing:
+	for corner in slow fast; do for mode in func shift; do \
+	  $(call orfs,crd_top) run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$${corner}_$${mode} \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$(CURDIR)/constraints/crd_top_$$mode.sdc \
+	    FLAT_TOP_NETLIST=$(call results,crd_top)/6_final.v FLAT_TOP_SPEF=$(call results,crd_top)/6_final.spef \
+	    FLAT_SLICE_NETLIST=$(call results,crd_slice)/6_final.v FLAT_SLICE_SPEF=$(call results,crd_slice)/6_final.spef \
+	    FLAT_SLICE_LIBS="$(MACROS_crd_slice)" || exit 1; \
+	  grep -q "^flat timing: done" $(call logs,crd_top)/flat_$${corner}_$${mode}.log || exit 1; \
+	done; done
+
+# the reference read's seven cycles, from every bank to every slice, in flat timing
+ref-latency: flat-timing
+	python3 scripts/ref_latency.py $(call logs,crd_top)
+
 # every check of the project, as CI runs it
-.PHONY: ci
+.PHONY: ci flat-timing ref-latency
 ci:
 	THREADS=$(THREADS) scripts/ci.sh

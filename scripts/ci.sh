@@ -52,7 +52,8 @@ layout() {
   fi
   layout_checks crd_slice &
   if step slice-views make abstract THREADS="$threads" && step crd_top-gds make gds-crd_top THREADS="$threads"; then
-    layout_checks crd_top
+    layout_checks crd_top &
+    step flat-timing make ref-latency THREADS="$threads"
   else
     echo "FAIL crd_top-checks not run, no top layout" >> "$results"
   fi
