@@ -65,6 +65,20 @@ module crd_lane #(
     return on_lane(series) && (series != 0);
   endfunction
 
+  // round robin order: with last granted, AHEAD[last][s] marks the streams
+  // or series served before s in the next round
+  function automatic logic [13:0][13:0][13:0] ahead_table();
+    for (int last = 0; last < 14; last++) begin
+      for (int s = 0; s < 14; s++) begin
+        for (int t = 0; t < 14; t++) begin
+          ahead_table[last][s][t] = ((t - last + 13) % 14) < ((s - last + 13) % 14);
+        end
+      end
+    end
+  endfunction
+
+  localparam logic [13:0][13:0][13:0] AHEAD = ahead_table();
+
   // stream readers
   logic [13:0]        fetch_request;
   logic [13:0][6:0]   fetch_address;
@@ -148,28 +162,31 @@ module crd_lane #(
   end
 
   // fifo read port, round robin over the streams
-  logic [3:0] fetch_last;
-  logic [3:0] fetch_choice;
-  logic       fetch_any;
+  // the order of the next round is registered, so a grant is one level
+  // behind the requests, and it selects the address without an encoder
+  logic [13:0][13:0] fetch_ahead;
+  logic              fetch_any;
+  logic [6:0]        fetch_read_address;
+
+  assign fetch_any = |fetch_request;
 
   always_comb begin
-    fetch_any = 1'b0;
-    fetch_choice = fetch_last;
-    for (int offset = 1; offset <= 14; offset++) begin
-      if (!fetch_any && fetch_request[(int'(fetch_last) + offset) % 14]) begin
-        fetch_any = 1'b1;
-        fetch_choice = 4'((int'(fetch_last) + offset) % 14);
-      end
+    fetch_read_address = 7'd0;
+    for (int s = 0; s < 14; s++) begin
+      fetch_grant[s] = fetch_request[s] && ((fetch_request & fetch_ahead[s]) == 14'd0);
+      fetch_read_address = fetch_read_address | ({7{fetch_grant[s]}} & fetch_address[s]);
     end
-    fetch_grant = 14'd0;
-    fetch_grant[fetch_choice] = fetch_any;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_last <= 4'd0;
-    end else if (fetch_any) begin
-      fetch_last <= fetch_choice;
+      fetch_ahead <= AHEAD[0];
+    end else begin
+      for (int s = 0; s < 14; s++) begin
+        if (fetch_grant[s]) begin
+          fetch_ahead <= AHEAD[s];
+        end
+      end
     end
   end
 
@@ -179,7 +196,7 @@ module crd_lane #(
     .write_address (fifo_write_address),
     .write_data    (fifo_write_data),
     .read_enable   (fetch_any),
-    .read_address  (fetch_address[fetch_choice]),
+    .read_address  (fetch_read_address),
     .read_data     (fifo_read_data)
   );
 
@@ -197,16 +214,15 @@ module crd_lane #(
   logic [13:0][3:0][31:0]  states;
   logic [13:0][1:0]        next_state;
   logic [13:0][1:0]        wide_wait;
-  logic [13:0][63:0][7:0]  symbol_map;
+  logic [13:0][7:0]        symbol_pick;
   logic [13:0]             buffer_valid;
   logic [13:0][7:0]        buffer_data;
-  logic [13:0][2:0]        in_flight;
   logic [13:0]             eligible;
   logic [13:0][5:0]        upcoming_row;
   logic [13:0][1:0]        upcoming_wide_row;
 
-  // pipeline registers: p1 table read, p2 compare, p3 frequency, p4 multiply,
-  // p5 add and renormalize
+  // pipeline registers: p1 table read, p2 compare, p3 select and frequency,
+  // p4 multiply, p5 add and renormalize
   logic        issue_valid;
   logic [3:0]  issue_series;
   logic [13:0] issue_grant;
@@ -227,24 +243,33 @@ module crd_lane #(
   logic [11:0] p2_first_start;
   logic [12:0] p2_row_end;
   logic [767:0] p2_row;
+  logic [63:1]  p2_used;
 
   logic        p3_valid;
   logic [3:0]  p3_series;
   logic [1:0]  p3_state;
   logic [1:0]  p3_wide_row;
+  logic [63:0] p3_selected;
+  logic [63:0] p3_pick;
+  logic [767:0] p3_row;
+  logic [63:1] p3_used;
+  logic [11:0] p3_first_start;
+  logic [12:0] p3_row_end;
+  logic [31:0] p3_x;
+  logic        p3_no_table;
   logic [5:0]  p3_slot;
   logic [11:0] p3_start;
   logic [12:0] p3_end;
-  logic [31:0] p3_x;
-  logic        p3_no_table;
 
   logic        p4_valid;
   logic [3:0]  p4_series;
   logic [1:0]  p4_state;
   logic [12:0] p4_frequency;
-  logic [31:0] p4_x;
-  logic [11:0] p4_start;
-  logic [7:0]  p4_symbol;
+  logic [31:12] p4_x;
+  logic [12:0] p4_offset;
+  logic [5:0]  p4_slot;
+  logic [1:0]  p4_wide_row;
+  logic        p4_wide;
   logic        p4_no_table;
 
   logic        p5_valid;
@@ -255,10 +280,7 @@ module crd_lane #(
   logic [7:0]  p5_symbol;
   logic        p5_no_table;
 
-  logic [5:0]  compare_slot;
-  logic [11:0] compare_start;
-  logic [12:0] compare_end;
-  logic        compare_no_table;
+  logic [63:0] compare_selected;
 
   // add and renormalize
   logic [32:0] sum;
@@ -289,21 +311,15 @@ module crd_lane #(
       localparam int DEPTH = (s == 13) ? 16 : 8;
 
       logic       mine_issue;
-      logic       mine_p2;
+      logic       mine_p3;
       logic       mine_p5;
       logic       push;
       logic       complete;
 
       assign mine_issue = issue_grant[s];
-      assign mine_p2 = p2_valid && (p2_series == 4'(s));
+      assign mine_p3 = p3_valid && (p3_series == 4'(s));
       assign mine_p5 = p5_live && (p5_series == 4'(s));
       assign push = mine_p5 && !breach;
-
-      assign in_flight[s] = 3'(p1_valid && (p1_series == 4'(s)))
-                          + 3'(p2_valid && (p2_series == 4'(s)))
-                          + 3'(p3_valid && (p3_series == 4'(s)))
-                          + 3'(p4_valid && (p4_series == 4'(s)))
-                          + 3'(p5_valid && (p5_series == 4'(s)));
 
       // the issue stage sees only registered terms: symbols still to issue,
       // buffer room less the symbols in flight, and two bytes for each symbol
@@ -313,6 +329,7 @@ module crd_lane #(
       logic       bytes_ok;
       logic       pop;
       logic [2:0] in_flight_next;
+      logic       pipe_empty;
 
       assign pop = symbol_ready[s] && buffer_valid[s] && offer;
       assign in_flight_next = 3'(p1_valid && (p1_series == 4'(s)))
@@ -324,7 +341,7 @@ module crd_lane #(
       assign eligible[s] = loaded[s] && decode_run && !abort && !failed[s] && more && (room != 5'd0)
                         && (bytes_ok || exhausted[s]) && (wide_wait[s] == 2'd0);
 
-      assign complete = loaded[s] && !more && (in_flight[s] == 3'd0);
+      assign complete = loaded[s] && !more && pipe_empty;
       assign finished[s] = decode_run && (failed[s] || complete);
       // bytes leave the window even on a breach, which ends the series anyway
       assign renormalize_pop[s] = mine_p5 ? byte_need : 2'd0;
@@ -340,6 +357,16 @@ module crd_lane #(
           room <= room + 5'(pop) - 5'(mine_issue);
         end
         bytes_ok <= (supply_next[s] >= {2'd0, in_flight_next, 1'b0} + 6'd2);
+      end
+
+      // no symbol of this series in the pipeline, registered from the
+      // stages of the cycle before to keep the count off the fetch path
+      always_ff @(posedge clk) begin
+        if (!rst_n || next_block) begin
+          pipe_empty <= 1'b1;
+        end else begin
+          pipe_empty <= (in_flight_next == 3'd0);
+        end
       end
 
       logic                 loaded_flag;
@@ -376,7 +403,8 @@ module crd_lane #(
           bound_values <= context_bounds;
           symbols_left <= context_raw_size;
           state_index <= 2'd0;
-          wait_count <= 2'd0;
+          // a wide series waits for its registered rows before the first issue
+          wait_count <= context_wide ? 2'd2 : 2'd0;
         end else begin
           if (mine_issue) begin
             symbols_left <= symbols_left - 32'd1;
@@ -425,8 +453,23 @@ module crd_lane #(
             if (mine_p5 && (p5_state == 2'(k))) begin
               state_values[k] <= renormalized;
             end
-            if (mine_p2 && (p2_state == 2'(k)) && order1_flag) begin
-              slot_values[k] <= compare_slot;
+            if (mine_p3 && (p3_state == 2'(k)) && order1_flag) begin
+              slot_values[k] <= p3_slot;
+            end
+          end
+        end
+      end
+
+      // wide row of every state, registered; a wide series issues at most
+      // every fourth cycle, so a state has settled long before its row is read
+      logic [3:0][1:0] wide_rows;
+
+      for (genvar k = 0; k < 4; k++) begin : g_wide_row
+        always_ff @(posedge clk) begin
+          wide_rows[k] <= 2'd0;
+          for (int r = 0; r < 3; r++) begin
+            if ({1'b0, state_values[k][11:0]} >= bound_values[r]) begin
+              wide_rows[k] <= 2'(r + 1);
             end
           end
         end
@@ -442,16 +485,16 @@ module crd_lane #(
         logic [5:0] candidate_offset;
 
         assign candidate_state = state_index + 2'(c);
+        assign candidate_wide_row[c] = wide_rows[candidate_state];
 
         always_comb begin
-          candidate_wide_row[c] = 2'd0;
-          for (int r = 0; r < 3; r++) begin
-            if ({1'b0, state_values[candidate_state][11:0]} >= bound_values[r]) begin
-              candidate_wide_row[c] = 2'(r + 1);
-            end
-          end
           if (order1_flag) begin
-            candidate_offset = slot_values[candidate_state];
+            // the slot of the frequency stage is not yet written
+            if (mine_p3 && (p3_state == candidate_state)) begin
+              candidate_offset = p3_slot;
+            end else begin
+              candidate_offset = slot_values[candidate_state];
+            end
           end else if (wide_flag) begin
             candidate_offset = {4'd0, candidate_wide_row[c]};
           end else begin
@@ -496,7 +539,23 @@ module crd_lane #(
       assign states[s] = state_values;
       assign next_state[s] = state_index;
       assign wide_wait[s] = wait_count;
-      assign symbol_map[s] = map_entries;
+
+      // symbol of the selected slot, picked a stage ahead of the series
+      logic [7:0] picked;
+      logic [7:0] pick_next;
+
+      always_comb begin
+        pick_next = 8'd0;
+        for (int k = 0; k < 64; k++) begin
+          pick_next = pick_next | ({8{p3_pick[k]}} & map_entries[k]);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        picked <= pick_next;
+      end
+
+      assign symbol_pick[s] = picked;
 
       crd_lane_symbol_buffer #(
         .DEPTH (DEPTH)
@@ -526,12 +585,11 @@ module crd_lane #(
       assign states[s] = '0;
       assign next_state[s] = 2'd0;
       assign wide_wait[s] = 2'd0;
-      assign symbol_map[s] = '0;
+      assign symbol_pick[s] = 8'd0;
       assign upcoming_row[s] = 6'd0;
       assign upcoming_wide_row[s] = 2'd0;
       assign buffer_valid[s] = 1'b0;
       assign buffer_data[s] = 8'd0;
-      assign in_flight[s] = 3'd0;
       assign eligible[s] = 1'b0;
       assign finished[s] = 1'b0;
       assign renormalize_pop[s] = 2'd0;
@@ -541,44 +599,36 @@ module crd_lane #(
     end
   end
 
-  // issue, round robin over the eligible series
-  logic [3:0]  issue_last;
-  logic [13:0] after_last;
-  logic [13:0] eligible_after;
+  // issue, round robin over the eligible series, ordered like the fetches
+  logic [13:0][13:0] issue_ahead;
+  logic [5:0]        issue_row;
+  logic [1:0]        issue_wide_row;
+
+  assign issue_valid = |eligible;
 
   always_comb begin
-    for (int s = 0; s < 14; s++) begin
-      after_last[s] = (4'(s) > issue_last);
-    end
-  end
-
-  assign eligible_after = eligible & after_last;
-
-  always_comb begin
-    issue_valid = 1'b0;
     issue_series = 4'd0;
-    for (int s = 13; s >= 0; s--) begin
-      if (eligible[s]) begin
-        issue_valid = 1'b1;
-        issue_series = 4'(s);
-      end
+    issue_state = 2'd0;
+    issue_row = 6'd0;
+    issue_wide_row = 2'd0;
+    for (int s = 0; s < 14; s++) begin
+      issue_grant[s] = eligible[s] && ((eligible & issue_ahead[s]) == 14'd0);
+      issue_series = issue_series | ({4{issue_grant[s]}} & 4'(s));
+      issue_state = issue_state | ({2{issue_grant[s]}} & next_state[s]);
+      issue_row = issue_row | ({6{issue_grant[s]}} & upcoming_row[s]);
+      issue_wide_row = issue_wide_row | ({2{issue_grant[s]}} & upcoming_wide_row[s]);
     end
-    for (int s = 13; s >= 0; s--) begin
-      if (eligible_after[s]) begin
-        issue_series = 4'(s);
-      end
-    end
-    issue_grant = 14'd0;
-    issue_grant[issue_series] = issue_valid;
   end
-
-  assign issue_state = next_state[issue_series];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_last <= 4'd0;
-    end else if (issue_valid) begin
-      issue_last <= issue_series;
+      issue_ahead <= AHEAD[0];
+    end else begin
+      for (int s = 0; s < 14; s++) begin
+        if (issue_grant[s]) begin
+          issue_ahead <= AHEAD[s];
+        end
+      end
     end
   end
 
@@ -590,7 +640,7 @@ module crd_lane #(
     .clk          (clk),
     .read_enable  (issue_valid || table_read),
     .write_enable (table_write),
-    .row          ((table_write || table_read) ? table_row : upcoming_row[issue_series]),
+    .row          ((table_write || table_read) ? table_row : issue_row),
     .write_data   (table_data),
     .read_data    (table_read_data)
   );
@@ -603,8 +653,13 @@ module crd_lane #(
     .gated_clk   (row_clock)
   );
 
+  // the used slots of the row are decoded in the read stage, which has
+  // time to spare behind the table
   always_ff @(posedge row_clock) begin
     p2_row <= table_read_data;
+    for (int k = 1; k < 64; k++) begin
+      p2_used[k] <= (6'(k) <= table_read_data[5:0]);
+    end
   end
 
   // pipeline control; symbols of a failed series may still be in flight at
@@ -637,7 +692,7 @@ module crd_lane #(
   always_ff @(posedge clk) begin
     p1_series <= issue_series;
     p1_state <= issue_state;
-    p1_wide_row <= upcoming_wide_row[issue_series];
+    p1_wide_row <= issue_wide_row;
   end
 
   always_ff @(posedge clk) begin
@@ -658,10 +713,18 @@ module crd_lane #(
     end
   end
 
-  // compare stage; a readback of one field goes through it a cycle after
-  // its request
-  logic       forced;
-  logic [5:0] forced_field;
+  // a readback of one field, a cycle after its request, straight from the
+  // row; the field comes in decoded
+  logic        forced;
+  logic [63:0] forced_field;
+  logic [11:0] forced_data;
+
+  always_comb begin
+    forced_data = 12'd0;
+    for (int k = 0; k < 64; k++) begin
+      forced_data = forced_data | ({12{forced_field[k]}} & p2_row[12*k +: 12]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -672,59 +735,100 @@ module crd_lane #(
   end
 
   always_ff @(posedge clk) begin
-    forced_field <= readback_field;
+    for (int k = 0; k < 64; k++) begin
+      forced_field[k] <= (readback_field == 6'(k));
+    end
+    if (forced) begin
+      readback_data <= forced_data;
+    end
   end
 
+  // compare stage; the one-hot slot goes on with a copy of the row, which
+  // loads only behind a decode, and the slot is selected in the next stage
   crd_lane_compare u_compare (
-    .row          (p2_row),
-    .target       (p2_target),
-    .first_start  (p2_first_start),
-    .row_end      (p2_row_end),
-    .force_select (forced),
-    .forced_slot  (forced_field),
-    .slot         (compare_slot),
-    .start        (compare_start),
-    .end_value    (compare_end),
-    .no_table     (compare_no_table)
+    .row      (p2_row),
+    .used     (p2_used),
+    .target   (p2_target),
+    .selected (compare_selected)
   );
+
+  logic copy_clock;
+
+  crd_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (p2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    p3_row <= p2_row;
+    p3_used <= p2_used;
+  end
 
   always_ff @(posedge clk) begin
     p3_series <= p2_series;
     p3_state <= p2_state;
     p3_wide_row <= p2_wide_row;
-    p3_slot <= compare_slot;
-    p3_start <= compare_start;
-    p3_end <= compare_end;
+    // the one-hot slot is registered twice: one copy selects start and
+    // end, the other the symbol in the map of each series
+    p3_selected <= compare_selected;
+    p3_pick <= compare_selected;
+    p3_first_start <= p2_first_start;
+    p3_row_end <= p2_row_end;
     p3_x <= p2_x;
-    p3_no_table <= compare_no_table;
+    p3_no_table <= p2_row[6];
   end
 
-  assign readback_data = p3_start;
+  // select stage: start and end of the slot, the end being the start of the
+  // next used slot or the end of the row
+  logic [63:0][11:0] slot_start;
+  logic [63:0][12:0] slot_end;
 
-  // frequency stage
+  always_comb begin
+    slot_start[0] = p3_first_start;
+    for (int k = 1; k < 64; k++) begin
+      slot_start[k] = p3_row[12*k +: 12];
+    end
+    for (int k = 0; k < 63; k++) begin
+      slot_end[k] = p3_used[k+1] ? {1'b0, p3_row[12*(k+1) +: 12]} : p3_row_end;
+    end
+    slot_end[63] = p3_row_end;
+  end
+
+  always_comb begin
+    p3_slot = 6'd0;
+    p3_start = 12'd0;
+    p3_end = 13'd0;
+    for (int k = 0; k < 64; k++) begin
+      p3_slot = p3_slot | ({6{p3_selected[k]}} & 6'(k));
+      p3_start = p3_start | ({12{p3_selected[k]}} & slot_start[k]);
+      p3_end = p3_end | ({13{p3_selected[k]}} & slot_end[k]);
+    end
+  end
+
+  // frequency stage, with the offset of x within its slot
   always_ff @(posedge clk) begin
     p4_series <= p3_series;
     p4_state <= p3_state;
     p4_frequency <= p3_end - {1'b0, p3_start};
-    p4_x <= p3_x;
-    p4_start <= p3_start;
+    p4_x <= p3_x[31:12];
+    p4_offset <= {1'b0, p3_x[11:0]} - {1'b0, p3_start};
     p4_no_table <= p3_no_table;
-    if (wide[p3_series]) begin
-      p4_symbol <= {p3_wide_row, p3_slot};
-    end else begin
-      p4_symbol <= symbol_map[p3_series][p3_slot];
-    end
+    p4_slot <= p3_slot;
+    p4_wide_row <= p3_wide_row;
+    p4_wide <= wide[p3_series];
   end
 
   // multiply stage; the product is kept in two halves, and the low half
-  // takes x & 0xfff - start as well, so the add stage has a short sum
+  // takes the offset x & 0xfff - start as well, so the add stage has a short sum
   always_ff @(posedge clk) begin
     p5_series <= p4_series;
     p5_state <= p4_state;
     p5_product_high <= p4_frequency * p4_x[31:22];
-    p5_product_low <= 24'(p4_frequency * p4_x[21:12]) + 24'(p4_x[11:0]) - 24'(p4_start);
+    p5_product_low <= 24'(p4_frequency * p4_x[21:12]) + {{11{p4_offset[12]}}, p4_offset};
     p5_no_table <= p4_no_table;
-    p5_symbol <= p4_symbol;
+    p5_symbol <= p4_wide ? {p4_wide_row, p4_slot} : symbol_pick[p4_series];
   end
 
 endmodule

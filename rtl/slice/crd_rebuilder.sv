@@ -112,13 +112,33 @@ module crd_rebuilder (
   logic [32:0] ref_relative;
   logic [31:0] ref_position;
 
+  // alignment position after the delta
+  // sums of 32 bits here are split at bit 16, with both upper results formed
+  // ahead, because synthesis built them as long carry chains
+  logic [32:0] ap_sum;
+  logic [16:0] ap_low;
+  logic [16:0] ap_high;
+  logic [16:0] ap_high_carry;
+
+  assign ap_low = {1'b0, ap_relative[15:0]} + {1'b0, ap_delta[15:0]};
+  assign ap_high = {1'b0, ap_relative[31:16]} + {8'd0, ap_delta[24:16]};
+  assign ap_high_carry = {1'b0, ap_relative[31:16]} + {8'd0, ap_delta[24:16]} + 17'd1;
+  assign ap_sum = {ap_low[16] ? ap_high_carry : ap_high, ap_low[15:0]};
+
   // read position, free running behind ap_relative
   // ap_relative changes in the cycle after ST_AP, and ST_MQ and ST_FN take
   // at least one cycle each, so read_position has settled by ST_START
   logic [31:0] read_position;
+  logic [16:0] read_low;
+  logic [15:0] read_high;
+  logic [15:0] read_high_carry;
+
+  assign read_low = {1'b0, ref_start[15:0]} + {1'b0, ap_relative[15:0]};
+  assign read_high = ref_start[31:16] + ap_relative[31:16];
+  assign read_high_carry = ref_start[31:16] + ap_relative[31:16] + 16'd1;
 
   always_ff @(posedge clk) begin
-    read_position <= ref_start + ap_relative;
+    read_position <= {read_low[16] ? read_high_carry : read_high, read_low[15:0]};
   end
 
   settled_read_position : assert property (@(posedge clk) disable iff (!rst_n)
@@ -289,10 +309,25 @@ module crd_rebuilder (
   logic        low_stage_valid;
   logic [23:0] low_stage_word;
 
+  logic [16:0] span_low;
+  logic [15:0] span_high;
+  logic [15:0] span_high_carry;
+
+  assign span_low = {1'b0, ref_start[15:0]} + {1'b0, ref_span[15:0]};
+  assign span_high = ref_start[31:16] + ref_span[31:16];
+  assign span_high_carry = ref_start[31:16] + ref_span[31:16] + 16'd1;
+
+  // window base, static while enabled, copied here next to its subtraction
+  logic [23:0] low_base;
+
   always_ff @(posedge clk) begin
-    span_end <= ref_start + ref_span[31:0];
+    low_base <= window_base;
+  end
+
+  always_ff @(posedge clk) begin
+    span_end <= {span_low[16] ? span_high_carry : span_high, span_low[15:0]};
     low_clamped <= (low_position > span_end) ? span_end : low_position;
-    low_stage_word <= low_clamped[29:6] - window_base;
+    low_stage_word <= low_clamped[29:6] - low_base;
   end
 
   always_ff @(posedge clk) begin
@@ -459,10 +494,10 @@ module crd_rebuilder (
       slice_done <= 1'b0;
       ap_add <= 1'b0;
 
-      // the delta is added a cycle after ST_AP, away from the symbol path
+      // the delta is added a cycle after ST_AP, away from the symbol path,
+      // and the sum saturates on its carry
       if (ap_add) begin
-        ap_relative <= (33'(ap_relative) + 33'(ap_delta) > 33'hffff_ffff) ? 32'hffff_ffff
-                       : ap_relative + 32'(ap_delta);
+        ap_relative <= ap_sum[32] ? 32'hffff_ffff : ap_sum[31:0];
       end
 
       if (packer_breach) begin

@@ -51,6 +51,7 @@ module crd_ref_fetch (
   // word walk over the current range
   logic        walk_active;
   logic [25:0] walk_word;
+  logic [23:0] walk_offset;
   logic [25:0] walk_last;
   logic [25:0] last_requested;
   logic        last_requested_valid;
@@ -120,15 +121,18 @@ module crd_ref_fetch (
   end
 
   always_ff @(posedge clk) begin
+    // the word within the window steps with the walk, away from the request
     if (!walk_active && range_valid) begin
       walk_word <= range_first;
+      walk_offset <= range_first[23:0] - window_base;
       walk_last <= range_last;
     end else if (walk_step) begin
       walk_word <= walk_word + 26'd1;
+      walk_offset <= walk_offset + 24'd1;
     end
     if (request) begin
       last_requested <= walk_word;
-      ref_req_word <= walk_word[23:0] - window_base;
+      ref_req_word <= walk_offset;
       slot_tag[allocate_pointer] <= walk_word;
     end
     if (response_valid) begin

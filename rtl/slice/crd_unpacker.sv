@@ -216,30 +216,35 @@ module crd_unpacker #(
                    || (({1'b0, slice_ref_span} + {27'd0, slice_ref_start[5:0]}) > WINDOW_BASES);
 
   // symbol list lookup
-  logic [7:0] lookup_key;
-  logic       lookup_found;
-  logic [5:0] lookup_slot;
-  logic [5:0] new_slot;
-  logic       slot_ok;
+  // the list holds each byte once, so the matches are one-hot and select the
+  // slot without an encoder
+  logic [7:0]  lookup_key;
+  logic [63:0] lookup_match;
+  logic        lookup_found;
+  logic [63:0] new_slot;
+  logic        slot_ok;
 
   assign lookup_key = (state == S_CONTEXT_START) ? context_byte : symbol;
 
   always_comb begin
-    lookup_found = 1'b0;
-    lookup_slot = 6'd0;
     for (int q = 0; q < 64; q++) begin
-      if ((7'(q) < symbol_count) && (symbols[q] == lookup_key)) begin
-        lookup_found = 1'b1;
-        lookup_slot = 6'(q);
-      end
+      lookup_match[q] = (7'(q) < symbol_count) && (symbols[q] == lookup_key);
     end
   end
 
-  assign new_slot = lookup_found ? lookup_slot : symbol_count[5:0];
+  assign lookup_found = |lookup_match;
+
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      new_slot[q] = lookup_match[q] || (!lookup_found && (symbol_count == 7'(q)));
+    end
+  end
+
   assign slot_ok = lookup_found || (symbol_count != 7'd64);
 
   // table port
   logic        row_request;
+  logic        row_read;
   logic [6:0]  row_offset;
   logic [6:0]  row_target;
   logic [11:0] field_zero;
@@ -252,7 +257,7 @@ module crd_unpacker #(
 
   always_comb begin
     row_request = 1'b0;
-    table_read = 1'b0;
+    row_read = 1'b0;
     row_offset = 7'd0;
     field_zero = {6'd0, last_slot};
     no_table_row = 1'b0;
@@ -268,7 +273,7 @@ module crd_unpacker #(
         field_zero = order1 ? row_fields[0] : {6'd0, wide_last};
       end
       S_NARROW_LOAD: begin
-        table_read = !loaded_valid || (loaded_row != list_byte[7:6]);
+        row_read = !loaded_valid || (loaded_row != list_byte[7:6]);
         row_offset = {5'd0, list_byte[7:6]};
       end
       S_NARROW_WRITE: begin
@@ -276,7 +281,7 @@ module crd_unpacker #(
         field_zero = {6'd0, narrow_last};
       end
       S_ROWS_NEXT: begin
-        table_read = final_context[slot_index[5:0]];
+        row_read = final_context[slot_index[5:0]];
         row_request = !final_context[slot_index[5:0]];
         no_table_row = 1'b1;
         row_offset = final_context[slot_index[5:0]] ? (contexts_left - 7'd1) : slot_index;
@@ -291,24 +296,61 @@ module crd_unpacker #(
   end
 
   assign row_target = row_base + row_offset;
-  assign table_row = row_target[5:0];
-  assign table_write = row_request && !row_target[6];
 
-  // a row that does not fit is not written, and the series ends with a table error
+  // the table port is registered, to keep this state machine off the
+  // address path of the table; the row fields are not written in the cycle
+  // after a row write, so they are taken straight from their register
+  logic        port_no_table;
+  logic [11:0] port_field_zero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write <= 1'b0;
+      table_read <= 1'b0;
+    end else begin
+      // a row that does not fit is not written, and the series ends with a table error
+      table_write <= row_request && !row_target[6];
+      table_read <= row_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_row <= row_target[5:0];
+    port_no_table <= no_table_row;
+    port_field_zero <= field_zero;
+  end
+
   always_comb begin
-    if (no_table_row) begin
+    if (port_no_table) begin
       table_data = {756'd0, 12'h040};
     end else begin
-      table_data = {row_fields[63:1], field_zero};
+      table_data = {row_fields[63:1], port_field_zero};
     end
   end
 
   assign readback_force = (state == S_NARROW_FIELD) || (state == S_ROWS_FIELD);
   assign readback_field = (state == S_NARROW_FIELD) ? narrow_byte[5:0] : inverse[field_index[5:0]];
 
-  // the map goes to the lane from the last slot down to slot 0
-  assign map_write = (state == S_MAP);
-  assign map_byte = symbols[order1 ? inverse[map_index[5:0]] : map_index[5:0]];
+  // the map goes to the lane from the last slot down to slot 0, through two
+  // registers, slot and then byte; the series stays for at least two cycles
+  // after the last entry
+  logic       map_slot_valid;
+  logic [5:0] map_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_slot_valid <= 1'b0;
+      map_write <= 1'b0;
+    end else begin
+      map_slot_valid <= (state == S_MAP);
+      map_write <= map_slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    map_slot <= order1 ? inverse[map_index[5:0]] : map_index[5:0];
+    map_byte <= symbols[map_slot];
+  end
 
   // series context
   logic wide;
@@ -544,7 +586,7 @@ module crd_unpacker #(
           end
 
           S_NARROW_LOAD: begin
-            state <= table_read ? S_NARROW_WAIT : S_NARROW_FIELD;
+            state <= row_read ? S_NARROW_WAIT : S_NARROW_FIELD;
           end
 
           S_NARROW_WAIT: begin
@@ -734,7 +776,7 @@ module crd_unpacker #(
               end
             end else if (slot_ok) begin
               if (!lookup_found) begin
-                symbols[new_slot] <= symbol;
+                symbols[symbol_count[5:0]] <= symbol;
                 symbol_count <= symbol_count + 7'd1;
               end
             end else begin
@@ -783,9 +825,9 @@ module crd_unpacker #(
             context_zero <= 1'b1;
           end
           if (slot_ok) begin
-            is_context[new_slot] <= 1'b1;
+            is_context <= is_context | new_slot;
             if (!lookup_found) begin
-              symbols[new_slot] <= context_byte;
+              symbols[symbol_count[5:0]] <= context_byte;
               symbol_count <= symbol_count + 7'd1;
             end
           end else begin
@@ -829,7 +871,7 @@ module crd_unpacker #(
         row_fields[j] <= 12'd0;
       end else if ((state == S_APPLY) && !order1 && (symbol[7:6] == wide_row) && (7'(j) >= fill_from)) begin
         row_fields[j] <= cumulative[11:0];
-      end else if ((state == S_APPLY) && order1 && slot_ok && (new_slot == 6'(j))) begin
+      end else if ((state == S_APPLY) && order1 && slot_ok && new_slot[j]) begin
         row_fields[j] <= (frequency > 15'd4095) ? 12'd4095 : frequency[11:0];
       end else if ((state == S_NARROW_TAKE) && (slot_index == 7'(j))) begin
         row_fields[j] <= narrow_value;
@@ -887,7 +929,7 @@ module crd_unpacker #(
 
       S_NARROW_LOAD: begin
         narrow_byte <= list_byte;
-        if (table_read) begin
+        if (row_read) begin
           loaded_valid <= 1'b1;
           loaded_row <= list_byte[7:6];
         end
