@@ -48,6 +48,10 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# the constraints derate cells and wires by 5%, which the layout estimate leaves out, and placement
+# has added 100 to 200 ps on the lane paths, so synthesis aims at 90% of the period
+set_layout_estimate -figures {derate 0.05 aim 0.9}
+
 synthesize
 write_verilog -noattr $out_dir/synth.v
 
