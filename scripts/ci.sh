@@ -36,10 +36,10 @@ layout_checks() {
   local level=$1
   step "$level-check-place" make check-"$level" STAGE=3_place THREADS="$threads"
   step "$level-check-final" make check-"$level" STAGE=6_final THREADS="$threads"
-  step "$level-report" make report-"$level" STAGE=6_final THREADS="$threads" &&
-    step "$level-unrouted" make unrouted-"$level" STAGE=6_final &&
-    step "$level-gate" python3 scripts/flow_gate.py "$level" &&
-    step "$level-vt-share" python3 scripts/vt_share.py "$level" 6_final
+  step "$level-report" make report-"$level" STAGE=6_final THREADS="$threads"
+  step "$level-unrouted" make unrouted-"$level" STAGE=6_final
+  step "$level-gate" python3 scripts/flow_gate.py "$level"
+  step "$level-vt-share" python3 scripts/vt_share.py "$level" 6_final
   step "$level-place-def" make def-"$level" STAGE=3_place &&
     step "$level-early" verdict "$out/$level-early.signoff" signoff/"$level".toml \
       --early "build/$level/3_place.def" --out "$out/early_$level"
