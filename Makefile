@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
+include tools/xcheck.mk
 
 BUILD := build
 LEVELS := crd_slice crd_top
