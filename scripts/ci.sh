@@ -64,6 +64,10 @@ layout() {
 verification() {
   step model python3 -m unittest discover -s model -p 'test_*.py'
   for level in crd_slice crd_top; do
+    step "$level-xcheck" make xcheck-"$level"
+    step "$level-xcheck-bad" make xcheck-bad-"$level"
+  done
+  for level in crd_slice crd_top; do
     step "$level-bench" verdict "$out/$level-bench.signoff" signoff/"$level".toml \
       --only lock,design,bench,mutants --out "$out/bench_$level"
   done
