@@ -18,3 +18,6 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# equivalence step
+include tools/equiv.mk

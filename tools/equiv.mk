@@ -1,0 +1,23 @@
+# equivalence of each level's routed netlist to its source: make equiv-crd_slice, make equiv-crd_top
+EQUIV_THREADS ?= 2
+EQUIV_BUDGET_S ?= 1800
+EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_NETLIST ?=
+
+# level, netlist, folder
+equiv_netlist = $(or $(EQUIV_NETLIST),$(call results,$(1))/6_final.v)
+equiv_run = HARD_LIBS="$(MACROS_$(1))" HARD_MACROS="$(BOXES_$(1))" EQUIV_THREADS=$(EQUIV_THREADS) \
+	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh $(1) $(2) $(3)/$(1) constraints/$(1)_func.sdc $(RTL_$(1))
+
+equiv-%: FORCE
+	$(call equiv_run,$*,$(call equiv_netlist,$*),$(EQUIV_DIR))
+
+# the step must find a changed gate: the first AND2x2 of the netlist becomes an OR2x2, and only a
+# difference (exit 1 of the checker) passes, so a check that could not run is no pass here either
+equiv-bad-%: FORCE
+	mkdir -p $(EQUIV_DIR)/bad
+	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(call equiv_netlist,$*) > $(EQUIV_DIR)/bad/$*_one_gate.v
+	! cmp -s $(EQUIV_DIR)/bad/$*_one_gate.v $(call equiv_netlist,$*)
+	$(call equiv_run,$*,$(EQUIV_DIR)/bad/$*_one_gate.v,$(EQUIV_DIR)/bad) > $(EQUIV_DIR)/bad/$*.log || true
+	cat $(EQUIV_DIR)/bad/$*.log
+	grep -q "^equiv $*: exit 1 after" $(EQUIV_DIR)/bad/$*.log
