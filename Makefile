@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+.DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/xcheck.mk
 

@@ -40,6 +40,7 @@ layout_checks() {
   step "$level-unrouted" make unrouted-"$level" STAGE=6_final
   step "$level-gate" python3 scripts/flow_gate.py "$level"
   step "$level-vt-share" python3 scripts/vt_share.py "$level" 6_final
+  step "$level-equiv" make equiv-"$level"
   step "$level-place-def" make def-"$level" STAGE=3_place &&
     step "$level-early" verdict "$out/$level-early.signoff" signoff/"$level".toml \
       --early "build/$level/3_place.def" --out "$out/early_$level"
