@@ -24,15 +24,15 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
   # scan_en and scan_mode are 0 in functional operation
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } else {
-  # scan ports switch only in shift, at 10 ns: the flow keeps their hold repair and drops their setup at 909 ps
-  set_false_path -setup -from [get_ports {scan_en scan_mode scan_in*}]
-  # the chains' ends likewise
-  set_false_path -setup -to [get_ports scan_out*]
+  # the test controls switch only in shift, at 10 ns: the flow keeps their hold repair and drops their
+  # setup at 909 ps, where sign-off holds them at 0
+  set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
 
 # scan hops between levels
 # a slice's scan input reaches only the SI pin of its chain's first scan flip-flop, which is captured
-# only with scan_en at 1, so the hop's setup is left to the shift mode and its hold is kept here
+# only with scan_en at 1, so the hop's setup is left to the shift mode and its hold is kept here; the
+# layout check's scan:inputs item shows the first part on each slice layout
 set_false_path -setup -to [get_pins u_slice*/scan_in*]
 
 # port electrical
@@ -62,9 +62,11 @@ set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # scan ports, static in functional operation
-set_input_delay {*}$core -max 454 [get_ports {scan_en scan_mode scan_in*}]
+# a chain ends in a slice, whose scan outputs come some 590 ps after the clock at the slice's pin, so
+# the scan ports get a third of the period outside
+set_input_delay {*}$core -max 300 [get_ports {scan_en scan_mode scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode scan_in*}]
-set_output_delay {*}$core -max 454 [get_ports scan_out*]
+set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # asynchronous resets
@@ -72,8 +74,12 @@ set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 # each reset enters a two-stage synchronizer on its own clock, so only the wire to the first stage is bounded
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-# a reset edge is resolved by the synchronizer, so it has no hold requirement
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# the flow keeps the resets' hold, which the shift mode times against the tester's reset, so that
+# repair pads it
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  # a reset edge is resolved by the synchronizer, so it has no hold requirement
+  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+}
 
 # core and ring crossings
 # counters and acknowledges cross to the ring by a held-data handshake whose request passes two

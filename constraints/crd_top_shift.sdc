@@ -19,6 +19,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
 # both test controls are held at 1 for the whole shift
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
+# crossings in shift
+# with scan_en at 1 every flip-flop captures SI, so the data pins of core flip-flops that ring
+# registers feed capture nothing in shift; their hold against the ring clock is left out, while the
+# chain's own hop from ring to core keeps its check
+set core_data_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks ring_clk] -to $core_data_pins
+
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

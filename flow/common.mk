@@ -44,7 +44,9 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 25
+# hold margin for detailed routing after the last repair and for the slice's hold paths, which read
+# 4 to 6 ps worse in flat timing at the top; 25 ps put a hold cell on nearly every scan hop
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # routing and finishing

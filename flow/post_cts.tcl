@@ -2,6 +2,9 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# scan hops follow the leaf clock nets, so that few of them need hold cells
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

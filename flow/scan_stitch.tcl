@@ -56,8 +56,8 @@ proc release {net} {
   }
 }
 
-# scan flip-flops by clock domain (the ring domain first, so that every chain ends in the core domain)
-# and, inside a domain, in strips across the die with the direction alternating
+# scan flip-flops by clock domain and, inside a domain, in strips across the die with the direction
+# alternating
 set domains {}
 foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
   set inst [$block findInst [get_full_name $cell]]
@@ -65,22 +65,39 @@ foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
   dict lappend domains [clock_root [$inst findITerm CLK]] [list $x $y $inst]
 }
 set roots [lsort -unique [dict keys $domains]]
-set roots [concat [lsearch -all -inline -exact $roots ring_clk] \
-  [lsearch -all -inline -not -regexp $roots {^(ring_clk|core_clk)$}] [lsearch -all -inline -exact $roots core_clk]]
-set order {}
+set roots [concat [lsearch -all -inline -exact $roots core_clk] [lsearch -all -inline -not -exact $roots core_clk]]
+set sorted {}
 foreach root $roots {
   set flops [lsort -integer -index 0 [dict get $domains $root]]
   set strip [expr {max(1, ([llength $flops] + $chains - 1) / $chains)}]
   set count 0
+  set list {}
   for {set start 0} {$start < [llength $flops]} {incr start $strip} {
     set part [lsort -integer -index 1 [lrange $flops $start [expr {$start + $strip - 1}]]]
     if {$count % 2} {
       set part [lreverse $part]
     }
-    lappend order {*}$part
+    lappend list {*}$part
     incr count
   }
+  dict set sorted $root $list
   puts "scan: [llength $flops] flip-flops on clock [expr {$root eq {} ? {(none)} : $root}]"
+  foreach item $flops {
+    dict set root_of [lindex $item 2] $root
+  }
+}
+
+# the other clocks' flip-flops go in the middle of the first chain's core segment, so that every
+# chain starts and ends on core flip-flops and the scan ports stay on the core clock
+set order [dict get $sorted [lindex $roots 0]]
+set others {}
+foreach root [lrange $roots 1 end] {
+  lappend others {*}[dict get $sorted $root]
+}
+if {[llength $others]} {
+  set total [expr {[llength $order] + [llength $others]}]
+  set split [expr {max(1, min([llength $order] - 1, ($total / $chains - [llength $others]) / 2))}]
+  set order [concat [lrange $order 0 [expr {$split - 1}]] $others [lrange $order $split end]]
 }
 
 # hardened blocks on each chain, after the block's own segment, in name order
@@ -118,9 +135,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set segment [lreplace $segment end-1 end [lindex $segment end] [lindex $segment end-1]]
   }
 
+  # where the chain passes from one clock's flip-flops to another's, a lockup latch on the launching
+  # clock holds the hop, since the tester runs both clocks together in shift
   set tail [port_net $block "scan_in\[$chain\]"]
+  set previous_root ""
+  set crossings 0
   foreach item $segment {
     set inst [lindex $item 2]
+    set root [dict get $root_of $inst]
+    if {$previous_root ne "" && $root ne "" && $root ne $previous_root} {
+      set tail [lockup $block $lockup_master [[$block findBTerm $previous_root] getNet] \
+        "scan_lockup_${chain}_$previous_root" $tail]
+      incr crossings
+    }
+    set previous_root $root
     [$inst findITerm SI] connect $tail
     set tail [[$inst findITerm QN] getNet]
     if {$tail eq "NULL"} {
@@ -148,10 +176,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  if {[llength $blocks]} {
-    set tail [lockup $block $lockup_master $lockup_clock "scan_lockup_${chain}_out" $tail]
-  }
-
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   if {$old ne "NULL"} {
@@ -162,6 +186,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     error "scan chain $chain ends on a net that already drives a port"
   }
   $port connect $tail
-  puts "scan: chain $chain holds [llength $segment] flip-flops, [llength $blocks] block segments and [expr {[llength $blocks] ? [llength $blocks] + 1 : 0}] lockup latches"
+  puts "scan: chain $chain holds [llength $segment] flip-flops, [llength $blocks] block segments and [expr {[llength $blocks] + $crossings}] lockup latches"
 }
 global_connect

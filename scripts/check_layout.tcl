@@ -227,7 +227,8 @@ verdict scan:swap [expr {$plain == 0}] "$plain flip-flops without scan"
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*"]
 
 # repair puts buffers and inverter pairs on the enable and on chain links: these walks pass through
-# them and count the inversions, which must come out even
+# them and count the inversions, which must come out even; a link that shares the buffer tree of a
+# busy register's output can sit nine buffers deep after setup repair
 proc is_buffer {inst} {
   regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
@@ -280,7 +281,7 @@ proc next_link {net chain depth inversions} {
       }
     }
   }
-  if {$depth < 8} {
+  if {$depth < 32} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [is_buffer $inst]} {
@@ -303,6 +304,33 @@ foreach cell $scan_flops {
 }
 verdict scan:enable [expr {$loose == 0}] "$loose scan flip-flops off scan_en"
 
+# each scan input reaches scan inputs alone, through buffers and inverters: the top's false path on the
+# hop into a slice rests on this, since a scan input is then captured only with scan_en at 1
+set stray_loads {}
+for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+  set queue [list [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[is_buffer $inst]} {
+        lappend queue [output_net $inst]
+      } elseif {[[$iterm getMTerm] getName] ne "SI" && [[$iterm getMTerm] getName] ne "D"} {
+        lappend stray_loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[[$iterm getMTerm] getName] eq "D" && ![string match DLL* [[$inst getMaster] getName]]} {
+        lappend stray_loads "[$inst getName]/D"
+      }
+    }
+  }
+}
+verdict scan:inputs [expr {[llength $stray_loads] == 0}] \
+  [expr {[llength $stray_loads] ? "loads other than scan inputs: [join [lrange $stray_loads 0 4] {, }]" : "every scan_in reaches scan inputs alone"}]
+
 set seen {}
 set lengths {}
 set broken {}
@@ -317,7 +345,6 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
   for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
     lassign [next_link $net $chain 0 0] kind inst
     if {$kind eq "port"} {
-      incr bare_hops [expr {$in_block && !$latched}]
       set ended 1
       break
     } elseif {$kind eq "SI"} {

@@ -9,9 +9,9 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-# cells, macros and pins; supply and signal wires hidden
+# cells, macros, pins and signal wires; supply wires hidden
 set options {}
-foreach option {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
+foreach option {Nets/Power Nets/Ground} {
   lappend options -display_option [list $option false]
 }
-save_image -width 1600 {*}$options $::env(LAYOUT_IMAGE)
+save_image -width $::env(LAYOUT_WIDTH) {*}$options $::env(LAYOUT_IMAGE)

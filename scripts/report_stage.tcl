@@ -3,6 +3,11 @@ set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
 if {[string match 5_1_* $stage]} {
   estimate_parasitics -global_routing
+} elseif {$stage eq "6_final" && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  # the final parasitics annotate each corner, since one read leaves the fast corner unannotated
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 } elseif {[string match {[56]_*} $stage]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {

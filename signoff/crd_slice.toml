@@ -28,6 +28,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["blk_sob"]
+reason = "the block input marks a block by its last beat (blk_eob) alone, so the start flag is left unread"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no synchronizer or clock mux for the test mode to bypass; the port keeps the slice's test controls alike with the top's"
+
 # the top registers every slice signal within 60 um of the port: 35% of the period on each side
 [[timing.port]]
 name = "*"

@@ -44,6 +44,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# scan ports are static in functional operation: a third of the period on each side
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
 # in shift mode every port has 35% of the 10 ns period on each side
 [[timing.port]]
 name = "*"

@@ -84,8 +84,8 @@ foreach inst [$block getInsts] {
 # the ingress credit outputs have 590 ps from their registers to the west pins, too little for the
 # 250 um from the centre column: their registers, and the inverters after them, are held at the west
 # end of the channel between the slices
-set channel_low [expr {[[$block findInst [lindex $slices 2]] getBBox] yMax}]
-set channel_high [expr {[[$block findInst [lindex $slices 0]] getBBox] yMin}]
+set channel_low [[[$block findInst [lindex $slices 2]] getBBox] yMax]
+set channel_high [[[$block findInst [lindex $slices 0]] getBBox] yMin]
 set margin [expr {round(($halo + 0.5) * $dbu)}]
 set credit_region [odb::dbRegion_create $block ingress_credit]
 odb::dbBox_create $credit_region [$core xMin] [expr {$channel_low + $margin}] \
