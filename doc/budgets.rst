@@ -69,6 +69,37 @@ between the north and south slices give a height of 2 x 218.592 + 12 + 2 x 4.5 =
 column of 160 um holds the two bank columns (2 x 33.25 um), a 10 um channel beside each slice and the
 crossbar between the banks, which gives a width of 2 x 218.592 + 160 + 2 x 4.5 = 606.184 um.
 
+.. list-table:: Sizes at ``LANES = 2``
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - cells at synthesis
+     - registers
+     - cells after routing
+     - utilization after routing
+   * - ``crd_slice``
+     - 218.592 x 218.592
+     - 214.272 x 214.272
+     - 115,796
+     - 32,381
+     - 128,412
+     - 68%
+   * - ``crd_top``
+     - 606.184 x 458.184
+     - 597.184 x 449.184
+     - 46,761
+     - 13,247
+     - 59,529
+     - 83%
+
+The cells after routing count the scan flip-flops, the clock tree, and the buffers of placement and
+timing repair, about 3,500 of them for hold in the slice, but not taps or fillers. The top's
+utilization counts the four slices and the eight banks as placed macros. Synthesis now aims at 90%
+of the period and keeps 2,738 more registers in the slice than the netlist the core was sized from,
+which puts the slice's placed utilization at 67% against the planned 63%.
+
 Slice port budgets
 ------------------
 

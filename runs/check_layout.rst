@@ -24,3 +24,23 @@ buffers, inverters and ``CKINVDC`` cells that repair puts on ``scan_en``.
 
 Not covered: the pin-edge soft strip is not held to be empty, and the routing-layer rule only counts
 nets once they are routed.
+
+Scan inputs
+-----------
+
+The item ``scan:inputs`` walks each ``scan_in[k]`` through buffers and inverters and fails on any load
+other than a scan flip-flop's ``SI`` or a lockup latch's ``D``. It backs the top's false path on the
+setup of the hop into a slice. It was run once on a copy of the final slice in which a router session
+had moved the ``D`` pin of ``u_decoder.u_unpacker.state[3]`` onto the net of ``scan_in[5]``, and
+failed there::
+
+   FAIL scan:inputs                  loads other than scan inputs: u_decoder.u_unpacker.state\[3\]$_SDFFE_PP0P_/D
+   layout check: FAIL (1)
+
+It passes on the final slice and top of the two-lane runs.
+
+The scan chain walk followed at most eight buffers from a flip-flop to the next scan input. On the
+two-lane slice after setup repair, the link from ``u_decoder.u_unpacker.state[3]`` shares that
+register's buffer tree nine buffers deep, and chains 2 and 3 were reported broken although they were
+whole. The walk now follows up to 32.
+

@@ -10,3 +10,44 @@ release,crd_top,release,synth,46364,,,,,,242846,,,20,
 release,crd_top,release,place,46364,-143.1,-49709,14.2,,,375792,83.3,7.1,32,1638
 release,crd_top,release,grt,46364,-5027.4,-12471334,-1565.0,12,,378215,84.0,13.9,66,2563
 release-fifo-low,crd_slice,release,route,139322,,,,,447,,,,33,3537
+two-lane-a,crd_slice,2728a04,place,120688,-183.7,-139237,-0.2,,,29620,65,7.2,,
+two-lane-a,crd_slice,2728a04,final,160511,28.4,0,-27.9,109,0,32977,72,8.2,,
+hold-fix,crd_slice,c5df47c,place,120975,-264.5,-130849,0.2,,,29625,65,7.4,,
+hold-fix,crd_slice,c5df47c,cts,126777,0.4,0,10.0,,,30324,66,11.2,,
+hold-fix,crd_slice,c5df47c,grt,127557,-24.0,-12167,10.1,89,,30389,66,11.3,,
+hold-fix,crd_slice,c5df47c,final,127557,-8.3,-895,1.2,,0,30389,66,11.3,361,2511
+top-a,crd_top,c5df47c,synth,46432,,,,,,148986,,,,
+top-a,crd_top,c5df47c,place,56023,37.2,0,0.5,,,222623,83,4.0,,
+top-a,crd_top,c5df47c,cts,55301,2.5,0,10.0,,,222634,83,9.3,,
+top-a,crd_top,c5df47c,grt,56553,6.2,0,10.0,25,,222725,83,7.4,,
+top-a,crd_top,c5df47c,final,56553,-8.3,-28,7.5,,0,222725,83,7.4,,2515
+top-b,crd_top,c5df47c,place,55912,4.7,0,4.4,,,222608,83,3.5,,
+top-b,crd_top,c5df47c,cts,55224,-56.9,-948,10.0,,,222580,83,6.0,,
+top-b,crd_top,c5df47c,grt,56771,-64.7,-105,10.0,43,,222707,83,9.4,,
+top-b,crd_top,c5df47c,final,56771,-37.0,-232,8.5,,0,222707,83,9.4,574,
+top-c,crd_top,c5df47c,place,56371,23.5,0,5.5,,,222642,83,4.4,,
+top-c,crd_top,c5df47c,cts,55956,3.1,0,10.0,,,222639,83,6.4,,
+top-c,crd_top,c5df47c,grt,57275,1.2,0,-6.9,26,,222767,83,6.4,,
+top-c,crd_top,c5df47c,final,57275,-27.5,-460,7.2,,0,222767,83,6.4,271,2320
+hold-fix-b,crd_slice,c5df47c,place,120688,-183.7,-139237,-0.2,,,29620,65,7.2,,
+hold-fix-b,crd_slice,c5df47c,cts,127213,-1.6,-2,10.0,,,30351,66,10.1,,
+hold-fix-b,crd_slice,c5df47c,grt,127947,-13.7,-1375,10.0,122,,30457,66,11.2,,
+hold-fix-b,crd_slice,c5df47c,final,127947,-2.8,-3,2.8,,0,30457,66,11.2,,2545
+top-d,crd_top,c5df47c,place,56457,15.7,0,3.7,,,222664,83,3.0,,
+top-d,crd_top,c5df47c,cts,55550,0.0,0,10.0,,,222664,83,10.6,,
+top-d,crd_top,c5df47c,grt,57900,0.0,0,2.6,4,,222844,83,7.6,,
+top-d,crd_top,c5df47c,final,57900,-11.8,-55,2.6,,0,222844,83,7.6,652,2545
+synth-aim,crd_slice,83d5e32,synth,115796,,,,,,27371,,,,
+synth-aim,crd_slice,83d5e32,place,123479,-79.1,-268,0.4,,,30767,67,3.7,,
+synth-aim,crd_slice,83d5e32,cts,127747,19.4,0,10.0,,,31310,68,4.6,,
+synth-aim,crd_slice,83d5e32,grt,128412,10.0,0,10.0,46,,31379,68,3.9,,
+synth-aim,crd_slice,83d5e32,final,128412,14.1,0,9.5,,0,31379,68,3.9,,
+synth-aim,crd_top,83d5e32,synth,46761,,,,,,152970,,,,
+synth-aim,crd_top,83d5e32,place,55402,6.6,0,-1.6,,,222590,83,2.8,,
+synth-aim,crd_top,83d5e32,cts,55296,0.0,0,10.0,,,222645,83,4.3,,
+synth-aim,crd_top,83d5e32,grt,59618,-46.2,-47,6.4,11,,223007,83,5.3,,
+synth-aim,crd_top,83d5e32,final,59618,-16.0,-201,9.5,,0,223007,83,5.3,518,2534
+synth-aim-b,crd_top,83d5e32,place,55402,6.6,0,-1.6,,,222590,83,2.8,,
+synth-aim-b,crd_top,83d5e32,cts,55200,-0.2,0,10.0,,,222628,83,4.0,,
+synth-aim-b,crd_top,83d5e32,grt,59529,-37.9,-40,3.5,8,,223001,83,7.9,,
+synth-aim-b,crd_top,83d5e32,final,59529,-18.9,-257,9.7,,0,223001,83,7.9,259,2315
