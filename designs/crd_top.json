@@ -84,12 +84,13 @@
       "+test=contention +case=top_contention +ready=bursty +send=random +seed=4 +few_counters",
       "+test=window +case=top_window +few_counters",
       "+test=window_span +case=top_window_span +ready=random +seed=7",
-      "+test=crc +case=top_bad_page +few_counters",
+      "+test=crc +case=top_bad_page +few_counters +poll_window",
       "+test=corrupt +case=top_corrupt +reserved=3",
       "+test=core_reset +case=top_latency +late +seed=6 +few_counters",
       "+test=ring_reset +case=top_latency +ring_period_ns=10.037 +seed=8 +few_counters",
       "+test=reset_min +case=top_latency +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +few_counters",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=damage +case=top_damage +ready=bursty +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

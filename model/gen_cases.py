@@ -113,6 +113,7 @@ class TopCase(Case):
     def __init__(self, name, seed, window_base, words, sizes=(blocks.PAGE_WORDS,)):
         super().__init__(name, seed, window_base, words)
         self.bad_blocks = set()
+        self.drops = []
         self.reference_first = False
         # reference blocks never cross a page
         self.reference_blocks = []
@@ -142,7 +143,11 @@ class TopCase(Case):
             while loaded < len(self.reference_blocks) and self.reference_blocks[loaded][0] < need:
                 out += self.reference_beats(loaded)
                 loaded += 1
-            out += container_beats(container_slice, lambda series, s=slice_index: s * 16 + series)
+            beats = container_beats(container_slice, lambda series, s=slice_index: s * 16 + series)
+            for series, beat_number in [(s, b) for (c, s, b) in self.drops if c is container_slice]:
+                places = [k for k, beat in enumerate(beats) if beat[0] == slice_index * 16 + series]
+                beats[places[beat_number]][1] |= blocks.FLAG_DROP
+            out += beats
         while loaded < len(self.reference_blocks):
             out += self.reference_beats(loaded)
             loaded += 1
@@ -310,6 +315,74 @@ def slice_lengths():
     return case
 
 
+def bad_sum(content):
+    # one symbol of frequency 4,095
+    body = bytes([0x00, 0x8F, 0xFF, 0x00]) + rans.LOWER.to_bytes(4, "little") * 4 + bytes(8)
+    return bytes([rans.ORDER_0]) + len(body).to_bytes(4, "little") + content[5:9] + body
+
+
+def crc_inverted(data):
+    return data[:-4] + bytes(value ^ 0xFF for value in data[-4:])
+
+
+def truncated(content):
+    # the byte stream loses its end, so that the block ends right after it
+    # without padding, and the sizes stay as they were
+    cut = (len(content) + 4) % blocks.BEAT_BYTES or blocks.BEAT_BYTES
+    check(cut < len(content) - rans.parse(content).stream_start, "slice_damage: stream too short to cut")
+    return content[:-cut]
+
+
+def raw_size_raised(content):
+    raw = int.from_bytes(content[5:9], "little")
+    return content[:5] + (raw + 1000).to_bytes(4, "little") + content[9:]
+
+
+def raw_size_lowered(content):
+    raw = int.from_bytes(content[5:9], "little")
+    return content[:5] + (raw - 3).to_bytes(4, "little") + content[9:]
+
+
+def slice_damage():
+    case = SliceCase("slice_damage", 110, 0x0900, 512)
+    count = 48
+    lengths = [case.rng.randint(40, 256) for _ in range(count)]
+    positions = positions_after(case.rng, case.origin + 30, count // 2, 0, 60)
+    positions += positions_after(case.rng, positions[-1] + 20000, count - count // 2, 0, 60)
+    far = reads.make_container_slice(case.rng, case.reference, 300, positions, lengths)
+    for name in ("BF", "MQ"):
+        far.orders[name] = rans.ORDER_1_INTERLEAVED
+    case.add(far)
+    position = far.start + far.span
+    crc, table, short, raised, good = run_of_slices(case, 301, [8, 8, 48, 8, 8], position,
+                                                    reads.Profile(substitutions=(1, 3)))
+    crc.frame_override[SERIES["CF"]] = crc_inverted
+    table.block_override[SERIES["MQ"]] = bad_sum
+    short.block_override[SERIES["MQ"]] = truncated
+    raised.block_override[SERIES["BS"]] = raw_size_raised
+    case.add(crc)
+    case.add(table, "layout")
+    case.add(short, "bound")
+    case.add(raised)
+    case.add(good)
+    ordered = run_of_slices(case, 306, [16], good.start + good.span, reads.Profile(substitutions=(1, 3)))[0]
+    for name in ("BF", "MQ"):
+        ordered.orders[name] = rans.ORDER_1_INTERLEAVED
+    case.add(ordered)
+    bs_short, bs_few = run_of_slices(case, 307, [24, 8], ordered.start + ordered.span,
+                                     reads.Profile(substitutions=(2, 6)))
+    bs_short.block_override[SERIES["BS"]] = truncated
+    bs_few.block_override[SERIES["BS"]] = raw_size_lowered
+    case.add(bs_short, "bound")
+    case.add(bs_few, "bound")
+
+    # an order-1 QS of 60 distinct scores fills 60 of lane 0's table rows
+    spread = run_of_slices(case, 309, [8], bs_few.start + bs_few.span)[0]
+    spread.series_override["QS"] = spread_scores
+    case.add(spread)
+    return case
+
+
 # top cases
 
 def top_slice(case, slice_index, number, count, start, end, error=None, length=150, profile=None):
@@ -409,9 +482,74 @@ def top_corrupt():
     return case
 
 
+def size_cut(content):
+    # compressed size halfway into the byte stream, with the block's crc still good
+    table = rans.parse(content).stream_start - 9
+    size = int.from_bytes(content[1:5], "little")
+    return content[:1] + (table + (size - table) // 2).to_bytes(4, "little") + content[5:]
+
+
+def five_byte_values(rng, count, distinct):
+    # CF values of five ITF8 bytes each, whose bytes take exactly the given number of values
+    middle = rng.sample(range(0x10, 0xF0), distinct - 2 * count)
+    middle += middle[:3 * count - len(middle)]
+    values = []
+    for index in range(count):
+        first, second, third = middle[3 * index:3 * index + 3]
+        values.append(((index + 1) << 28) | (first << 20) | (second << 12) | (third << 4) | index)
+    data = itf8.encode_all(values)
+    check(len(set(data)) == distinct, "top_damage: CF bytes take the wrong number of values")
+    return data
+
+
+def spread_scores(values):
+    return bytes(33 + (7 * index) % 60 for index in range(len(values)))
+
+
+def crc_inverted_on(container_slice, names):
+    for name in names:
+        container_slice.frame_override[SERIES[name]] = crc_inverted
+
+
+def top_damage():
+    case = TopCase("top_damage", 208, 0x0900, 1024)
+    case.bad_blocks.add(2)
+    word = blocks.WORD_BASES
+    plan = [(0, 8, None, 10, 110), (1, 8, "bound", 120, 220), (2, 18, "bound", 230, 330),
+            (1, 8, "layout", 340, 400), (0, 8, None, 410, 500)]
+    made = [top_slice(case, slice_index, 210 + number, count, case.origin + first * word,
+                      case.origin + last * word, error)
+            for number, (slice_index, count, error, first, last) in enumerate(plan)]
+    case.flip = flip_in_stream(case, made[0], SERIES["QS"])
+    stream_start = rans.parse(reads.block_contents(made[1])[SERIES["QS"]]).stream_start
+    case.drops.append((made[1], SERIES["QS"], stream_start // blocks.BEAT_BYTES + 8))
+    made[2].block_override[SERIES["QS"]] = size_cut
+    case.drops.append((made[3], SERIES["RL"], -1))
+    crc_inverted_on(made[4], ["BF", "CF", "RL", "AP", "MQ", "FN"])
+
+    # short reads, each inside one word of the bad page, on every bank from every slice
+    short = reads.Profile(insertion=0, deletion=0, clip=0)
+    for slice_index, first, each in [(0, 512, 1), (1, 570, 1), (2, 630, 1), (3, 690, 3)]:
+        spots = [first + 8 * step + bank for bank in range(blocks.BANKS)
+                 for step in case.rng.sample(range(6 if each == 1 else 9), each)]
+        positions = sorted(case.origin + spot * word + case.rng.randint(0, 20) for spot in spots)
+        made.append(case.add(reads.make_container_slice(case.rng, case.reference, 220 + slice_index, positions,
+                                                        [40] * len(positions), short), None, slice_index))
+    made[-1].series_override["QS"] = spread_scores
+    made[-1].orders["QS"] = rans.ORDER_0
+
+    tail = top_slice(case, 1, 216, 9, case.origin + 770 * word, case.origin + 870 * word)
+    crc_inverted_on(tail, ["FC", "FP", "BS", "IN", "SC", "DL"])
+    tail.series_override["CF"] = five_byte_values(case.rng, len(tail.reads), 43)
+    long_reads = top_slice(case, 2, 217, 7, case.origin + 880 * word, case.origin + 1010 * word, length=256)
+    crc_inverted_on(long_reads, list(SERIES)[1:])
+    return case
+
+
 SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
-               slice_burst, slice_lengths]
-TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt]
+               slice_burst, slice_lengths, slice_damage]
+TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt,
+             top_damage]
 
 
 def verify_clean(case, records):

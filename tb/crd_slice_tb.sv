@@ -6,6 +6,7 @@ module crd_slice_tb;
   localparam int MAX_PAGES = MAX_WORDS / 256;
   localparam int SERIES = 14;
   localparam int MAX_ERRORS = 20;
+  localparam int READ_INTERVAL_LIMIT = 160;
 
   // clock and reset
   real period_ns;
@@ -163,6 +164,7 @@ module crd_slice_tb;
   string ready_mode;
   int ref_delay;
   int ref_jitter;
+  bit ref_hold;
   int reset_at_record;
   int reset_cycles;
   int init_reset_cycles;
@@ -295,6 +297,8 @@ module crd_slice_tb;
   int ready_left;
   bit ready_level;
   longint last_progress;
+  bit record_open;
+  int held_records;
 
   // event counts
   int count_crc;
@@ -482,6 +486,7 @@ module crd_slice_tb;
     void'($value$plusargs("ref_delay=%d", ref_delay));
     ref_jitter = 0;
     void'($value$plusargs("ref_jitter=%d", ref_jitter));
+    ref_hold = $test$plusargs("ref_hold");
     reset_at_record = -1;
     void'($value$plusargs("reset_at_record=%d", reset_at_record));
     reset_cycles = 64;
@@ -524,6 +529,7 @@ module crd_slice_tb;
     rec_beats_left = 0;
     records_since_trailer = 0;
     rec_hold_check = 1'b0;
+    record_open = 1'b0;
     count_crc = 0;
     count_spacing = 0;
     count_bound = 0;
@@ -679,6 +685,12 @@ module crd_slice_tb;
     rec_hold_check = rec_valid && !rec_ready;
     rec_hold_value = {rec_last, rec_data};
 
+    // a read record that has been offered must finish with the reference held back
+    if (rec_valid && rec_at_header && !record_open && rec_data[127:120] == 8'd1) begin
+      record_open = 1'b1;
+      held_records++;
+    end
+
     if (!(rec_valid && rec_ready)) begin
       return;
     end
@@ -736,6 +748,9 @@ module crd_slice_tb;
       fail($sformatf("record line %0d: rec_last %b, %0d beats of the record remain", rec_next, rec_last, rec_beats_left));
     end
     rec_at_header = rec_last;
+    if (rec_last) begin
+      record_open = 1'b0;
+    end
     rec_next++;
   endtask
 
@@ -851,6 +866,9 @@ module crd_slice_tb;
     ref_rsp_valid <= 1'b0;
     ref_rsp_bad <= 1'b0;
     ref_credit_driven = 1'b0;
+    if (ref_hold && record_open) begin
+      return;
+    end
     if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
       void'(credit_due.pop_front());
       ref_req_credit <= 1'b1;
@@ -964,6 +982,9 @@ module crd_slice_tb;
     end else begin
       $display("read interval: %0d cycles over %0d intervals", total, intervals);
       $display("FIGURE read_interval_cycles %0d", (total + intervals - 1) / intervals);
+      if ((total + intervals - 1) / intervals > READ_INTERVAL_LIMIT) begin
+        fail($sformatf("read interval above %0d cycles", READ_INTERVAL_LIMIT));
+      end
     end
   endtask
 
@@ -1003,6 +1024,9 @@ module crd_slice_tb;
     if (restarts == 0 && reset_at_record >= 0) begin
       fail("the reset of this run was never applied");
     end
+    if (ref_hold && held_records < expect_read_records) begin
+      fail($sformatf("reference held back for %0d of %0d read records", held_records, expect_read_records));
+    end
   endtask
 
   task automatic run_bench();
@@ -1034,6 +1058,7 @@ module crd_slice_tb;
     reset_done = 1'b0;
     restarts = 0;
     ref_requests = 0;
+    held_records = 0;
     restart_case();
     last_progress = 0;
 

@@ -8,6 +8,7 @@ module crd_top_tb;
   localparam int SLICES = 4;
   localparam int SERIES = 14;
   localparam int MAX_ERRORS = 20;
+  localparam int READ_INTERVAL_LIMIT = 160;
   localparam int RING_TIMEOUT = 400;
   localparam int MAX_HEADERS = 4096;
 
@@ -205,6 +206,7 @@ module crd_top_tb;
   int first_access_delay;
   int reserved_beats;
   bit every_counter;
+  bit poll_window;
   bit trace;
   longint max_cycles;
   longint stall_cycles;
@@ -339,6 +341,7 @@ module crd_top_tb;
   int expect_ing_crc;
   int expect_ing_drop;
   int expect_low;
+  bit high_allowed [int];
 
   task automatic load_case();
     string required_files [4] = '{"params.hex", "beats.hex", "records.hex", "reference.hex"};
@@ -407,6 +410,24 @@ module crd_top_tb;
     expect_ing_drop = 0;
     expect_low = 0;
     header_sequence.delete();
+    high_allowed.delete();
+    high_allowed[0] = 1'b1;
+    begin
+      int block_beats;
+      int loaded;
+      block_beats = 0;
+      loaded = 0;
+      for (int index = 0; index < beat_count; index++) begin
+        if (beat_stream(index) == REFERENCE_STREAM) begin
+          block_beats++;
+          if (beat_flags(index)[1]) begin
+            loaded += (block_beats - 1) / 2;
+            high_allowed[loaded] = 1'b1;
+            block_beats = 0;
+          end
+        end
+      end
+    end
     for (int index = 0; index < beat_count; index++) begin
       int stream;
       logic [7:0] flags;
@@ -540,6 +561,7 @@ module crd_top_tb;
     sweep_core_steps = 28;
     trace = $test$plusargs("trace");
     every_counter = !$test$plusargs("few_counters");
+    poll_window = $test$plusargs("poll_window");
     reserved_beats = 0;
     void'($value$plusargs("reserved=%d", reserved_beats));
     first_access_delay = 0;
@@ -569,6 +591,8 @@ module crd_top_tb;
   longint last_reserved;
   int dma_round_robin;
   int beats_sent;
+  int reference_block_beats;
+  int reference_words_closed;
   longint last_progress;
 
   // egress receiver state
@@ -624,6 +648,8 @@ module crd_top_tb;
     last_reserved = 0;
     dma_round_robin = 0;
     beats_sent = 0;
+    reference_block_beats = 0;
+    reference_words_closed = 0;
   endtask
 
   task automatic receiver_restart();
@@ -735,6 +761,12 @@ module crd_top_tb;
     end
     if (stream != REFERENCE_STREAM) begin
       slice_last_beat[stream / 16] = cycle;
+    end else begin
+      reference_block_beats++;
+      if (beats[index][145]) begin
+        reference_words_closed += (reference_block_beats - 1) / 2;
+        reference_block_beats = 0;
+      end
     end
     beats_sent++;
     ing_valid <= 1'b1;
@@ -1418,6 +1450,9 @@ module crd_top_tb;
       fail("too few read records to measure the read interval");
     end else begin
       $display("FIGURE read_interval_cycles %0d", worst);
+      if (worst > READ_INTERVAL_LIMIT) begin
+        fail($sformatf("read interval above %0d cycles", READ_INTERVAL_LIMIT));
+      end
     end
   endtask
 
@@ -1467,6 +1502,40 @@ module crd_top_tb;
     join
   endtask
 
+  // high may only take the end of a reference block whose crc beat has been sent
+  bit traffic_done;
+
+  task automatic poll_window_high();
+    logic [31:0] value;
+    int polls;
+    int changes;
+    int previous;
+    polls = 0;
+    changes = 0;
+    previous = 0;
+    while (!traffic_done && !finished) begin
+      ring_read(0, REG_WINDOW_HIGH, value);
+      if ($isunknown(value)) begin
+        return;
+      end
+      polls++;
+      if (!high_allowed.exists(int'(value))) begin
+        fail($sformatf("WINDOW_HIGH reads %0d, not the end of a reference block", value));
+      end else if (int'(value) > reference_words_closed) begin
+        fail($sformatf("WINDOW_HIGH reads %0d with the crc beats of only %0d words sent", value,
+                       reference_words_closed));
+      end else if (int'(value) < previous) begin
+        fail($sformatf("WINDOW_HIGH fell from %0d to %0d", previous, value));
+      end
+      changes += int'(int'(value) != previous);
+      previous = int'(value);
+    end
+    $display("WINDOW_HIGH read %0d times during the traffic, %0d changes seen", polls, changes);
+    if (changes < 2) begin
+      fail($sformatf("WINDOW_HIGH changed %0d times over %0d reads during the traffic", changes, polls));
+    end
+  endtask
+
   // runs
 
   task automatic run_traffic(input bit counters);
@@ -1475,7 +1544,18 @@ module crd_top_tb;
     configure();
     wait_links();
     start_traffic();
-    wait_traffic(max_cycles);
+    if (poll_window) begin
+      traffic_done = 1'b0;
+      fork
+        begin
+          wait_traffic(max_cycles);
+          traffic_done = 1'b1;
+        end
+        poll_window_high();
+      join
+    end else begin
+      wait_traffic(max_cycles);
+    end
     if (finished) begin
       return;
     end
@@ -1548,6 +1628,9 @@ module crd_top_tb;
     core_rst_n = 1'b1;
     if (link_falls == 0) begin
       fail("egr_link_up did not fall in the core reset");
+    end
+    if (discarded_beats == 0) begin
+      fail("the core reset left no record of an unfinished container slice to discard");
     end
 
     // configuration cleared, then the whole case again
