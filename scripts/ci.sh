@@ -70,8 +70,9 @@ verification() {
   done
   for level in crd_slice crd_top; do
     step "$level-bench" verdict "$out/$level-bench.signoff" signoff/"$level".toml \
-      --only lock,design,bench,mutants --out "$out/bench_$level"
+      --only lock,design,bench,coverage,mutants --out "$out/bench_$level" &
   done
+  wait
 }
 
 layout &
