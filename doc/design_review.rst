@@ -28,7 +28,7 @@ are named by their plusargs in the design files (slice bench
      - Beats for one slice at least two cycles apart, each written as two
        words. A beat that breaks the spacing is dropped and counted, and
        its container slice is marked bad.
-     - slice bench, spacing run
+     - slice bench ``spacing``, top bench ``damage``
    * - DR-2
      - The CRC result arrives with a block's last beat, long after most
        records of the block have left.
@@ -36,7 +36,7 @@ are named by their plusargs in the design files (slice bench
      - Each container slice ends with a trailer record carrying the CRC
        and error status of all its blocks. Records count only after a good
        trailer.
-     - top bench, CRC run
+     - slice bench ``crc``, top bench ``damage`` (bad data blocks)
    * - DR-3
      - Corrupt input hangs the subsystem: an RL of 0xFFFFFFFF holds the
        egress merge on one slice, and an unsupported block is never
@@ -44,14 +44,14 @@ are named by their plusargs in the design files (slice bench
      - serious
      - Every input bound is checked. On a breach the container slice is
        drained and every remaining record closes as an error record.
-     - slice and top benches, corrupt runs
+     - slice and top benches, ``corrupt`` runs
    * - DR-4
      - A core reset alone in mid-traffic leaves the DMA holding old
        credits, and a record cut short on the egress is joined to the next.
      - serious
      - Link state on both links. ``ing_link_up`` and ``ing_link_ack`` gate
        the initial credits, ``egr_link_up`` falls in reset.
-     - top bench, core reset run
+     - top bench ``core_reset`` and ``reset_min``
    * - DR-5
      - Reference positions past the window wrap and return wrong bases,
        and four long container slices span more than the window.
@@ -59,7 +59,7 @@ are named by their plusargs in the design files (slice bench
      - Circular window with the loaded range ``[low, high)``, credits only
        into free words, reads above ``high`` wait, a container slice whose
        span exceeds the window is flagged.
-     - top bench, window run
+     - top bench ``window``, ``window_span`` and ``workload``
    * - DR-6
      - The CRAM 3.0 order-1 layout decodes four quarters in lockstep, and
        merging qualities in read order would need most of the block held.
@@ -67,21 +67,21 @@ are named by their plusargs in the design files (slice bench
      - The interleaved order-1 layout with its own order code. The
        quartered layout is flagged and drained. The conflict with standard
        CRAM 3.0 files remains an open item of the specification.
-     - slice bench, order-1 run
+     - slice bench ``order1``
    * - DR-7
      - FP takes up to 150 byte values and AP deltas at 10x pass 64, more
        than a table row holds.
      - serious
      - An order-0 series may span four rows at one symbol every four
        cycles. More symbols are flagged.
-     - slice bench, wide-series run
+     - slice bench ``wide``
    * - DR-8
      - Order-1 integer series can take all 64 rows of a lane and leave
        other series without a row.
      - moderate
      - Rows are allocated per lane as headers arrive, and a container
        slice whose tables do not fit is flagged and drained.
-     - slice bench, table run
+     - slice bench ``table``
    * - DR-9
      - With 10 um macro halos the 24 slice macros take more area than the
        core of the 252 um outline.
@@ -106,7 +106,7 @@ are named by their plusargs in the design files (slice bench
      - A record is offered to the egress only once all its bases are
        built. Once started it waits only for its quality scores, which do
        not depend on the reference.
-     - top bench, window run
+     - top bench ``window``, and slice bench ``backpressure``, which holds the reference from a read record's first offer to its last beat
    * - DR-12
      - A reference block of 3,000 words has a bad bit in word 10. The
        slice reads word 10, finishes and sends a good trailer before the
@@ -115,7 +115,7 @@ are named by their plusargs in the design files (slice bench
      - Reference blocks hold at most 256 words within one 256-word page,
        ``high`` advances only at a block's end, and a failed block marks
        its page bad, which reads return as ``ref_rsp_bad``.
-     - top bench, CRC run
+     - top bench ``crc``, which polls ``WINDOW_HIGH`` during traffic, and ``damage``
    * - DR-13
      - An idle slice either holds ``low`` at its last word, so another
        slice waits forever, or drops out of ``low``, so a word that a
@@ -124,7 +124,7 @@ are named by their plusargs in the design files (slice bench
      - Headers are sent in position order. An idle slice counts with the
        start word of the header most recently sent to it, or the newest
        header start, taken from the header's first beat at ingress.
-     - top bench, window run
+     - top bench ``window`` and ``workload`` (records compared under window pressure; ``WINDOW_LOW`` is not checked during traffic)
    * - DR-14
      - A corrupt size field or a dropped beat makes a drain by header
        sizes remove parts of the following blocks, and later good
@@ -132,7 +132,7 @@ are named by their plusargs in the design files (slice bench
      - serious
      - The block input records each block's end as it arrives, also for a
        dropped beat, and a drain moves each stream to that end.
-     - slice bench, spacing and corrupt runs
+     - slice bench ``spacing``, ``corrupt`` and ``reset_min``, top bench ``damage``
    * - DR-15
      - After a core reset between two records the DMA repeats the
        container slice, and the records sent before the reset are kept
@@ -141,7 +141,7 @@ are named by their plusargs in the design files (slice bench
      - When ``egr_link_up`` falls, the analysis engine discards every
        record of a container slice whose trailer it has not received. The
        top bench's receiver follows this rule.
-     - top bench, core reset run
+     - top bench ``core_reset``, whose receiver discards the unfinished container slice and fails if there is none
    * - DR-16
      - ``ring_rst_n`` falls just before the ring edge that sets a
        handshake request. Its asynchronous assertion reaches the
@@ -151,7 +151,7 @@ are named by their plusargs in the design files (slice bench
      - Both resets are synchronized by two flip-flops for assertion as
        well as release, so every register sees a reset edge in one cycle.
        The minimum lengths were rechecked with the added cycles.
-     - top bench, reset runs at each cycle of a transfer
+     - top bench ``reset_sweep``, ``reset_min`` and ``ring_reset``, and the four-state reset check of both levels
    * - DR-17
      - First synthesis gave 139,000 slice cells at six lanes, 117,000 at
        three and 111,000 at two, against the estimate of 69,000. At two
@@ -166,4 +166,4 @@ are named by their plusargs in the design files (slice bench
        typical read, far below the 160-cycle interval. A container slice
        whose order-1 integer tables need more than 64 rows on lane 1 is
        flagged and drained, which the table run shows.
-     - slice bench, workload, table and wide-series runs at ``LANES`` = 2
+     - slice bench ``workload``, ``table`` and ``wide``
