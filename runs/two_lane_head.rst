@@ -2,7 +2,7 @@ Two-lane slice and top at the new synthesis aim
 ===============================================
 
 Both levels were run again from synthesis once synthesis counted the 5% derate and aimed at 90% of
-the period (commit 83d5e32, RTL as of c5df47c), with the hold repair, scan reordering and scan port
+the period (commit 83d5e32, which holds the RTL timing rework of 0eb604c), with the hold repair, scan reordering and scan port
 changes of the earlier records. Each level passed the layout check at placement and at the end.
 
 .. list-table::
@@ -111,5 +111,5 @@ The cause is the one that the top's layout record gives: the ingress input regis
 a long branch of the tree whose delay scales less between corners than the mean arrival does. The
 top's hold repair at global route rose from about 1,000 cells to 3,070 with the new netlist.
 
-These are the recorded runs of both levels. The RTL's timing rework had not reached main when they
-were made, so the slice's RTL is that of c5df47c.
+These are the recorded runs of both levels. They include the RTL's timing rework (0eb604c): the
+slice's 32,381 registers at synthesis are those of the reworked RTL.
