@@ -21,3 +21,6 @@ tools-check:
 
 # equivalence step
 include tools/equiv.mk
+
+# scan shift flush of the routed netlists
+include tools/scanflush.mk
