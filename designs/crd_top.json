@@ -81,7 +81,7 @@
     "plusargs": [
       "+test=workload +case=top_workload",
       "+test=latency +case=top_latency",
-      "+test=contention +case=top_contention +ready=bursty +send=random +seed=4 +few_counters",
+      "+test=contention +case=top_contention +ready=bursty +send=random +seed=4 +few_counters +reference_first",
       "+test=window +case=top_window +few_counters",
       "+test=window_span +case=top_window_span +ready=random +seed=7",
       "+test=crc +case=top_bad_page +few_counters +poll_window",

@@ -71,7 +71,8 @@ folder's own list.
      - a least latency of 7 cycles on every bank
    * - ``contention``
      - ``top_contention``
-     - four slices on one bank, bursty egress
+     - four slices reading the same words on every bank, the reference written first, bursty egress,
+       and the greatest latency of every bank bounded
    * - ``window``
      - ``top_window``
      - container slices whose union exceeds the window, a read across word 2,048
@@ -84,7 +85,9 @@ folder's own list.
        read during the traffic
    * - ``corrupt``
      - ``top_corrupt``
-     - bound and layout errors on slice 0, beats on reserved streams
+     - a bound error and a dropped beat on every slice, the layout errors on slice 0, order-1 BF, RL,
+       AP and MQ and an order-0 QS of 64 scores on every slice, a dropped padding beat, beats on
+       reserved streams
    * - ``core_reset``
      - ``top_latency``
      - a core reset in mid-record with a late link acknowledge
@@ -112,6 +115,14 @@ Checks added in the runs
    value before, and it must change at least twice. The ``core_reset`` run fails if the reset left
    no record of an unfinished container slice for the receiver to discard. Both ``workload`` runs
    fail when the read interval exceeds 160 cycles.
+
+   The ``contention`` run holds the beats of every slice until the whole reference has been written,
+   so that no read waits for a word or for a bank write, and then reads ``REF_LATENCY_BANK0`` to
+   ``7``. Every bank must have been read, with a least latency of at least 7 cycles and a greatest
+   latency above the least and no more than 22 cycles. A read waits at the head of its slice's queue
+   for at most three grants to other slices, and up to three requests of its own slice can wait
+   ahead of it for as long, so the round robin allows 7 + 4 x 4 - 1 cycles. In the case the greatest
+   latency is 8 cycles on every bank.
 
 Line and branch coverage
 ------------------------
@@ -188,14 +199,20 @@ on each mutant, so its cost grows with the runs' time.
      - 22 of 30
      - 17 of 20
      - 25 of 30
-     - 17 of 20
-     - 23 min (1,391 s in the check)
+     - 19 of 20
+     - 14.7 min (787 s in the check)
 
 The first runs took 16 and 27 minutes. CI runs the two checks side by side, beside the layout, so
 the top's check sets the length of a CI run. The top level misses its bar of 26 by one mutant, and
 the miss is listed as pending. The slice RTL changed for timing between the first and the last runs, so some of
 the slice's mutants were drawn afresh. At the slice level one control mutant was proved equivalent
 and replaced.
+
+At the top the control figure rose from 17 to 19 when ``top_corrupt`` gained a bound error, a
+dropped beat and order-1 series on every slice, which catch the order-1 RL mutant of slice 1 and
+the ``BOUND`` counter mutant of slice 3. The draw did not change. The top's check took 1,391 s
+before and 787 s after, on a machine shared with other jobs, while the bench's own runs grew from
+about 30 s to about 34 s of simulation, so the difference is mostly the load of the machine.
 
 Survivors
    These mutants are not caught, with the reason.
@@ -232,17 +249,19 @@ Survivors
    * - top
      - ``crd_event_counter.sv:15``, slice 1 ``CRC``
      - bit 16 of the count stuck at 1 in the upper half's increment
-     - The upper half steps only after 65,536 events in one counter.
+     - The upper half steps only after 65,536 events in one counter. A ring write sets a counter to
+       0, so no run can start a counter near its carry, and 65,536 bad blocks on one slice take more
+       than 131,000 cycles, about 13 s of simulation against the 40 s that all runs share.
    * - top
      - ``crd_ring_node.sv:142``, node 1
      - ``state == WAIT`` with bit 2 of the state ignored
      - The only other state that would match is code 7, which the state machine never takes.
    * - top
      - ``crd_lane_compare.sv:18``, slice 3 lane 0
-     - bit 1 of the fourth copy of the target stuck at 1
-     - A decode changes only when the target lies one or two below the start of a slot from 48
-       up. The order-0 QS of 60 scores on slice 3 of ``top_damage`` does not meet it in its 960
-       decodes.
+     - bit 1 of the fourth copy of the target stuck at 1, in the compare of slot 61
+     - Only a series of 62 or more symbols uses slot 61. The order-0 QS of 64 scores on slice 3 of
+       ``top_corrupt`` uses it, but that slot starts at 3,877 (1 mod 4), so a decode changes only
+       for a target of 3,876, about once in 4,096 decodes, and its 2,910 decodes do not meet it.
    * - top
      - ``crd_clock_gate.sv:8``, slice 3 packer ring entry 13
      - clock of the gate inverted
@@ -251,20 +270,16 @@ Survivors
    * - top
      - ``crd_round_robin.sv:28``, bank 1
      - slice 0 always in the upper half of the round robin
-     - Slice 0 wins every contended cycle on bank 1. No run contends on bank 1, and no check bounds
-       the greatest latency.
+     - The ``contention`` run meets on every bank, but two slices at a time, so the greatest
+       latency is 8 cycles on every bank with this mutant as without it, far below the bound of 22.
+       The mutant changes which slice waits, which no port shows.
    * - top, control
      - ``crd_block_input.sv:226``, slice 3
      - the credit count of a dropped beat taken only together with a grant
-     - No top case drops a beat of slice 3.
-   * - top, control
-     - ``crd_lane.sv:456``, slice 1 RL
-     - the slot of the previous symbol of state k never stored
-     - Only an order-1 series uses it, and no top case has an order-1 RL on slice 1.
-   * - top, control
-     - ``crd_event_counter.sv:25``, slice 3 ``BOUND``
-     - the upper half stepped at every event
-     - Slice 3 has no bound error in any top case.
+     - The credit of a dropped beat is then not returned at once, but it still comes back before
+       the end of the run, so the credit counts at the end agree. ``top_corrupt`` drops a beat on
+       every slice, in a drained and in a clean container slice. The interface manual gives no time
+       for the credit.
 
 Yosys reading of the RTL
    The first mutant runs could not start, because the RTL as Yosys reads it failed the workload run

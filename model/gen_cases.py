@@ -385,10 +385,11 @@ def slice_damage():
 
 # top cases
 
-def top_slice(case, slice_index, number, count, start, end, error=None, length=150, profile=None):
-    positions = sorted(case.rng.sample(range(start, end - length - 40), count))
-    container_slice = reads.make_container_slice(case.rng, case.reference, number, positions, [length] * count,
-                                                 profile, start=start)
+def top_slice(case, slice_index, number, count, start, end, error=None, length=150, profile=None, lengths=None):
+    lengths = lengths or [length] * count
+    positions = sorted(case.rng.sample(range(start, end - max(lengths) - 40), count))
+    container_slice = reads.make_container_slice(case.rng, case.reference, number, positions, lengths, profile,
+                                                 start=start)
     return case.add(container_slice, error, slice_index)
 
 
@@ -419,13 +420,17 @@ def top_latency():
 
 
 def top_contention():
-    case = TopCase("top_contention", 203, 0x0020, 192)
-    profile = reads.Profile(substitutions=(0, 2), insertion=0, deletion=0, clip=0)
-    start = case.origin + 5 * blocks.WORD_BASES
-    positions = [case.origin + (8 * k + 5) * blocks.WORD_BASES for k in range(20)]
+    case = TopCase("top_contention", 203, 0x0020, 256)
+    case.reference_first = True
+    # a deletion after nearly every base makes each read fetch about thirty words, each soon used up
+    profile = reads.Profile(substitutions=(0, 2), insertion=0, deletion=1, clip=0, deletions=60,
+                            deletion_length=(40, 63))
+    positions = [case.origin + 9 * k * blocks.WORD_BASES for k in range(20)]
     for slice_index in range(4):
         case.add(reads.make_container_slice(case.rng, case.reference, 120 + slice_index, positions, [64] * 20,
-                                            profile, start=start), None, slice_index)
+                                            profile), None, slice_index)
+    banks = {(position // blocks.WORD_BASES - case.window_base) % blocks.BANKS for position in positions}
+    check(banks == set(range(blocks.BANKS)), "top_contention: a bank is not read")
     return case
 
 
@@ -466,19 +471,55 @@ def top_bad_page():
     return case
 
 
+# read lengths of one and two ITF8 bytes
+ORDER_1_LENGTHS = (100, 120, 127, 128, 129, 140, 150, 200, 255, 256)
+
+
+def padding_beat(data):
+    # one more beat of padding before the crc, so that the last beat holds no content
+    return blocks.frame(data[:-4] + bytes(blocks.BEAT_BYTES))
+
+
+def drop_padding(case, container_slice, name):
+    # the dropped last beat holds only padding and the crc, so only the spacing bit may change
+    clean, _ = decoder.decode_slice_case(container_beats(container_slice, lambda series: series), case.window_base,
+                                         case.reference.words(), set(), LANES)
+    container_slice.frame_override[SERIES[name]] = padding_beat
+    beats = container_beats(container_slice, lambda series: series)
+    beats[[k for k, beat in enumerate(beats) if beat[0] == SERIES[name]][-1]][1] |= blocks.FLAG_DROP
+    records, errors = decoder.decode_slice_case(beats, case.window_base, case.reference.words(), set(), LANES)
+    check(errors == [None] and records[:-1] == clean[:-1] and records[-1].status == decoder.STATUS_SPACING,
+          f"{case.name}: dropping the padding beat of {name} changes container slice {container_slice.number}")
+    case.drops.append((container_slice, SERIES[name], -1))
+
+
 def top_corrupt():
     case = TopCase("top_corrupt", 207, 0x0080, 1536)
     each = 90 * blocks.WORD_BASES
-    plan = [(0, 8, "bound"), (1, 10, None), (2, 10, None), (3, 10, None),
-            (0, 8, "bound"), (1, 10, None), (2, 10, None), (3, 10, None),
+    plan = [(0, 8, "bound"), (1, 10, "bound"), (2, 10, "bound"), (3, 10, "bound"),
+            (0, 8, "bound"), (1, 17, None), (2, 17, None), (3, 17, None),
             (0, 8, "layout"), (0, 17, None)]
     made = []
     for number, (slice_index, count, error) in enumerate(plan):
         start = case.origin + 20 + number * each
-        made.append(top_slice(case, slice_index, 170 + number, count, start, start + each, error))
-    rl_breach(made[0], 3)
+        lengths = [case.rng.choice(ORDER_1_LENGTHS) for _ in range(count)] if number in (5, 6, 7, 9) else None
+        made.append(top_slice(case, slice_index, 170 + number, count, start, start + each, error, lengths=lengths))
+
+    # every slice: an RL breach at record 3, and the second-to-last QS beat dropped, past the records that stand
+    for container_slice in made[:4]:
+        rl_breach(container_slice, 3)
+        case.drops.append((container_slice, SERIES["QS"], -2))
     made[4].block_override[SERIES["MQ"]] = alphabet_257
     made[8].orders["QS"] = rans.ORDER_1_QUARTERED
+
+    # last container slice of every slice: order-1 BF, RL, AP and MQ, an order-0 QS of 64 weighted scores, and a
+    # dropped padding beat
+    for container_slice in made[5:8] + made[9:]:
+        for name in ("BF", "RL", "AP", "MQ"):
+            container_slice.orders[name] = rans.ORDER_1_INTERLEAVED
+        container_slice.series_override["QS"] = weighted_scores(container_slice.number)
+        container_slice.orders["QS"] = rans.ORDER_0
+        drop_padding(case, container_slice, "BF")
     return case
 
 
@@ -504,6 +545,17 @@ def five_byte_values(rng, count, distinct):
 
 def spread_scores(values):
     return bytes(33 + (7 * index) % 60 for index in range(len(values)))
+
+
+def weighted_scores(seed):
+    # 64 scores, one per slot of the row, drawn with weights of 1 to 3, so that the slot starts fall on every
+    # residue mod 4; the draw is seeded, because the series is written more than once
+    cycle = [score for score in range(64) for _ in range(1 + score % 3)]
+
+    def scores(values):
+        rng = random.Random(seed)
+        return bytes(33 + rng.choice(cycle) for _ in values)
+    return scores
 
 
 def crc_inverted_on(container_slice, names):

@@ -12,6 +12,11 @@ module crd_top_tb;
   localparam int RING_TIMEOUT = 400;
   localparam int MAX_HEADERS = 4096;
 
+  // a read waits at the head of its slice's queue for at most three grants to other slices, and up to three
+  // requests of its own slice can be queued ahead of it, each waiting as long
+  localparam int UNCONTENDED_LATENCY = 7;
+  localparam int CONTENDED_LATENCY_LIMIT = UNCONTENDED_LATENCY + 4 * 4 - 1;
+
   // ring registers
   localparam int REG_ID = 8'h00;
   localparam int REG_CTRL = 8'h01;
@@ -207,6 +212,7 @@ module crd_top_tb;
   int reserved_beats;
   bit every_counter;
   bit poll_window;
+  bit reference_first;
   bit trace;
   longint max_cycles;
   longint stall_cycles;
@@ -562,6 +568,7 @@ module crd_top_tb;
     trace = $test$plusargs("trace");
     every_counter = !$test$plusargs("few_counters");
     poll_window = $test$plusargs("poll_window");
+    reference_first = $test$plusargs("reference_first");
     reserved_beats = 0;
     void'($value$plusargs("reserved=%d", reserved_beats));
     first_access_delay = 0;
@@ -593,6 +600,7 @@ module crd_top_tb;
   int beats_sent;
   int reference_block_beats;
   int reference_words_closed;
+  longint reference_closed_cycle;
   longint last_progress;
 
   // egress receiver state
@@ -650,6 +658,7 @@ module crd_top_tb;
     beats_sent = 0;
     reference_block_beats = 0;
     reference_words_closed = 0;
+    reference_closed_cycle = -1;
   endtask
 
   task automatic receiver_restart();
@@ -738,6 +747,11 @@ module crd_top_tb;
     if (stream == REFERENCE_STREAM) begin
       return !want_drop;
     end
+
+    // slices wait until the whole reference is written, so that no read waits for a word or a bank write
+    if (reference_first && (reference_closed_cycle < 0 || cycle - reference_closed_cycle < 64)) begin
+      return 1'b0;
+    end
     if (stream % 16 == 0 && header_sequence[header_position] != index) begin
       return 1'b0;
     end
@@ -766,6 +780,9 @@ module crd_top_tb;
       if (beats[index][145]) begin
         reference_words_closed += (reference_block_beats - 1) / 2;
         reference_block_beats = 0;
+        if (reference_words_closed == word_count) begin
+          reference_closed_cycle = cycle;
+        end
       end
     end
     beats_sent++;
@@ -1480,6 +1497,28 @@ module crd_top_tb;
     ring_expect(0, REG_LATENCY, 32'h0000_00ff, "REF_LATENCY_BANK0 after a clearing write");
   endtask
 
+  // greatest latency of every bank within what the round robin allows
+  task automatic check_contention();
+    logic [31:0] value;
+    for (int bank = 0; bank < 8; bank++) begin
+      ring_read(0, REG_LATENCY + bank, value);
+      $display("bank %0d reference latency under contention: least %0d, greatest %0d cycles", bank, value[7:0],
+               value[15:8]);
+      if (value[7:0] == 8'hff) begin
+        fail($sformatf("bank %0d was never read", bank));
+      end else if (value[7:0] < 8'(UNCONTENDED_LATENCY)) begin
+        fail($sformatf("bank %0d least latency %0d, below %0d", bank, value[7:0], UNCONTENDED_LATENCY));
+      end
+      if (value[15:8] > 8'(CONTENDED_LATENCY_LIMIT)) begin
+        fail($sformatf("bank %0d greatest latency %0d, above the %0d that the round robin allows", bank,
+                       value[15:8], CONTENDED_LATENCY_LIMIT));
+      end
+      if (value[15:8] <= value[7:0]) begin
+        fail($sformatf("bank %0d saw no contention (least and greatest %0d)", bank, value[7:0]));
+      end
+    end
+  endtask
+
   // power-up with both resets from time 0
   task automatic power_up();
     fork
@@ -1587,6 +1626,14 @@ module crd_top_tb;
       return;
     end
     print_latency();
+  endtask
+
+  task automatic run_contention();
+    run_traffic(1'b1);
+    if (finished) begin
+      return;
+    end
+    check_contention();
   endtask
 
   // core reset alone in mid-record on the egress
@@ -1957,6 +2004,7 @@ module crd_top_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
+      "contention": run_contention();
       "crc": run_crc();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();

@@ -30,6 +30,8 @@ class Profile:
     insertion: float = 0.1
     deletion: float = 0.1
     clip: float = 0.1
+    deletions: int = 1
+    deletion_length: tuple = (1, 6)
 
 
 @dataclass
@@ -118,10 +120,11 @@ def make_read(rng, reference, position, length, substitution, profile, substitut
     inner = list(range(first + 4, last - 4))
     if inner and rng.random() < profile.insertion:
         events[rng.choice(inner)] = ("I", rng.randint(1, 4))
-    if inner and rng.random() < profile.deletion:
-        spot = rng.choice(inner)
-        if spot not in events:
-            events[spot] = ("D", rng.randint(1, 6))
+    for _ in range(profile.deletions):
+        if inner and rng.random() < profile.deletion:
+            spot = rng.choice(inner)
+            if spot not in events:
+                events[spot] = ("D", rng.randint(*profile.deletion_length))
     if substitution_positions is None:
         count = rng.randint(*profile.substitutions)
         substitution_positions = rng.sample(range(first, last + 1), min(count, last - first + 1))
