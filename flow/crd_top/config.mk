@@ -36,3 +36,8 @@ export IO_PLACER_V = M5 M7
 # signals up to M7 (over the slices M7 alone), supply on M8 and M9
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
+
+# clock tree: the stock arguments with a skew limit, so that the tree spends no skew on its own
+# choice, and the input registers' own latency built as skew
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 15 -latency_as_skew
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_input_registers.tcl
