@@ -49,8 +49,9 @@ if {[llength $gates]} {
 }
 
 # the constraints derate cells and wires by 5%, which the layout estimate leaves out, and placement
-# has added 100 to 200 ps on the lane paths, so synthesis aims at 90% of the period
-set_layout_estimate -figures {derate 0.05 aim 0.9}
+# has added 100 to 200 ps on the lane paths, so synthesis aims at 85% of the period; at 90% the
+# slice's 13 x 10 rANS multiply placed at -112.8 ps, at 85% the slice placed at +22.9 ps
+set_layout_estimate -figures {derate 0.05 aim 0.85}
 
 synthesize
 write_verilog -noattr $out_dir/synth.v
