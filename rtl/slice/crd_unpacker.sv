@@ -387,13 +387,11 @@ module crd_unpacker #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= S_IDLE;
-      error_kind <= ERROR_LAYOUT;
       series <= 4'd0;
       count <= 7'd0;
       rows_used <= '0;
     end else begin
       if (starved && (state != S_HEADER)) begin
-        error_kind <= ERROR_LAYOUT;
         state <= S_ERROR;
       end else begin
         case (state)
@@ -419,7 +417,6 @@ module crd_unpacker #(
 
           S_WINDOW: begin
             if (window_bad) begin
-              error_kind <= ERROR_WINDOW;
               state <= S_ERROR;
             end else begin
               series <= 4'd1;
@@ -435,7 +432,6 @@ module crd_unpacker #(
                 if ((order_code == crd_pkg::ORDER_0) || (order_code == crd_pkg::ORDER_1_INTERLEAVED)) begin
                   state <= (order_code == crd_pkg::ORDER_0) ? S_SYMBOL_FIRST : S_CONTEXT_FIRST;
                 end else begin
-                  error_kind <= ERROR_LAYOUT;
                   state <= S_ERROR;
                 end
               end
@@ -469,7 +465,6 @@ module crd_unpacker #(
           S_NEXT: begin
             if (symbol_run != 8'd0) begin
               if (symbol == 8'd255) begin
-                error_kind <= ERROR_BOUND;
                 state <= S_ERROR;
               end else begin
                 state <= S_FREQ_HIGH;
@@ -480,7 +475,6 @@ module crd_unpacker #(
               end else if (input_byte == 8'd0) begin
                 state <= S_TABLE_END;
               end else if (input_byte <= symbol) begin
-                error_kind <= ERROR_LAYOUT;
                 state <= S_ERROR;
               end else begin
                 state <= S_FREQ_HIGH;
@@ -497,7 +491,6 @@ module crd_unpacker #(
           S_TABLE_END: begin
             count <= 7'd0;
             if (cumulative != 24'd4096) begin
-              error_kind <= ERROR_LAYOUT;
               state <= S_ERROR;
             end else begin
               state <= order1 ? S_CONTEXT_NEXT : S_STATES;
@@ -517,7 +510,6 @@ module crd_unpacker #(
           S_CONTEXT_NEXT: begin
             if (context_run != 8'd0) begin
               if (context_byte == 8'd255) begin
-                error_kind <= ERROR_BOUND;
                 state <= S_ERROR;
               end else begin
                 state <= S_CONTEXT_START;
@@ -528,7 +520,6 @@ module crd_unpacker #(
               end else if (input_byte == 8'd0) begin
                 state <= S_STATES;
               end else if (input_byte <= context_byte) begin
-                error_kind <= ERROR_LAYOUT;
                 state <= S_ERROR;
               end else begin
                 state <= S_CONTEXT_START;
@@ -553,10 +544,8 @@ module crd_unpacker #(
 
           S_CHECK: begin
             if (alphabet_overflow) begin
-              error_kind <= ERROR_BOUND;
               state <= S_ERROR;
             end else if (row_overflow || ((row_base + series_rows) > 7'd64)) begin
-              error_kind <= ERROR_TABLE;
               state <= S_ERROR;
             end else if (wide) begin
               state <= S_CONTEXT_LOAD;
@@ -666,6 +655,27 @@ module crd_unpacker #(
           default: begin
             state <= S_IDLE;
           end
+        endcase
+      end
+    end
+  end
+
+  // error kind
+  // S_ERROR is read only through error_kind, which holds once there, so the kind is set every cycle
+  // from the state alone and the byte compares stay off its path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_kind <= ERROR_LAYOUT;
+    end else if (state != S_ERROR) begin
+      if (starved && (state != S_HEADER)) begin
+        error_kind <= ERROR_LAYOUT;
+      end else begin
+        case (state)
+          S_WINDOW:       error_kind <= ERROR_WINDOW;
+          S_NEXT:         error_kind <= (symbol_run != 8'd0) ? ERROR_BOUND : ERROR_LAYOUT;
+          S_CONTEXT_NEXT: error_kind <= (context_run != 8'd0) ? ERROR_BOUND : ERROR_LAYOUT;
+          S_CHECK:        error_kind <= alphabet_overflow ? ERROR_BOUND : ERROR_TABLE;
+          default:        error_kind <= ERROR_LAYOUT;
         endcase
       end
     end
