@@ -54,22 +54,27 @@ synthesizes to 111,405 cells, of which 29,643 are registers, and holds six table
    * - core at 63%
      - 45,970
 
-The core is therefore 214.4 um square. The die was set at 218.592 um square (4,554 M4 pitches of
-0.048 um) from a first netlist 40 um2 smaller, with a core margin of 2.16 um (eight rows), which gives a
-core of 214.272 um and 63.1% utilization. The
-die side is a whole number of M4 pitches, so that a copy mirrored upside down keeps its M4 pins on the
-top's tracks. Every table is mirrored so that its pins face east. One lane's three tables stand on the
-west edge, one above the other, and take 3 x 49.68 um of the core's height. The other lane's three
-stand side by side along the north edge, 20 um above the west stack, each with a pin channel of
-(214.272 - 3 x 33.25) / 4 = 28.4 um in front of it. Each FIFO stands halfway between its lane's tables
-and the block input pins, with its pins facing east.
+The first outline was sized from that netlist. The die was set at 218.592 um square (4,554 M4
+pitches of 0.048 um), with a core margin of 2.16 um (eight rows), which gave a core of 214.272 um and
+63.1% at synthesis. After routing, that layout came to 31,379 um2 of cells, taps and macros, which is
+68% of that core: scan, the clock tree and timing repair added about 8% to the standard cells.
+
+The outline was therefore sized again from the routed area. At 63%, 31,379 um2 needs a core of
+49,808 um2, or 223.18 um square. The die is 227.52 um square (4,740 M4 pitches), which with the same
+margin gives a core of 223.2 um (49,818 um2). The die side is a whole number of M4 pitches, so that a
+copy mirrored upside down keeps its M4 pins on the top's tracks. Every table is mirrored so that its
+pins face east. One lane's three tables stand on the west edge, one above the other, and take
+3 x 49.68 um of the core's height. The other lane's three stand side by side along the north edge,
+20 um above the west stack, each with a pin channel of (223.2 - 3 x 33.25) / 4 = 30.9 um in front
+of it. Each FIFO stands halfway between its lane's tables and the block input pins, with its pins
+facing east.
 
 The top's die follows from the slices in its corners. A core margin of 4.5 um and a 12 um channel
-between the north and south slices give a height of 2 x 218.592 + 12 + 2 x 4.5 = 458.184 um. A centre
+between the north and south slices give a height of 2 x 227.52 + 12 + 2 x 4.5 = 476.04 um. A centre
 column of 160 um holds the two bank columns (2 x 33.25 um), a 10 um channel beside each slice and the
-crossbar between the banks, which gives a width of 2 x 218.592 + 160 + 2 x 4.5 = 606.184 um.
+crossbar between the banks, which gives a width of 2 x 227.52 + 160 + 2 x 4.5 = 624.04 um.
 
-.. list-table:: Sizes at ``LANES = 2``
+.. list-table:: Sizes at ``LANES = 2`` (run outline-63 of the layout records)
    :header-rows: 1
 
    * - level
@@ -80,25 +85,23 @@ crossbar between the banks, which gives a width of 2 x 218.592 + 160 + 2 x 4.5 =
      - cells after routing
      - utilization after routing
    * - ``crd_slice``
-     - 218.592 x 218.592
-     - 214.272 x 214.272
-     - 115,796
+     - 227.52 x 227.52
+     - 223.2 x 223.2
+     - 113,207
      - 32,381
-     - 128,412
-     - 68%
+     - 125,620
+     - 62.3%
    * - ``crd_top``
-     - 606.184 x 458.184
-     - 597.184 x 449.184
-     - 46,761
+     - 624.04 x 476.04
+     - 615.04 x 467.04
+     - 46,390
      - 13,247
-     - 59,529
+     - 55,947
      - 83%
 
 The cells after routing count the scan flip-flops, the clock tree, and the buffers of placement and
-timing repair, about 3,500 of them for hold in the slice, but not taps or fillers. The top's
-utilization counts the four slices and the eight banks as placed macros. Synthesis now aims at 90%
-of the period and keeps 2,738 more registers in the slice than the netlist the core was sized from,
-which puts the slice's placed utilization at 67% against the planned 63%.
+timing repair, but not taps or fillers. The top's utilization counts the four slices and the eight
+banks as placed macros. Synthesis aims at 85% of the period.
 
 Slice port budgets
 ------------------

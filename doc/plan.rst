@@ -229,7 +229,7 @@ Uncontended latency, with the word loaded, is 7 cycles for every bank.
 Floorplan
 ---------
 
-The top die is 606.184 by 458.184 um. The slices sit in the four corners, and
+The top die is 624.04 by 476.04 um. The slices sit in the four corners, and
 a center column about 160 um wide runs from the south edge to the north edge
 between the west and the east slices. It holds the banks, the crossbar and
 the top logic. The banks form two columns of four, with their pin edges
@@ -290,16 +290,17 @@ Slice outline
      - 9,337
    * - 2 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 562
-   * - 111,405 synthesized cells, scan flip-flops and taps
-     - 19,063
+   * - standard cells and taps of the first routed layout
+     - 21,480
    * - sum
-     - 28,961
+     - 31,379
    * - core at 63% utilization
-     - 45,970, about 214.4 x 214.4 um
+     - 49,808, about 223.2 x 223.2 um
 
-The die is 218.592 um square with a 2.16 um core margin. Utilization is
+The die is 227.52 um square with a 2.16 um core margin, sized at 63% from the
+routed area of the first full-size layout. Utilization is
 (standard cells and taps + macros) / core area. The outline is fixed at RTL
-freeze from the synthesized cell count. The derivation, and that of the top
+freeze. The derivation, and that of the top
 die, is in Frogfish-CRD slice budgets, section Floorplan.
 
 Layers and power
