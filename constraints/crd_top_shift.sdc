@@ -7,6 +7,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [get_clocks {core_clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
 
+# clock tree
+set_max_transition 75 -clock_path [all_clocks]
+
 # variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
