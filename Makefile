@@ -130,10 +130,17 @@ abstract: $(SLICE_VIEWS)/crd_slice_slow.lib
 signoff/crd_top_bumps.toml: scripts/bump_sources.py flow/common.mk flow/crd_top/config.mk
 	python3 scripts/bump_sources.py $$($(call orfs,crd_top) print-CORE_AREA | sed -n 's/^CORE_AREA: //p') > $@
 
-# every level to GDS, then sign-off on each
-signoff: gds-crd_slice gds-crd_top signoff/crd_top_bumps.toml
-	signoff run signoff/crd_slice.toml
-	signoff run signoff/crd_top.toml
+# every level to GDS, sign-off on each, then the project's own checks of what sign-off does not
+# measure; every step runs, and the target fails if any failed
+OWN_CHECKS := utilization channel-width clock-slew-crd_slice clock-slew-crd_top scan-flush-crd_slice \
+	scan-flush-crd_top xcheck-crd_slice xcheck-crd_top ref-latency
+signoff: gds-crd_slice gds-crd_top bumps-check
+	status=0; \
+	signoff run signoff/crd_slice.toml || status=1; \
+	signoff run signoff/crd_top.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || status=1; done; \
+	for level in $(LEVELS); do python3 scripts/vt_share.py $$level 6_final || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
@@ -177,6 +184,36 @@ flat-timing:
 # the reference read's seven cycles, from every bank to every slice, in flat timing
 ref-latency: flat-timing
 	python3 scripts/ref_latency.py $(call logs,crd_top)
+
+# slice utilization against the specification's 63%, within one point (UTILIZATION_DB for another
+# database)
+UTILIZATION_DB ?= $(call results,crd_slice)/6_final.odb
+utilization:
+	LAYOUT_DB=$(UTILIZATION_DB) $(LAYOUT_SHELL) scripts/utilization.tcl
+
+# plain channels between the top's slices, at most 12 um
+channel-width:
+	LAYOUT_DB=$(call results,crd_top)/6_final.odb $(LAYOUT_SHELL) scripts/channel_width.tcl
+
+# clock tree slew of a routed level at each corner and mode, one session each, held to the clock path
+# limit of each mode's SDC (make clock-slew-crd_slice); old logs go first, so that a session that
+# fails can't leave an earlier one to be read
+CLOCK_SLEW_LOGS = $(CURDIR)/$(BUILD)/$*/clock_slew
+clock-slew-%:
+	rm -rf $(CLOCK_SLEW_LOGS)
+	for corner in slow typ fast; do for mode in func shift; do \
+	  $(call orfs,$*) LOG_DIR=$(CLOCK_SLEW_LOGS) CORNERS=$$corner CLOCK_SLEW_MODE=$$mode \
+	    CLOCK_SLEW_SDC=$(CURDIR)/constraints/$*_$$mode.sdc RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl \
+	    RUN_LOG_NAME_STEM=$${corner}_$${mode} run > /dev/null; \
+	done; done
+	python3 scripts/clock_slew.py $* $(CLOCK_SLEW_LOGS)
+
+# the committed bump feed points must be the generator's for the current core
+bumps-check:
+	python3 scripts/bump_sources.py $$($(call orfs,crd_top) print-CORE_AREA | sed -n 's/^CORE_AREA: //p') > $(BUILD)/crd_top_bumps.toml
+	cmp $(BUILD)/crd_top_bumps.toml signoff/crd_top_bumps.toml
+
+.PHONY: utilization channel-width bumps-check
 
 # every check of the project, as CI runs it
 .PHONY: ci flat-timing ref-latency

@@ -41,6 +41,14 @@ layout_checks() {
   step "$level-gate" python3 scripts/flow_gate.py "$level"
   step "$level-vt-share" python3 scripts/vt_share.py "$level" 6_final
   step "$level-equiv" make equiv-"$level"
+  step "$level-clock-slew" make clock-slew-"$level" THREADS="$threads"
+  step "$level-scan-flush" make scan-flush-"$level"
+  step "$level-scan-flush-bad" make scan-flush-bad-"$level"
+  if [ "$level" = crd_slice ]; then
+    step "$level-utilization" make utilization
+  else
+    step "$level-channel-width" make channel-width
+  fi
   step "$level-place-def" make def-"$level" STAGE=3_place &&
     step "$level-early" verdict "$out/$level-early.signoff" signoff/"$level".toml \
       --early "build/$level/3_place.def" --out "$out/early_$level"
@@ -75,6 +83,7 @@ verification() {
   wait
 }
 
+step bumps make bumps-check
 layout &
 verification &
 wait
