@@ -229,7 +229,7 @@ Uncontended latency, with the word loaded, is 7 cycles for every bank.
 Floorplan
 ---------
 
-The top die is 624.04 by 476.04 um. The slices sit in the four corners, and
+The top die is 620.872 by 472.872 um. The slices sit in the four corners, and
 a center column about 160 um wide runs from the south edge to the north edge
 between the west and the east slices. It holds the banks, the crossbar and
 the top logic. The banks form two columns of four, with their pin edges
@@ -290,15 +290,15 @@ Slice outline
      - 9,337
    * - 2 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 562
-   * - standard cells and taps of the first routed layout
-     - 21,480
+   * - standard cells and taps after routing
+     - 21,047
    * - sum
-     - 31,379
+     - 30,946
    * - core at 63% utilization
-     - 49,808, about 223.2 x 223.2 um
+     - 49,120, about 221.6 x 221.6 um
 
-The die is 227.52 um square with a 2.16 um core margin, sized at 63% from the
-routed area of the first full-size layout. Utilization is
+The die is 225.936 um square with a 2.16 um core margin, sized at 63% from the
+routed area of the full-size layout. Utilization is
 (standard cells and taps + macros) / core area. The outline is fixed at RTL
 freeze. The derivation, and that of the top
 die, is in Frogfish-CRD slice budgets, section Floorplan.
