@@ -26,6 +26,10 @@ foreach lib $hard_libs {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set_dont_use {DFFHQN*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R}
 
+# the kit's only full adder comes in one weak size: the lane multiply placed 100 to 120 ps slower on its
+# chains of FAx1 than synthesis counted, so adders are built from other cells
+set_dont_use {FAx1_ASAP7_75t_*}
+
 # registers stay as written, for the equivalence and structure checks
 set_register_policy keep
 set_keep_registers
