@@ -62,19 +62,21 @@ pitches of 0.048 um), with a core margin of 2.16 um (eight rows), which gave a c
 The outline was therefore sized again from the routed area. At 63%, 31,379 um2 needs a core of
 49,808 um2, and a die of 227.52 um square (4,740 M4 pitches) was tried. With synthesis aiming at 85% of
 the period and the clock-path slew limit in the constraints, that layout routed to 30,946 um2, 62.2%
-of its core. The die is now 225.936 um square (4,707 M4 pitches), which with the same margin gives a
-core of 221.616 um and 63.0% for that area. The die side is a whole number of M4 pitches, so that a
-copy mirrored upside down keeps its M4 pins on the top's tracks. Every table is mirrored so that its
-pins face east. One lane's three tables stand on the west edge, one above the other, and take
+of its core, and a die of 225.936 um then gave 63.1%. Synthesis was then kept off the kit's full adder
+cell, on whose chains the lane multiply had placed at -70 ps, and the slice routed to 31,507 um2, 64.2%. The
+die is now 227.952 um square (4,749 M4 pitches), which with the same margin gives a core of
+223.632 um and 63.0% for that area. The die side is a whole number of M4 pitches, so that a copy
+mirrored upside down keeps its M4 pins on the top's tracks. Every table is mirrored so that its pins
+face east. One lane's three tables stand on the west edge, one above the other, and take
 3 x 49.68 um of the core's height. The other lane's three stand side by side along the north edge,
-20 um above the west stack, each with a pin channel of (221.616 - 3 x 33.25) / 4 = 30.5 um in front
+20 um above the west stack, each with a pin channel of (223.632 - 3 x 33.25) / 4 = 30.9 um in front
 of it. Each FIFO stands halfway between its lane's tables and the block input pins, with its pins
 facing east.
 
 The top's die follows from the slices in its corners. A core margin of 4.5 um and a 12 um channel
-between the north and south slices give a height of 2 x 225.936 + 12 + 2 x 4.5 = 472.872 um. A centre
+between the north and south slices give a height of 2 x 227.952 + 12 + 2 x 4.5 = 476.904 um. A centre
 column of 160 um holds the two bank columns (2 x 33.25 um), a 10 um channel beside each slice and the
-crossbar between the banks, which gives a width of 2 x 225.936 + 160 + 2 x 4.5 = 620.872 um.
+crossbar between the banks, which gives a width of 2 x 227.952 + 160 + 2 x 4.5 = 624.904 um.
 
 .. list-table:: Sizes at ``LANES = 2`` (run outline-63 of the layout records)
    :header-rows: 1
@@ -87,15 +89,15 @@ crossbar between the banks, which gives a width of 2 x 225.936 + 160 + 2 x 4.5 =
      - cells after routing
      - utilization after routing
    * - ``crd_slice``
-     - 225.936 x 225.936
-     - 221.616 x 221.616
+     - 227.952 x 227.952
+     - 223.632 x 223.632
      - 113,207
      - 32,381
      - 125,620
      - 62.3%
    * - ``crd_top``
-     - 620.872 x 472.872
-     - 611.872 x 463.872
+     - 624.904 x 476.904
+     - 615.904 x 467.904
      - 46,390
      - 13,247
      - 55,947

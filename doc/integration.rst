@@ -1,7 +1,7 @@
 Frogfish-CRD integration
 ========================
 
-``crd_top`` is delivered as a hardened block of 620.872 by 472.872 um in ASAP7. It contains four
+``crd_top`` is delivered as a hardened block of 624.904 by 476.904 um in ASAP7. It contains four
 copies of the hardened slice ``crd_slice`` and the top's own logic and banks, and is placed in the
 chip as one macro. Ports, formats and registers are given in Frogfish-CRD interface, and the
 structure behind them in Frogfish-CRD specification.

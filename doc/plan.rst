@@ -229,7 +229,7 @@ Uncontended latency, with the word loaded, is 7 cycles for every bank.
 Floorplan
 ---------
 
-The top die is 620.872 by 472.872 um. The slices sit in the four corners, and
+The top die is 624.904 by 476.904 um. The slices sit in the four corners, and
 a center column about 160 um wide runs from the south edge to the north edge
 between the west and the east slices. It holds the banks, the crossbar and
 the top logic. The banks form two columns of four, with their pin edges
@@ -291,13 +291,13 @@ Slice outline
    * - 2 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 562
    * - standard cells and taps after routing
-     - 21,047
+     - 21,609
    * - sum
-     - 30,946
+     - 31,507
    * - core at 63% utilization
-     - 49,120, about 221.6 x 221.6 um
+     - 50,011, about 223.6 x 223.6 um
 
-The die is 225.936 um square with a 2.16 um core margin, sized at 63% from the
+The die is 227.952 um square with a 2.16 um core margin, sized at 63% from the
 routed area of the full-size layout. Utilization is
 (standard cells and taps + macros) / core area. The outline is fixed at RTL
 freeze. The derivation, and that of the top
@@ -327,6 +327,14 @@ and ends at ``scan_out[k]``. A lockup latch sits at every hop between
 levels, and no chain ends on a synchronizer's first stage. Clock gates are
 ICG cells behind a wrapper, with the test enable on ``scan_en``. In shift
 mode both clocks run at 100 MHz from their own ports.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that sets the unpacker's error kind from the state alone, with
+``LANES = 2`` and the slice outline of 227.952 um square. From here on an RTL change needs a reason
+from a timing or sign-off report, a review finding or a failing test, and its commit names that
+reason.
 
 DMA and analysis engine rules
 -----------------------------

@@ -16,7 +16,7 @@ export FLOW_SCAN_FREE = 1
 export FLOW_SDC = $(SDC_FILE)
 
 # floorplan: the slice's die side, derived in the budgets document, a whole number of M4 pitches
-SLICE_SIZE = 225.936
+SLICE_SIZE = 227.952
 SLICE_MARGIN = 2.16
 TOP_MARGIN = 4.5
 TOP_CHANNEL = 12
