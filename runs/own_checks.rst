@@ -387,3 +387,14 @@ Not checked
   stands, and the committed layouts are to be measured again once it is committed. The wider slice
   was routed twice during these runs, and both final layouts gave the same utilization and clock
   slew.
+
+Bump feed points
+----------------
+
+``make bumps-check`` writes the top's bump feed points again from the core of its flow settings and
+compares them with ``signoff/crd_top_bumps.toml``. The committed list was found stale, with points up
+to 754.5 um across a 606 um die, and was generated again with the new outline. With one line of the
+committed list deleted, the check failed::
+
+   build/crd_top_bumps.toml signoff/crd_top_bumps.toml differ: byte 149, line 5
+   make: *** [Makefile:207: bumps-check] Error 1

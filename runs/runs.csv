@@ -51,3 +51,22 @@ synth-aim-b,crd_top,83d5e32,place,55402,6.6,0,-1.6,,,222590,83,2.8,,
 synth-aim-b,crd_top,83d5e32,cts,55200,-0.2,0,10.0,,,222628,83,4.0,,
 synth-aim-b,crd_top,83d5e32,grt,59529,-37.9,-40,3.5,8,,223001,83,7.9,,
 synth-aim-b,crd_top,83d5e32,final,59529,-18.9,-257,9.7,,0,223001,83,7.9,259,2315
+outline-a,crd_slice,c809ed9,synth,115466,,,,,,27321,,,,
+outline-a,crd_slice,c809ed9,place,,-112.8,,,,,,,,,
+outline-b,crd_slice,c809ed9,synth,113207,,,,,,27052,,,,
+outline-b,crd_slice,c809ed9,place,,22.9,0,,,,30433,61,,,
+outline-b,crd_slice,c809ed9,final,125620,13.8,0,4.6,,0,31071,62,2.8,,
+outline-c,crd_slice,c809ed9,place,,23.2,0,-2.0,,,30433,61,,,
+outline-c,crd_slice,c809ed9,final,,27.5,0,5.4,,0,31053,62,,,
+outline-d,crd_slice,c809ed9,place,,3.6,,-2.0,,,30422,61,,,
+outline-d,crd_slice,c809ed9,final,125781,14.1,0,7.8,,0,30946,62.17,4.9,,
+outline-e,crd_slice,c809ed9,place,,-70.0,,-0.3,,,30516,62,,,
+outline-e,crd_slice,c809ed9,final,,20.9,0,7.3,,0,30956,63.09,,,
+outline-f,crd_slice,c809ed9,synth,117108,,,,,,27483,,,,
+outline-f,crd_slice,c809ed9,place,,-11.8,-22,2.1,,,30852,63,,,
+outline-f,crd_slice,c809ed9,final,130313,26.0,0,7.6,,0,31507,64.21,,,
+outline-g,crd_slice,c809ed9,place,125125,-67.1,-353,-4.7,,,30884,62,5.6,,
+outline-g,crd_slice,c809ed9,final,129531,14.7,0,4.8,,0,31422,62.86,2.6,,
+outline-g,crd_top,c809ed9,synth,46228,,,,,,153163,,,,
+outline-g,crd_top,c809ed9,place,54654,20.0,0,-0.7,,,239384,83,2.4,,
+outline-g,crd_top,c809ed9,final,56702,-31.7,-2044,10.0,,0,239589,83,10.4,,
