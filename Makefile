@@ -81,8 +81,30 @@ $(BUILD)/%/final.done: $(BUILD)/%/route.done FORCE
 	  $(call logs,$*)/6_report.log $(call results,$*)/6_final.v $(call results,$*)/6_final.sdc $(call results,$*)/6_final.def && \
 	$(done)
 
+# hold trim on the routed top: the routed results are kept as 6_routed_*, each run starts from them, and
+# a changed layout goes through the final report again
+ECO_KEPT := 1_fill.odb 1_fill.sdc final.odb final.def final.v final.spef final.sdc
+
+$(BUILD)/crd_top/eco.done: $(BUILD)/crd_top/final.done FORCE
+	@$(call fresh,$<.key flow/crd_top/eco_hold_trim.tcl); \
+	cd $(call results,crd_top) && \
+	for file in $(ECO_KEPT); do \
+	  if [ ! -e 6_routed_$$file ]; then cp 6_$$file 6_routed_$$file || exit 1; fi; \
+	  cp 6_routed_$$file 6_$$file || exit 1; \
+	done; \
+	rm -f 6_eco.odb 6_eco.spef 6_final.gds 6_1_merged.gds && cd $(CURDIR) && \
+	$(call orfs,crd_top) run RUN_SCRIPT=$(CURDIR)/flow/crd_top/eco_hold_trim.tcl RUN_LOG_NAME_STEM=6_eco > /dev/null && \
+	grep -q "^eco: done" $(call logs,crd_top)/6_eco.log && grep "^eco" $(call logs,crd_top)/6_eco.log && \
+	if [ -e $(call results,crd_top)/6_eco.odb ]; then \
+	  cp $(call results,crd_top)/6_eco.odb $(call results,crd_top)/6_1_fill.odb && \
+	  $(call orfs,crd_top) do-6_report; \
+	fi && $(done)
+
+$(BUILD)/crd_top/gds.done: $(BUILD)/crd_top/eco.done
+eco-crd_top: $(BUILD)/crd_top/eco.done
+
 $(BUILD)/%/gds.done: $(BUILD)/%/final.done FORCE
-	@$(call fresh,$<.key); \
+	@$(call fresh,$<.key $(wildcard $(@D)/eco.done.key)); \
 	$(call orfs,$*) $(call held,$*,6_final.def 6_final.v) gds && $(done)
 
 # the slice's views for the top, one session for each corner
