@@ -1,0 +1,48 @@
+CI on the final outline
+=======================
+
+``.ci/run`` was run on a fresh clone of commit d207034, with an empty ``HOME`` and only ``PATH`` and
+``FLOW_HOME`` in the environment, and ended with ``38 passed, 0 failed`` after 18.5 minutes of wall
+time, while a whole sign-off run of the slice went on beside it. Every layout stage ran on four
+threads. The synthesized netlists and the final DEF files of both levels, the top's after its
+hold-trim ECO stage, are byte for byte those of run ``outline-g`` and its ECO, from which the
+sign-off runs were made::
+
+   gate crd_slice: PASS
+   gate crd_top: PASS
+   crd_slice 6_final: 3361 SLVT of 129531 cells, 2.6% (limit 28%)
+   crd_top 6_final: 5875 SLVT of 56694 cells, 10.4% (limit 28%)
+   utilization 62.86% (limits 62.0% to 64.0%)
+   clock slew crd_slice: PASS
+   clock slew crd_top: PASS
+   scan flush crd_slice: PASS, 16 chains flushed in 2280 cycles
+   scan flush crd_top: PASS, 16 chains flushed in 9180 cycles
+   channel width: PASS (2 channels at most 12.0 um)
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time (s)
+   * - slice, synthesis to GDS
+     - 454
+   * - slice views, three corners
+     - 35
+   * - top, synthesis to GDS with the ECO stage
+     - 299
+   * - flat timing, four sessions, and the reference latency check
+     - 181
+   * - sign-off early run, slice and top
+     - 481 and 134
+   * - sign-off lock, design, bench, coverage and mutants, slice and top
+     - 443 and 1,025
+   * - equivalence, slice and top
+     - 79 and 40
+   * - clock-tree slew, slice and top
+     - 35 and 50
+   * - scan flush and its bad inputs, slice and top
+     - 8 and 71
+
+The top's sign-off bench run ended ``SIGNOFF PARTIAL`` with the mutant check open at 25 of 30 (bar
+26) and 19 of 20 in control logic, as ``signoff/pending`` lists. The lock check was not applicable in
+the clone, which has no locked limits beside it.
