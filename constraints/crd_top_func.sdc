@@ -73,9 +73,9 @@ set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # asynchronous resets
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-# each reset enters a two-stage synchronizer on its own clock, so only the wire to the first stage is bounded
+# each reset enters a two-stage synchronizer on its own clock, so it has no clock of its own and only
+# the wire from the port is bounded; the synchronizer's test bypass, merged by synthesis into the
+# logic behind it, would otherwise be timed from the mean clock arrival in functional operation too
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # the flow keeps the resets' hold, which the shift mode times against the tester's reset, so that
 # repair pads it

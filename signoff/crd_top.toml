@@ -33,10 +33,10 @@ name = "shift"
 sdc = ["constraints/crd_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "crd_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan and are stitched, with the slices' chains, after global placement"
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched, with the slices' chains, after global placement; a slice's scan inputs, tied to 0 in the RTL, then come from the chains, and with scan_en at 0 they reach only the unselected SI pins of the slice's first scan flip-flops"
 
 # ports are driven by a four-fold buffer and load 10 fF; the budgets are the limits' own
 [[timing.port]]
