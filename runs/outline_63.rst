@@ -118,10 +118,28 @@ Top
 
 The top of outline-g, with the clock tree of the balance record, placed at +20.0 ps and routed at
 -11.8 ps in the ``core_clk`` group on the ingress inputs (``ing_data[118]`` to
-``u_ingress.edge_beat[127]``) and -8.0 ps on ``u_refwin.queue_word``. The flow's worst path, -31.7 ps,
-runs from ``core_rst_n`` through the reset synchronizer's test bypass, which the flow leaves free and
-sign-off's functional mode holds off by case analysis. Hold was +10.0 ps. Utilization is 83%, with
-the slices and banks as macros.
+``u_ingress.edge_beat[127]``) and -8.0 ps on ``u_refwin.queue_word``. The hold-trim ECO stage
+(``runs/top_eco.rst``) removed 8 hold cells and swapped 7 to LVT on those inputs, which then met by
++10.5 to +27.1 ps. Hold was +10.0 ps. Utilization is 83%, with the slices and banks as macros.
 
-Not run on these layouts: the clock slew, scan flush, channel and sign-off checks of the top, which
-follow in later records on the final layouts.
+The flow's worst path, -31.7 ps on 259 ends, ran from ``core_rst_n`` into the ring counters and the
+latency monitor, and a first whole sign-off run of the top read it too::
+
+   fail setup/func/SS: -0.028556 ns (at least 0), core_rst_n to u_ring.g_slice[0].g_counter[0].u_counter.count[31]$_DFFE_PP_/D; 259 of 30373 endpoints miss, by 1.879 ns in all
+
+Synthesis had merged the reset synchronizer's test bypass (``scan_mode ? async_rst_n :
+synced_rst_n``) into an OA222 with the logic behind it, where the case analysis on ``scan_mode`` no
+longer cuts the arc from the port, and the port's input delay counted from the mean clock arrival,
+548 ps, which left 361 ps of the 909 ps bound. The resets are asynchronous and enter a two-stage
+synchronizer, so their input delays were removed, and the bound now counts from the port. In run
+outline-h the synthesized netlist and the placement were unchanged, the flow routed at -16.7 ps on 11
+ingress input ends, and the ECO stage took them to +10.7 ps with +3.6 ps of hold in the flow's report.
+The same sign-off run failed the equivalence check on the slices' scan inputs, which the RTL ties to
+0 and the stitch connects to the chains::
+
+   fail macros: 64 of 3900 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], ...
+
+With ``scan_en`` at 0 those inputs reach only the unselected SI pins of each slice chain's first
+flip-flop, so the configuration now holds ``crd_slice/scan_in`` at 0 for the comparison, beside
+``scan_en``. The check then passed on the outline-g top (``--only equiv``, 44 s). That first run was
+stopped after these two results.

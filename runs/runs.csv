@@ -70,3 +70,7 @@ outline-g,crd_slice,c809ed9,final,129531,14.7,0,4.8,,0,31422,62.86,2.6,,
 outline-g,crd_top,c809ed9,synth,46228,,,,,,153163,,,,
 outline-g,crd_top,c809ed9,place,54654,20.0,0,-0.7,,,239384,83,2.4,,
 outline-g,crd_top,c809ed9,final,56702,-31.7,-2044,10.0,,0,239589,83,10.4,,
+outline-g-eco,crd_top,c809ed9,final,56694,-31.7,,10.0,,0,239589,83,10.4,,
+outline-h,crd_top,c809ed9,place,54654,20.0,0,-0.7,,,239384,83,2.4,,
+outline-h,crd_top,c809ed9,final,58343,-16.7,,3.6,,0,239695,83,3.0,,
+outline-h-eco,crd_top,c809ed9,final,58343,10.7,0,3.6,,0,239695,83,3.0,,
