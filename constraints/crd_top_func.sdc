@@ -82,6 +82,9 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   # a reset edge is resolved by the synchronizer, so it has no hold requirement
   set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+} else {
+  set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 }
 
 # core and ring crossings

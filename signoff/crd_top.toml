@@ -57,3 +57,48 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts at every hop between clocks and between levels, transparent while the clock is low, so that a chain shifts across clock trees of different latency"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.g_node[*].u_node.u_handshake.request", "u_ring.g_node[*].u_node.u_handshake.acknowledge"]
+reason = "toggle request and acknowledge of each ring node's held-data handshake, each through the two stages of crd_sync in the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.u_sync.first_stage"]
+reason = "the ring reset is synchronized for assertion and release by two stages of the ring clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.u_sync.first_stage"]
+reason = "the core reset is synchronized for assertion and release by two stages of the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_sync.u_sync.sync_out"]
+to = ["u_ring.u_core_reset_sync.first_stage"]
+reason = "the ring sees the synchronized core reset through two stages of its own clock, so that a core reset aborts a pending ring access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_node[*].u_node.u_handshake.held_address", "u_ring.g_node[*].u_node.u_handshake.held_write", "u_ring.g_node[*].u_node.u_handshake.held_write_data"]
+reason = "address, direction and write data are held in the ring clock from the request toggle until the acknowledge returns, and the core takes them only once the synchronized request toggle is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_node[*].u_node.u_handshake.read_hold"]
+to = ["u_ring.g_node[*].u_node.frame_data"]
+reason = "read data is held in the core clock from the acknowledge toggle on, and the ring takes it only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+reason = "the reset synchronizer's test bypass (scan_mode ? core_rst_n : synchronized reset), which synthesis merged into the logic behind it; with scan_mode at 0 in functional operation the raw reset reaches no register but the synchronizer's first stage, which the equivalence proof of the routed top against the RTL shows"
