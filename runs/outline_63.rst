@@ -143,3 +143,17 @@ With ``scan_en`` at 0 those inputs reach only the unselected SI pins of each sli
 flip-flop, so the configuration now holds ``crd_slice/scan_in`` at 0 for the comparison, beside
 ``scan_en``. The check then passed on the outline-g top (``--only equiv``, 44 s). That first run was
 stopped after these two results.
+
+A second whole run of the outline-h top failed three checks. Structure and crossings failed because
+the top's configuration listed neither the 66 scan lockup latches nor any crossing (13,796 unlisted);
+with the latches under ``[[allow]]`` and seven ``[[crossing]]`` entries both passed
+(``--only structure,crossings``). Slack failed hold in the shift mode into the core reset
+synchronizer::
+
+   fail hold/shift/SS: -0.020544 ns (at least 0), core_rst_n to u_reset.u_core_sync.u_sync.first_stage$_DFF_P_/D
+
+With the resets unclocked in the functional constraints, the flow no longer saw their hold, which it
+had padded for the shift mode. The flow's constraints now keep a minimum input delay of 0 on both
+resets. In run outline-i the top routed at -13.7 ps on 7 ingress ends before the ECO stage and at
++10.2 ps after it (8 hold cells removed, 3 swapped), with +9.7 ps of hold, and sign-off's slack and
+clocks checks passed (setup +17.2 ps, hold +7.0 ps). That second run was stopped after these results.

@@ -74,3 +74,5 @@ outline-g-eco,crd_top,c809ed9,final,56694,-31.7,,10.0,,0,239589,83,10.4,,
 outline-h,crd_top,c809ed9,place,54654,20.0,0,-0.7,,,239384,83,2.4,,
 outline-h,crd_top,c809ed9,final,58343,-16.7,,3.6,,0,239695,83,3.0,,
 outline-h-eco,crd_top,c809ed9,final,58343,10.7,0,3.6,,0,239695,83,3.0,,
+outline-i,crd_top,c809ed9,final,56108,-13.7,,9.7,,0,239510,83,2.5,,
+outline-i-eco,crd_top,c809ed9,final,56108,10.2,0,9.7,,0,239510,83,2.5,,
