@@ -148,15 +148,17 @@ $(foreach stage,floorplan place cts grt route final gds,$(foreach level,$(LEVELS
 $(foreach stage,synth floorplan place cts grt route final gds,$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
 abstract: $(SLICE_VIEWS)/crd_slice_slow.lib
 
-# the top's supply feed points follow its core
-signoff/crd_top_bumps.toml: scripts/bump_sources.py flow/common.mk flow/crd_top/config.mk
-	python3 scripts/bump_sources.py $$($(call orfs,crd_top) print-CORE_AREA | sed -n 's/^CORE_AREA: //p') > $@
+# the top's supply feed points follow its core and its routed M9 straps (make signoff/crd_top_bumps.toml)
+signoff/crd_top_bumps.toml: FORCE
+	python3 scripts/bump_sources.py $$($(call orfs,crd_top) print-CORE_AREA | sed -n 's/^CORE_AREA: //p') \
+	  $(call results,crd_top)/6_final.def > $@
 
 # every level to GDS, sign-off on each, then the project's own checks of what sign-off does not
 # measure; every step runs, and the target fails if any failed
 OWN_CHECKS := utilization channel-width clock-slew-crd_slice clock-slew-crd_top scan-flush-crd_slice \
 	scan-flush-crd_top xcheck-crd_slice xcheck-crd_top ref-latency
-signoff: gds-crd_slice gds-crd_top bumps-check
+signoff: gds-crd_slice gds-crd_top
+	$(MAKE) --no-print-directory bumps-check
 	status=0; \
 	signoff run signoff/crd_slice.toml || status=1; \
 	signoff run signoff/crd_top.toml || status=1; \
@@ -230,9 +232,11 @@ clock-slew-%:
 	done; done
 	python3 scripts/clock_slew.py $* $(CLOCK_SLEW_LOGS)
 
-# the committed bump feed points must be the generator's for the current core
+# the committed bump feed points must be the generator's for the current core and the routed top's M9
+# straps
 bumps-check:
-	python3 scripts/bump_sources.py $$($(call orfs,crd_top) print-CORE_AREA | sed -n 's/^CORE_AREA: //p') > $(BUILD)/crd_top_bumps.toml
+	python3 scripts/bump_sources.py $$($(call orfs,crd_top) print-CORE_AREA | sed -n 's/^CORE_AREA: //p') \
+	  $(call results,crd_top)/6_final.def > $(BUILD)/crd_top_bumps.toml
 	cmp $(BUILD)/crd_top_bumps.toml signoff/crd_top_bumps.toml
 
 .PHONY: utilization channel-width bumps-check

@@ -62,6 +62,7 @@ layout() {
   fi
   layout_checks crd_slice &
   if step slice-views make abstract THREADS="$threads" && step crd_top-gds make gds-crd_top THREADS="$threads"; then
+    step bumps make bumps-check
     layout_checks crd_top &
     step flat-timing make ref-latency THREADS="$threads"
   else
@@ -83,7 +84,6 @@ verification() {
   wait
 }
 
-step bumps make bumps-check
 layout &
 verification &
 wait
