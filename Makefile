@@ -153,10 +153,39 @@ signoff/crd_top_bumps.toml: FORCE
 	python3 scripts/bump_sources.py $$($(call orfs,crd_top) print-CORE_AREA | sed -n 's/^CORE_AREA: //p') \
 	  $(call results,crd_top)/6_final.def > $@
 
+# The top's static drop with each slice's current spread along its supply pins, fed at the committed
+# bump points, with the instance power of the top's sign-off run, each bank's array at the 3.0 mW of
+# the specification, and each slice at its own sign-off power. It stands in for sign-off's ir check, which puts a slice's current at the middle of each pin.
+DROP_DIR = $(BUILD)/static_drop
+DROP_POWER = $(BUILD)/signoff/crd_top/power/instances.tsv
+DROP_SLICE_W = $(shell python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/crd_slice/report.json"))["figures"]["power_mw"] / 1000)' 2>/dev/null)
+drop = LAYOUT_DB=$(call results,crd_top)/6_final.odb DROP_POWER=$(DROP_POWER) DROP_SLICE_W=$(DROP_SLICE_W) \
+	DROP_BANK_W=0.003 DROP_LIMIT_PCT=2.0 DROP_OUT=$(1) $(2) $(LAYOUT_SHELL) scripts/static_drop.tcl > $(1).log 2>&1
+
+static-drop:
+	mkdir -p $(DROP_DIR)
+	$(call drop,$(DROP_DIR)/routed,DROP_SOURCES=signoff/crd_top_bumps.toml); grep "^static drop" $(DROP_DIR)/routed.log
+	grep -q "^static drop: PASS" $(DROP_DIR)/routed.log
+
+# the same with each rail fed at its first bump alone, which must fail
+static-drop-bad:
+	mkdir -p $(DROP_DIR)
+	python3 -c 'import re, sys; text = open("signoff/crd_top_bumps.toml").read(); \
+	  print(re.sub(r"(sources\.\w+ = \[\n(?:  .*\n){5})(?:  .*\n)*", r"\1", text), end="")' > $(DROP_DIR)/one_bump.toml
+	$(call drop,$(DROP_DIR)/one_bump,DROP_SOURCES=$(DROP_DIR)/one_bump.toml); grep "^static drop" $(DROP_DIR)/one_bump.log
+	grep -q "^static drop: VDD .* FAIL" $(DROP_DIR)/one_bump.log && ! grep -q "^static drop: PASS" $(DROP_DIR)/one_bump.log
+
+# design aid: the grid script built again on the routed top's cells, and solved as above
+grid-trial:
+	mkdir -p $(DROP_DIR)
+	$(call drop,$(DROP_DIR)/trial,DROP_GRID=flow/crd_top/grid.tcl); grep "^static drop" $(DROP_DIR)/trial.log
+
+.PHONY: static-drop static-drop-bad grid-trial
+
 # every level to GDS, sign-off on each, then the project's own checks of what sign-off does not
 # measure; every step runs, and the target fails if any failed
 OWN_CHECKS := utilization channel-width clock-slew-crd_slice clock-slew-crd_top scan-flush-crd_slice \
-	scan-flush-crd_top xcheck-crd_slice xcheck-crd_top ref-latency
+	scan-flush-crd_top xcheck-crd_slice xcheck-crd_top ref-latency static-drop static-drop-bad
 signoff: gds-crd_slice gds-crd_top
 	$(MAKE) --no-print-directory bumps-check
 	status=0; \

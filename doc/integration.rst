@@ -84,10 +84,12 @@ Power
 -----
 
 The supply straps are on M8 and M9, VDD and VSS interleaved under flip-chip bumps at a 50 um
-pitch for each rail. The static drop inside the block is budgeted at 2.0% from the bumps to every
-pin of the top, including the slice pins, and 1.0% inside a slice. The chip's bump plan must keep
-the pitch and positions given by ``signoff/crd_top_bumps.toml``, which ``make`` writes from the
-core outline.
+pitch for each rail. The bump columns stand 24.236 um (first VSS column) and 49.236 um (first VDD
+column) from the core's west edge, and the bump rows 50 um (VSS) and 25 um (VDD) above its south
+edge. Each 16 um pad covers three 2 um M9 straps of its rail. The static drop inside the block is
+budgeted at 2.0% from the bumps to every pin of the top, including the slice pins, and 1.0% inside
+a slice. The chip's bump plan must keep these positions, which ``make signoff/crd_top_bumps.toml``
+writes from the core outline and the routed straps.
 
 Test
 ----

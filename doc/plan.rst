@@ -314,6 +314,22 @@ Layers and power
    levels add. SRAM power for the analysis is 3.0 mW per 256x256, 1.5 mW per
    64x256 and 1.0 mW per 128x64, one access a cycle; these are estimates.
 
+Top grid
+   M9 carries every rail's bumps. Under each column of bumps lie three 2 um
+   straps of its rail at a 4.2 um pitch, and between two such bundles one
+   single strap of each rail, so that no point of a slice pin is more than
+   18 um from a strap of its rail. The slices' M6 pins are thin (0.288 um),
+   and a pin that runs 40 um beyond the last strap of its rail drops over
+   10 mV on its own. M8 straps of 2 um lie in the gaps between the slices'
+   pin pairs, VDD and VSS in turn, and join the single M9 straps to the
+   bundles. Over the centre column and the channel, M8 straps alternate
+   every 4.2 um, with one of each rail in the middle of the channel, and M5
+   straps every 5.4 um reach the cell rails and the banks' M4 pins. M6 and
+   M7 carry only via stacks. Their arrays are cut to four rows (M5 to M8)
+   and two columns (slice pins to M9), so that no landing shape is wider
+   than the 640 nm that M6 and M7 allow. Every M8 and M9 strap is 2 um
+   wide, the greatest width of those layers.
+
 Threshold voltages
    LVT is the primary flavor for flip-flops and clock buffers. SLVT is used
    only where needed, at most 28% of cells, and RVT recovers leakage.

@@ -3,19 +3,55 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# cell rails and M5 straps, fed from M8; M6 and M7 stay free for signals
+# The bumps stand at a 50 um pitch for each rail, VDD and VSS 25 um apart in both directions. Each
+# column of bumps sits on a bundle of three 2 um M9 straps of its rail (2 um is the widest M9 the deck
+# allows) at a 4.2 um pitch, 10.4 um in all, under the bumps' 16 um pads; pdngen keeps only straps of
+# that width more than 2 um apart. Between two bundles stand a single strap of each rail, so that each
+# rail has a strap every 18 um or less: the slices' M6 pins are thin, and 43 um of pin beyond the
+# last strap of a rail dropped 13 mV. Offsets count from the core's west edge to a strap's centre,
+# and the first VSS bundle's middle strap stands 24.2 um from it.
+set bundle_centre 24.2
+set straps {
+  VSS {-4.2 0 4.2 16 34}
+  VDD {9 20.8 25 29.2 41}
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set south_top {}
+set north_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "crd_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend south_top [expr {double([$box yMax]) / $dbu}]
+  lappend north_bottom [expr {double([$box yMin]) / $dbu}]
+}
+set channel_centre [expr {([tcl::mathfunc::min {*}$south_top] + [tcl::mathfunc::max {*}$north_bottom]) / 2.0}]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set m8_offset [expr {fmod($channel_centre - $core_bottom - 2.1, 8.4)}]
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-
-# M8 and M9 straps, each rail every 50 um, VDD and VSS 25 um apart: the M9 straps carry the bumps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 11.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
+# M5 straps every 5.4 um reach the cell rails and the banks' M4 pins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# 2 um M8 straps of each rail in turn, 2.2 um apart, across the centre column and the channel, with
+# one strap of each rail in the middle of the channel, whose free width between the slices' halos is
+# under 8 um
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.2 -pitch 8.4 -offset $m8_offset
+dict for {net places} $straps {
+  foreach place $places {
+    set offset [expr {fmod($bundle_centre + $place + 50.0, 50.0)}]
+    add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 50 -offset $offset
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# the stack from M5 to M8 passes V6, whose default arrays break the deck's spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# The stack from M5 to M8 lands on M6 and M7. Its arrays are cut to six rows, so that the M6 landing
+# shape stays under the deck's 640 nm maximum width, and V6 stands on the deck's spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 # default V8 arrays under the wide straps break the wire rules in the GDS
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -23,6 +59,38 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_256x256 -halo {2 2 2 2}
 add_pdn_connect -grid banks -layers {M4 M5}
 
-# slices: supply pins are their M6 straps, joined by via stacks from the M9 straps that cross them
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells crd_slice -halo {2 2 2 2}
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.34 0.08}
+# Slices: their supply pins are M6 straps in VSS and VDD pairs, joined to every M9 strap that crosses
+# them by a stack whose arrays are cut to two columns, so that the M7 landing shape stays under
+# 640 nm. M8 straps lie in the gaps between the pairs, VDD and VSS in turn, and join the M9 straps
+# that have no bump. The gaps' place follows the slice's pins and its orientation.
+set slice [[ord::get_db] findMaster crd_slice]
+set slice_height [expr {double([$slice getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set pair_pitch 5.4
+set pins {}
+foreach net {VDD VSS} {
+  set boxes {}
+  foreach mpin [[$slice findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend boxes [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  dict set pins $net [lindex [lsort -integer -index 0 $boxes] 0]
+}
+set pair_bottom [expr {double(min([lindex [dict get $pins VDD] 0], [lindex [dict get $pins VSS] 0])) / $dbu}]
+set pair_top [expr {double(max([lindex [dict get $pins VDD] 1], [lindex [dict get $pins VSS] 1])) / $dbu}]
+# centre of the gap above the lowest pair, in the slice's own coordinates
+set gap [expr {($pair_top + $pair_bottom + $pair_pitch) / 2.0}]
+foreach group {upright mirrored} orientations {{R0 MY} {MX R180}} {
+  set centre [expr {$group eq "upright" ? $gap : $slice_height - $gap}]
+  set centre [expr {fmod($centre, 2 * $pair_pitch)}]
+  define_pdn_grid -name slices_$group -voltage_domains CORE -macro -cells crd_slice -orient $orientations \
+    -halo {0 0 0 0}
+  add_pdn_stripe -grid slices_$group -layer M8 -nets VDD -width 2.0 -pitch [expr {2 * $pair_pitch}] \
+    -offset $centre
+  add_pdn_stripe -grid slices_$group -layer M8 -nets VSS -width 2.0 -pitch [expr {2 * $pair_pitch}] \
+    -offset [expr {fmod($centre + $pair_pitch, 2 * $pair_pitch)}]
+  add_pdn_connect -grid slices_$group -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
+  add_pdn_connect -grid slices_$group -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
