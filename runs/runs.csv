@@ -76,3 +76,5 @@ outline-h,crd_top,c809ed9,final,58343,-16.7,,3.6,,0,239695,83,3.0,,
 outline-h-eco,crd_top,c809ed9,final,58343,10.7,0,3.6,,0,239695,83,3.0,,
 outline-i,crd_top,c809ed9,final,56108,-13.7,,9.7,,0,239510,83,2.5,,
 outline-i-eco,crd_top,c809ed9,final,56108,10.2,0,9.7,,0,239510,83,2.5,,
+grid-a,crd_top,c809ed9,place,,20.1,0,-0.9,,,,,,,
+grid-a,crd_top,c809ed9,final,55856,13.2,0,7.0,,0,239504,83,3.5,,
