@@ -87,7 +87,8 @@ folder's own list.
      - ``top_corrupt``
      - a bound error and a dropped beat on every slice, the layout errors on slice 0, order-1 BF, RL,
        AP and MQ and an order-0 QS of 64 scores on every slice, a dropped padding beat, beats on
-       reserved streams
+       reserved streams, and on slice 3 a dropped last header beat and QS decodes at the start of
+       slot 61
    * - ``core_reset``
      - ``top_latency``
      - a core reset in mid-record with a late link acknowledge
@@ -124,6 +125,17 @@ Checks added in the runs
    ahead of it for as long, so the round robin allows 7 + 4 x 4 - 1 cycles. In the case the greatest
    latency is 8 cycles on every bank.
 
+   Every run checks that a credit of the stream of a dropped beat arrives within 100 cycles of the
+   beat. The slice returns one credit a cycle in round-robin order over its 14 series, so at most 13
+   credits go ahead of the one of the dropped beat, and the return port's round robin over 64
+   streams puts at most 63 more ahead of it. The remaining 24 cycles are left for the path from the
+   ingress through the slice and back to the port. In the runs the credit came at most 16 cycles
+   after the beat. Any credit of the stream counts, so a late credit passes unseen while other beats
+   of the stream are being credited. A lost credit still shows in the count of the stream's credits
+   at the end of the run. The ``corrupt`` run drops nine beats, and the ``damage`` run two.
+   The check fails on a copy of the RTL in which slice 3 returns no credit after its first dropped
+   beat.
+
 Line and branch coverage
 ------------------------
 
@@ -131,7 +143,8 @@ Coverage is measured by the sign-off command's coverage check, which runs every 
 level with line and branch coverage and needs 90% of each
 (``signoff run signoff/LEVEL.toml --only coverage``). Points in constant functions and in code that
 constants switch off are not counted (16 at the slice, 27 at the top). The figures below are from
-its runs on commit 83af5a9.
+its runs on commit 83af5a9 for the slice, and for the top on the bench and cases of the last change
+that the section Mutants describes.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +156,7 @@ its runs on commit 83af5a9.
      - 95.9%
      - 94.0%
    * - top
-     - 97.1%
+     - 97.5%
      - 95.2%
 
 While the benches were extended, the points not reached were read from Verilator's own coverage
@@ -198,21 +211,29 @@ on each mutant, so its cost grows with the runs' time.
    * - top
      - 22 of 30
      - 17 of 20
-     - 25 of 30
-     - 19 of 20
-     - 14.7 min (787 s in the check)
+     - 26 of 30
+     - 20 of 20
+     - 16.9 min (926 s in the check)
 
 The first runs took 16 and 27 minutes. CI runs the two checks side by side, beside the layout, so
-the top's check sets the length of a CI run. The top level misses its bar of 26 by one mutant, and
-the miss is listed as pending. The slice RTL changed for timing between the first and the last runs, so some of
-the slice's mutants were drawn afresh. At the slice level one control mutant was proved equivalent
-and replaced.
+the top's check sets the length of a CI run. The slice RTL changed for timing between the first and
+the last runs, so some of the slice's mutants were drawn afresh. At the slice level one control
+mutant was proved equivalent and replaced.
 
 At the top the control figure rose from 17 to 19 when ``top_corrupt`` gained a bound error, a
 dropped beat and order-1 series on every slice, which catch the order-1 RL mutant of slice 1 and
 the ``BOUND`` counter mutant of slice 3. The draw did not change. The top's check took 1,391 s
 before and 787 s after, on a machine shared with other jobs, while the bench's own runs grew from
 about 30 s to about 34 s of simulation, so the difference is mostly the load of the machine.
+
+Both figures then rose by one with two changes to the last container slice of slice 3 in
+``top_corrupt``. Its header loses its last beat, which holds only padding and the CRC, so a dropped
+beat falls on the header stream. This catches the control mutant that counts the credit of a dropped
+header beat only together with a grant of the same series, because the stream then ends the run one
+credit short. Its QS scores are the first weighted draw whose decodes meet both targets just below
+the start of slot 61, which catches the stuck bit in the compare of that slot on lane 0 of slice 3.
+The top's check took 926 s on the loaded machine. The runs took about 32 s of processor time in all,
+of which ``corrupt`` took 3.5 s.
 
 Survivors
    These mutants are not caught, with the reason.
@@ -257,12 +278,6 @@ Survivors
      - ``state == WAIT`` with bit 2 of the state ignored
      - The only other state that would match is code 7, which the state machine never takes.
    * - top
-     - ``crd_lane_compare.sv:18``, slice 3 lane 0
-     - bit 1 of the fourth copy of the target stuck at 1, in the compare of slot 61
-     - Only a series of 62 or more symbols uses slot 61. The order-0 QS of 64 scores on slice 3 of
-       ``top_corrupt`` uses it, but that slot starts at 3,877 (1 mod 4), so a decode changes only
-       for a target of 3,876, about once in 4,096 decodes, and its 2,910 decodes do not meet it.
-   * - top
      - ``crd_clock_gate.sv:8``, slice 3 packer ring entry 13
      - clock of the gate inverted
      - The entry is written half a cycle early with the same data, and no check sees the
@@ -270,16 +285,15 @@ Survivors
    * - top
      - ``crd_round_robin.sv:28``, bank 1
      - slice 0 always in the upper half of the round robin
-     - The ``contention`` run meets on every bank, but two slices at a time, so the greatest
-       latency is 8 cycles on every bank with this mutant as without it, far below the bound of 22.
-       The mutant changes which slice waits, which no port shows.
-   * - top, control
-     - ``crd_block_input.sv:226``, slice 3
-     - the credit count of a dropped beat taken only together with a grant
-     - The credit of a dropped beat is then not returned at once, but it still comes back before
-       the end of the run, so the credit counts at the end agree. ``top_corrupt`` drops a beat on
-       every slice, in a drained and in a clean container slice. The interface manual gives no time
-       for the credit.
+     - Slice 0 then wins every meet on bank 1. The greatest latency rises above what a fair round
+       robin gives only if slice 0 wins bank 1 twice while another slice waits there. Within a read
+       a slice requests the words of its runs of bases in increasing order, and a deletion skips at
+       most 256 bases, so two requests of one slice on bank 1 have a request on another bank between
+       them. In the runs a slice requests at most about one word every three cycles, so bank 1 stays
+       contended for only a few cycles at a time. A trial case in which all four slices read only
+       banks 1 and 5 (a deletion of 255 bases after every base, 20 reads each) gave a greatest
+       latency of 9 cycles on bank 1 with and without the mutant. The mutant changes which slice
+       waits, which no port shows.
 
 Yosys reading of the RTL
    The first mutant runs could not start, because the RTL as Yosys reads it failed the workload run

@@ -225,7 +225,8 @@ Spacing
    Two beats for one slice (any of its streams) must be at least two cycles
    apart, because each beat is written into a lane FIFO as two 64-bit
    words. A beat that arrives in the cycle after another beat of the same
-   slice is dropped. Its credit is still returned, its block marks
+   slice is dropped. Its credit is still returned, within 100 cycles of the
+   beat whether or not other credits of the slice are due. Its block marks
    (``ing_sob``, ``ing_eob``) are still recorded, the slice raises
    ``evt_spacing``, and the container slice that it belongs to is marked bad.
    The reference stream has no spacing rule.

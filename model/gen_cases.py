@@ -520,6 +520,11 @@ def top_corrupt():
         container_slice.series_override["QS"] = weighted_scores(container_slice.number)
         container_slice.orders["QS"] = rans.ORDER_0
         drop_padding(case, container_slice, "BF")
+
+    # slice 3 also drops the last beat of its last header, which holds only padding and the crc, and its qs
+    # decodes meet the two targets below the start of slot 61
+    case.drops.append((made[7], SERIES["HDR"], -1))
+    made[7].series_override["QS"] = edge_scores(made[7], 61)
     return case
 
 
@@ -556,6 +561,21 @@ def weighted_scores(seed):
         rng = random.Random(seed)
         return bytes(33 + rng.choice(cycle) for _ in values)
     return scores
+
+
+def edge_scores(container_slice, slot):
+    # the first weighted draw whose qs decodes meet both targets just below the start of the slot
+    for attempt in range(100):
+        scores = weighted_scores(1000 * container_slice.number + attempt)
+        container_slice.series_override["QS"] = scores
+        content = reads.block_contents(container_slice)[SERIES["QS"]]
+        block = rans.parse(content)
+        table = block.tables[0]
+        start = table.starts[sorted(table.freqs)[slot]]
+        targets = {target for _, _, target in rans.target_steps(block, content)}
+        if {start - 2, start - 1} <= targets:
+            return scores
+    raise SystemExit(f"gen_cases: no QS draw of container slice {container_slice.number} meets slot {slot}")
 
 
 def crc_inverted_on(container_slice, names):

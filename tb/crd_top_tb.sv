@@ -17,6 +17,10 @@ module crd_top_tb;
   localparam int UNCONTENDED_LATENCY = 7;
   localparam int CONTENDED_LATENCY_LIMIT = UNCONTENDED_LATENCY + 4 * 4 - 1;
 
+  // the credit of a dropped beat waits for at most 13 other series at the slice and 63 other streams at the
+  // return port, and the rest is pipeline
+  localparam int DROP_CREDIT_LIMIT = 100;
+
   // ring registers
   localparam int REG_ID = 8'h00;
   localparam int REG_CTRL = 8'h01;
@@ -598,6 +602,10 @@ module crd_top_tb;
   longint last_reserved;
   int dma_round_robin;
   int beats_sent;
+  int drop_streams [$];
+  longint drop_cycles [$];
+  int drops_credited;
+  longint drop_credit_worst;
   int reference_block_beats;
   int reference_words_closed;
   longint reference_closed_cycle;
@@ -652,6 +660,10 @@ module crd_top_tb;
     end
     pending_drop = -1;
     pending_reserved = -1;
+    drop_streams.delete();
+    drop_cycles.delete();
+    drops_credited = 0;
+    drop_credit_worst = 0;
     reserved_sent = 0;
     last_reserved = 0;
     dma_round_robin = 0;
@@ -680,6 +692,8 @@ module crd_top_tb;
     end
     pending_drop = -1;
     pending_reserved = -1;
+    drop_streams.delete();
+    drop_cycles.delete();
   endtask
 
   // link start, credits
@@ -708,6 +722,15 @@ module crd_top_tb;
 
   task automatic dma_credits();
     int stream;
+
+    // a credit of its stream in time for every dropped beat
+    if (drop_cycles.size() > 0 && cycle - drop_cycles[0] > DROP_CREDIT_LIMIT) begin
+      fail($sformatf("credit of the beat dropped on stream %0d at core cycle %0d not returned within %0d cycles",
+                     drop_streams[0], drop_cycles[0], DROP_CREDIT_LIMIT));
+      void'(drop_streams.pop_front());
+      void'(drop_cycles.pop_front());
+    end
+
     if (!ing_credit_valid) begin
       return;
     end
@@ -726,6 +749,17 @@ module crd_top_tb;
     end
     credits[stream]++;
     last_progress = cycle;
+    for (int index = 0; index < drop_streams.size(); index++) begin
+      if (drop_streams[index] == stream) begin
+        if (cycle - drop_cycles[index] > drop_credit_worst) begin
+          drop_credit_worst = cycle - drop_cycles[index];
+        end
+        drops_credited++;
+        drop_streams.delete(index);
+        drop_cycles.delete(index);
+        break;
+      end
+    end
   endtask
 
   function automatic bit head_sendable(input int stream, input bit want_drop);
@@ -769,6 +803,10 @@ module crd_top_tb;
     stream_sent[stream]++;
     if (!stream_reserved(stream)) begin
       credits[stream]--;
+    end
+    if (beat_flags(index)[3]) begin
+      drop_streams.push_back(stream);
+      drop_cycles.push_back(cycle);
     end
     if (stream % 16 == 0 && stream != REFERENCE_STREAM) begin
       header_position++;
@@ -1363,6 +1401,10 @@ module crd_top_tb;
           && credits[stream] != initial_credits[stream]) begin
         fail($sformatf("stream %0d holds %0d of its %0d credits at the end", stream, credits[stream], initial_credits[stream]));
       end
+    end
+    if (drops_credited > 0) begin
+      $display("%0d dropped beats, a credit of the stream within %0d cycles of each", drops_credited,
+               drop_credit_worst);
     end
     if (!counters) begin
       return;

@@ -241,6 +241,11 @@ def contexts(order, data):
 
 
 def symbol_steps(block, data):
+    for index, symbol, _ in target_steps(block, data):
+        yield index, symbol
+
+
+def target_steps(block, data):
     # the series ends at a step whose context has no table or that needs a
     # byte past the stream end; at most two bytes enter even if the state
     # stays below 2^23, as in the lane
@@ -264,7 +269,7 @@ def symbol_steps(block, data):
             position += 1
         states[state] = x
         last[state] = symbol
-        yield index, symbol
+        yield index, symbol, slot
 
 
 def decode_symbols(block, data):
