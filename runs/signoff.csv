@@ -14,16 +14,16 @@ crd_slice,timed_endpoints,133654
 crd_slice,wire_length_um,1.07384e+06
 crd_top,bench_read_interval_cycles,151
 crd_top,bench_ref_latency_cycles,7
-crd_top,cell_area_um2,8982.3
+crd_top,cell_area_um2,8975.52
 crd_top,core_area_um2,287980
 crd_top,die_area_um2,298019
 crd_top,excepted_endpoints,8793
 crd_top,exceptions,10
-crd_top,hold_slack_ns,0.006968
+crd_top,hold_slack_ns,0.005483
 crd_top,max_delays_ns,0.909
 crd_top,period_ns,0.909
-crd_top,power_mw,384.634
-crd_top,setup_slack_ns,0.017167
+crd_top,power_mw,385.284
+crd_top,setup_slack_ns,0.012422
 crd_top,synth_cells,46216
 crd_top,timed_endpoints,61152
-crd_top,wire_length_um,1.18506e+06
+crd_top,wire_length_um,1.18613e+06
