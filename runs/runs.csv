@@ -78,3 +78,5 @@ outline-i,crd_top,c809ed9,final,56108,-13.7,,9.7,,0,239510,83,2.5,,
 outline-i-eco,crd_top,c809ed9,final,56108,10.2,0,9.7,,0,239510,83,2.5,,
 grid-a,crd_top,c809ed9,place,,20.1,0,-0.9,,,,,,,
 grid-a,crd_top,c809ed9,final,55856,13.2,0,7.0,,0,239504,83,3.5,,
+slew-120,crd_slice,c809ed9,place,,-47.6,-203,0.0,,,32352,65,,,
+slew-100,crd_slice,c809ed9,place,,-32.8,-96,2.1,,,32930,66,,,
