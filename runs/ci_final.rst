@@ -46,3 +46,13 @@ sign-off runs were made::
 The top's sign-off bench run ended ``SIGNOFF PARTIAL`` with the mutant check open at 25 of 30 (bar
 26) and 19 of 20 in control logic, as ``signoff/pending`` lists. The lock check was not applicable in
 the clone, which has no locked limits beside it.
+
+Fresh clone after the bundle grid
+---------------------------------
+
+``.ci/run`` ran again with an empty ``HOME`` on a fresh clone of commit 3028b4f, which has the top's
+bundle grid, the new bump list and the top bench of the dropped-beat credit. It gave 38 passed and
+0 failed in about 16 minutes, alone on the machine, and wrote both final DEF files byte for byte as
+the main checkout's build did. The bump list check passed on the rebuilt top. The top's sign-off
+bench run passed lock (not applicable in the clone), design, bench, coverage and mutants, with the
+mutant check at 26 of 30 and 20 of 20. The commits after it change only documents and run records.
