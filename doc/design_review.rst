@@ -6,8 +6,9 @@ second time later, by reading: concrete cases were worked through the plan
 step by step, and only faults that could be shown with a failing case were
 kept. The table gives each finding, its severity, the change made to the
 specification and the test or run that covers it. Findings DR-1 to DR-10
-come from the first review, DR-11 to DR-16 from the second, and DR-17 from
-the review of the lane count chosen at first synthesis. Bench runs
+come from the first review, DR-11 to DR-16 from the second, DR-17 from
+the review of the lane count chosen at first synthesis, and DR-18 from the
+top's first whole sign-off run. Bench runs
 are named by their plusargs in the design files (slice bench
 ``crd_slice_tb``, top bench ``crd_top_tb``).
 
@@ -167,3 +168,16 @@ are named by their plusargs in the design files (slice bench
        whose order-1 integer tables need more than 64 rows on lane 1 is
        flagged and drained, which the table run shows.
      - slice bench ``workload``, ``table`` and ``wide``
+   * - DR-18
+     - The top's grid fed each slice only where a 1.6 um M9 strap at a
+       50 um pitch crossed its M6 pins, and the via stacks landed on M6
+       and M7 shapes wider than the 640 nm those layers allow. Sign-off
+       read 7.0% of static drop against the top's 2.0%, and 376 width
+       markers.
+     - serious
+     - M9 bundles under the bumps with single straps of each rail between
+       them, M8 over the slices between their pin pairs, M5 every 5.4 um,
+       and stack arrays cut to four rows and two columns
+       (Frogfish-CRD specification, section Floorplan, Top grid).
+     - sign-off's drc and ir checks of the top, and ``make static-drop``
+       with ``make static-drop-bad``
