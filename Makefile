@@ -55,7 +55,7 @@ $(BUILD)/%/floorplan.done: $(BUILD)/%/synth.v FORCE
 	$(call orfs,$*) $(call held,$*,1_2_yosys.v 1_2_yosys.sdc) floorplan && $(done)
 
 $(BUILD)/%/place.done: $(BUILD)/%/floorplan.done FORCE
-	@$(call fresh,$<.key flow/scan_stitch.tcl); \
+	@$(call fresh,$<.key flow/scan_stitch.tcl flow/place_repair.tcl); \
 	rm -f $(call results,$*)/[3-6]_* && \
 	$(call orfs,$*) $(call held,$*,2_floorplan.odb 2_floorplan.sdc) place && $(done)
 

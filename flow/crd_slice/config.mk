@@ -24,3 +24,7 @@ export IO_PLACER_V = M5
 
 # signals up to M6; the supply pins are the M6 straps
 export MAX_ROUTING_LAYER = M6
+
+# setup repair at placement: the slice's weak drivers on long nets otherwise stand until the repair
+# after the tree (placed -67.1 ps without it, +17.7 ps with it, for 0.1% less cell area)
+export POST_RESIZE_TCL = $(FLOW_ROOT)/place_repair.tcl
