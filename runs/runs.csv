@@ -80,3 +80,8 @@ grid-a,crd_top,c809ed9,place,,20.1,0,-0.9,,,,,,,
 grid-a,crd_top,c809ed9,final,55856,13.2,0,7.0,,0,239504,83,3.5,,
 slew-120,crd_slice,c809ed9,place,,-47.6,-203,0.0,,,32352,65,,,
 slew-100,crd_slice,c809ed9,place,,-32.8,-96,2.1,,,32930,66,,,
+place-repair,crd_slice,c809ed9,place,124176,17.7,0,-4.9,,,30846,62,3.8,,
+place-repair,crd_slice,c809ed9,final,129104,25.6,0,8.3,,0,31356,62.72,3.5,,
+place-repair,crd_top,c809ed9,synth,46402,,,,,,152871,,,,
+place-repair,crd_top,c809ed9,place,55054,23.1,0,11.7,,,239384,83,2.3,,
+place-repair,crd_top,c809ed9,final,55551,9.5,0,1.5,,0,239456,83,3.8,,

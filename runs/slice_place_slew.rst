@@ -51,3 +51,6 @@ the project's utilization check holds (62.86% now). Cells added at placement sta
 so the routed slice would come to about 65% or more and fail that check. The limit is therefore not
 adopted, the outline stays, and the placed figure stays open in the README. A slice rebuilt with
 the limit would also need its whole sign-off and the top's again, which was not run.
+
+A setup repair at placement, which changes only the failing paths, later reached the target with
+less cell area, and the slice uses it (``runs/slice_place_repair.rst``).
