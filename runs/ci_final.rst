@@ -56,3 +56,13 @@ bundle grid, the new bump list and the top bench of the dropped-beat credit. It 
 the main checkout's build did. The bump list check passed on the rebuilt top. The top's sign-off
 bench run passed lock (not applicable in the clone), design, bench, coverage and mutants, with the
 mutant check at 26 of 30 and 20 of 20. The commits after it change only documents and run records.
+
+Fresh clone after the slice's placement repair
+----------------------------------------------
+
+``.ci/run`` ran with an empty ``HOME`` and a cleared environment on a fresh clone of commit 2dba386,
+which adds the slice's setup repair at placement. It gave 38 passed and 0 failed in about 15
+minutes, alone on the machine, and wrote both final DEF files byte for byte as the main checkout's
+build did. The slice's flow to GDS took 306 s and the top's 245 s. The top's sign-off bench run
+(design, bench, coverage and mutants) took 783 s. The commits after it change only documents and run
+records.
