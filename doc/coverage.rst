@@ -87,8 +87,8 @@ folder's own list.
      - ``top_corrupt``
      - a bound error and a dropped beat on every slice, the layout errors on slice 0, order-1 BF, RL,
        AP and MQ and an order-0 QS of 64 scores on every slice, a dropped padding beat, beats on
-       reserved streams, and on slice 3 a dropped last header beat and QS decodes at the start of
-       slot 61
+       reserved streams, on slice 3 a dropped last header beat and QS decodes at the start of slot 61,
+       and on slices 0 and 2 a beat dropped on an idle stream, with exactly one credit
    * - ``core_reset``
      - ``top_latency``
      - a core reset in mid-record with a late link acknowledge
@@ -129,12 +129,31 @@ Checks added in the runs
    beat. The slice returns one credit a cycle in round-robin order over its 14 series, so at most 13
    credits go ahead of the one of the dropped beat, and the return port's round robin over 64
    streams puts at most 63 more ahead of it. The remaining 24 cycles are left for the path from the
-   ingress through the slice and back to the port. In the runs the credit came at most 16 cycles
-   after the beat. Any credit of the stream counts, so a late credit passes unseen while other beats
-   of the stream are being credited. A lost credit still shows in the count of the stream's credits
-   at the end of the run. The ``corrupt`` run drops nine beats, and the ``damage`` run two.
-   The check fails on a copy of the RTL in which slice 3 returns no credit after its first dropped
-   beat.
+   ingress through the slice and back to the port. The ``corrupt`` run drops eleven beats, and the
+   ``damage`` run two. In the runs the credit came at most 16 cycles after the beat.
+
+   Two of the dropped beats of ``top_corrupt`` are checked exactly: the first beat of the QS block of
+   the second container slice of slice 0 and the first beat of the DL block of the third container
+   slice of slice 2 (flag bit 4). The DMA model holds such a beat until every earlier beat of its
+   stream has been credited, sends it in the cycle after a beat of the same slice on another stream,
+   and then sends no beat of the stream for 100 cycles. Exactly one credit of the stream must arrive
+   in that time. No credit, a late credit or a second credit fails the run, and the run prints the
+   cycles that each credit took (16 for both). Both container slices stop at a 257-symbol MQ table,
+   so that the lost first beat changes no record but the spacing bit of the trailer, which the
+   generator checks. In trials every other dropped beat of the cases stalled the run when it was held
+   for an idle stream, because one or two earlier beats of its stream were never credited before it.
+   The slice reads a block only as far as its decoding needs bytes, and a dropped last beat carries
+   the block end that the slice waits for before it drains the block.
+
+   For the other dropped beats any credit of the stream still counts, so a late credit passes unseen
+   while other beats of the stream are being credited, and a second credit shows only as a credit
+   beyond the stream's limit. A lost credit shows in the count of the stream's credits at the end of
+   the run. The check of those beats fails on a copy of the RTL in which slice 3 returns no credit
+   after its first dropped beat. The exact check fails on copies in which the slice returns no
+   credit for a dropped beat, returns two, or holds it until the next credit grant of its series. A
+   copy that holds it until the next credit grant of any series of the slice passes the exact check,
+   because both credits still came within 100 cycles (after 38 and 48), and fails the check of the
+   other dropped beats.
 
 Line and branch coverage
 ------------------------
@@ -213,7 +232,7 @@ on each mutant, so its cost grows with the runs' time.
      - 17 of 20
      - 26 of 30
      - 20 of 20
-     - 16.9 min (926 s in the check)
+     - 11.1 min (661 s in the check)
 
 The first runs took 16 and 27 minutes. CI runs the two checks side by side, beside the layout, so
 the top's check sets the length of a CI run. The slice RTL changed for timing between the first and
@@ -234,6 +253,11 @@ credit short. Its QS scores are the first weighted draw whose decodes meet both 
 the start of slot 61, which catches the stuck bit in the compare of that slot on lane 0 of slice 3.
 The top's check took 926 s on the loaded machine. The runs took about 32 s of processor time in all,
 of which ``corrupt`` took 3.5 s.
+
+The exact check of a credit on an idle stream then added one container slice on slice 2 to
+``top_corrupt`` and dropped the first beats of two blocks. The draw, both figures, the four
+survivors and the line and branch coverage did not change. The top's check took 661 s, and the
+runs 28.9 s of processor time, of which ``corrupt`` took 3.1 s.
 
 Survivors
    These mutants are not caught, with the reason.

@@ -13,6 +13,9 @@ CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "test
 FLAG_SLICE_CASE = 1
 FLAG_TOP_CASE = 2
 
+# beat flag of the top cases: a dropped beat that is sent only once every earlier beat of its stream is credited
+FLAG_IDLE_DROP = 0x10
+
 
 def check(condition, message):
     if not condition:
@@ -114,6 +117,7 @@ class TopCase(Case):
         super().__init__(name, seed, window_base, words)
         self.bad_blocks = set()
         self.drops = []
+        self.idle_drops = []
         self.reference_first = False
         # reference blocks never cross a page
         self.reference_blocks = []
@@ -147,6 +151,9 @@ class TopCase(Case):
             for series, beat_number in [(s, b) for (c, s, b) in self.drops if c is container_slice]:
                 places = [k for k, beat in enumerate(beats) if beat[0] == slice_index * 16 + series]
                 beats[places[beat_number]][1] |= blocks.FLAG_DROP
+            for series in [s for (c, s) in self.idle_drops if c is container_slice]:
+                first = [k for k, beat in enumerate(beats) if beat[0] == slice_index * 16 + series][0]
+                beats[first][1] |= blocks.FLAG_DROP | FLAG_IDLE_DROP
             out += beats
         while loaded < len(self.reference_blocks):
             out += self.reference_beats(loaded)
@@ -493,6 +500,17 @@ def drop_padding(case, container_slice, name):
     case.drops.append((container_slice, SERIES[name], -1))
 
 
+def drop_idle_first(case, container_slice, name):
+    # the container slice stops before it uses the block, so only the spacing bit may change
+    beats = container_beats(container_slice, lambda series: series)
+    clean, _ = decoder.decode_slice_case(beats, case.window_base, case.reference.words(), set(), LANES)
+    beats[[k for k, beat in enumerate(beats) if beat[0] == SERIES[name]][0]][1] |= blocks.FLAG_DROP
+    records, _ = decoder.decode_slice_case(beats, case.window_base, case.reference.words(), set(), LANES)
+    check(records[:-1] == clean[:-1] and records[-1].status == clean[-1].status | decoder.STATUS_SPACING,
+          f"{case.name}: dropping the first beat of {name} changes container slice {container_slice.number}")
+    case.idle_drops.append((container_slice, SERIES[name]))
+
+
 def top_corrupt():
     case = TopCase("top_corrupt", 207, 0x0080, 1536)
     each = 90 * blocks.WORD_BASES
@@ -525,6 +543,14 @@ def top_corrupt():
     # decodes meet the two targets below the start of slot 61
     case.drops.append((made[7], SERIES["HDR"], -1))
     made[7].series_override["QS"] = edge_scores(made[7], 61)
+
+    # first beats dropped on idle streams, in container slices that stop at the MQ table: QS on slice 0, and DL
+    # on slice 2 in one more container slice
+    drop_idle_first(case, made[4], "QS")
+    start = case.origin + 20 + len(plan) * each
+    extra = top_slice(case, 2, 170 + len(plan), 8, start, start + each, "bound")
+    extra.block_override[SERIES["MQ"]] = alphabet_257
+    drop_idle_first(case, extra, "DL")
     return case
 
 

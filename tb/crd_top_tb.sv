@@ -350,6 +350,7 @@ module crd_top_tb;
   bit crc_count_known [SLICES];
   int expect_ing_crc;
   int expect_ing_drop;
+  int expect_idle;
   int expect_low;
   bit high_allowed [int];
 
@@ -418,6 +419,7 @@ module crd_top_tb;
     end
     expect_ing_crc = 0;
     expect_ing_drop = 0;
+    expect_idle = 0;
     expect_low = 0;
     header_sequence.delete();
     high_allowed.delete();
@@ -468,6 +470,7 @@ module crd_top_tb;
       end
       if (stream != REFERENCE_STREAM && flags[3]) begin
         expect_spacing[stream / 16]++;
+        expect_idle += int'(flags[4]);
         block_dropped[stream] = 1'b1;
       end
       if (flags[0]) begin
@@ -606,6 +609,11 @@ module crd_top_tb;
   longint drop_cycles [$];
   int drops_credited;
   longint drop_credit_worst;
+  int idle_stream;
+  longint idle_cycle;
+  int idle_credits;
+  longint idle_credit_cycle;
+  int idle_checked;
   int reference_block_beats;
   int reference_words_closed;
   longint reference_closed_cycle;
@@ -664,6 +672,8 @@ module crd_top_tb;
     drop_cycles.delete();
     drops_credited = 0;
     drop_credit_worst = 0;
+    idle_stream = -1;
+    idle_checked = 0;
     reserved_sent = 0;
     last_reserved = 0;
     dma_round_robin = 0;
@@ -694,6 +704,7 @@ module crd_top_tb;
     pending_reserved = -1;
     drop_streams.delete();
     drop_cycles.delete();
+    idle_stream = -1;
   endtask
 
   // link start, credits
@@ -723,6 +734,19 @@ module crd_top_tb;
   task automatic dma_credits();
     int stream;
 
+    // exactly one credit for a dropped beat that was sent with no other credit of its stream due
+    if (idle_stream >= 0 && cycle - idle_cycle > DROP_CREDIT_LIMIT) begin
+      if (idle_credits == 0) begin
+        fail($sformatf("no credit of stream %0d within %0d cycles of the beat dropped at core cycle %0d",
+                       idle_stream, DROP_CREDIT_LIMIT, idle_cycle));
+      end else if (idle_credits == 1) begin
+        $display("beat dropped on stream %0d at core cycle %0d with no other credit due: one credit after %0d cycles",
+                 idle_stream, idle_cycle, idle_credit_cycle - idle_cycle);
+      end
+      idle_checked++;
+      idle_stream = -1;
+    end
+
     // a credit of its stream in time for every dropped beat
     if (drop_cycles.size() > 0 && cycle - drop_cycles[0] > DROP_CREDIT_LIMIT) begin
       fail($sformatf("credit of the beat dropped on stream %0d at core cycle %0d not returned within %0d cycles",
@@ -743,12 +767,23 @@ module crd_top_tb;
       fail($sformatf("credit for stream %0d before ing_link_ack was seen", stream));
       return;
     end
+    if (stream == idle_stream) begin
+      idle_credits++;
+      idle_credit_cycle = cycle;
+      if (idle_credits > 1) begin
+        fail($sformatf("credit %0d of stream %0d at core cycle %0d for the one beat dropped at core cycle %0d",
+                       idle_credits, stream, cycle, idle_cycle));
+      end
+    end
     if (credits[stream] >= initial_credits[stream]) begin
       fail($sformatf("credit for stream %0d beyond the %0d it may hold", stream, initial_credits[stream]));
       return;
     end
     credits[stream]++;
     last_progress = cycle;
+    if (stream == idle_stream) begin
+      return;
+    end
     for (int index = 0; index < drop_streams.size(); index++) begin
       if (drop_streams[index] == stream) begin
         if (cycle - drop_cycles[index] > drop_credit_worst) begin
@@ -766,7 +801,7 @@ module crd_top_tb;
     int index;
     int slice;
     index = stream_cursor[stream];
-    if (index < 0) begin
+    if (index < 0 || stream == idle_stream) begin
       return 1'b0;
     end
     if (beat_flags(index)[3] != want_drop) begin
@@ -790,6 +825,11 @@ module crd_top_tb;
       return 1'b0;
     end
     slice = stream / 16;
+
+    // a drop on an idle stream waits until every earlier beat of the stream is credited, one drop at a time
+    if (want_drop && beat_flags(index)[4]) begin
+      return idle_stream < 0 && credits[stream] == initial_credits[stream];
+    end
     if (want_drop) begin
       return 1'b1;
     end
@@ -804,7 +844,11 @@ module crd_top_tb;
     if (!stream_reserved(stream)) begin
       credits[stream]--;
     end
-    if (beat_flags(index)[3]) begin
+    if (beat_flags(index)[3] && beat_flags(index)[4]) begin
+      idle_stream = stream;
+      idle_cycle = cycle;
+      idle_credits = 0;
+    end else if (beat_flags(index)[3]) begin
       drop_streams.push_back(stream);
       drop_cycles.push_back(cycle);
     end
@@ -1405,6 +1449,10 @@ module crd_top_tb;
     if (drops_credited > 0) begin
       $display("%0d dropped beats, a credit of the stream within %0d cycles of each", drops_credited,
                drop_credit_worst);
+    end
+    if (idle_checked != expect_idle) begin
+      fail($sformatf("%0d of %0d dropped beats were sent with no other credit of their stream due",
+                     idle_checked, expect_idle));
     end
     if (!counters) begin
       return;
