@@ -1,4 +1,5 @@
-FLOW_HOME ?= /opt/orfs/flow
+# the flow scripts, also read by the synthesis script
+export FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/xcheck.mk
