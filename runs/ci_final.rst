@@ -60,9 +60,19 @@ mutant check at 26 of 30 and 20 of 20. The commits after it change only document
 Fresh clone after the slice's placement repair
 ----------------------------------------------
 
-``.ci/run`` ran with an empty ``HOME`` and a cleared environment on a fresh clone of commit 2dba386,
-which adds the slice's setup repair at placement. It gave 38 passed and 0 failed in about 15
-minutes, alone on the machine, and wrote both final DEF files byte for byte as the main checkout's
-build did. The slice's flow to GDS took 306 s and the top's 245 s. The top's sign-off bench run
-(design, bench, coverage and mutants) took 783 s. The commits after it change only documents and run
-records.
+``.ci/run`` ran with an empty ``HOME``, and only ``PATH`` and ``FLOW_HOME`` in the environment, on a
+fresh clone of commit 2dba386, which adds the slice's setup repair at placement. It gave 38 passed
+and 0 failed in about 15 minutes, alone on the machine, and wrote both final DEF files byte for byte
+as the main checkout's build did. The slice's flow to GDS took 306 s and the top's 245 s. The top's
+sign-off bench run (design, bench, coverage and mutants) took 783 s.
+
+The next run, on a fresh clone of commit c04b8d5 (the exact credit check of the top bench), had
+only ``PATH`` and an empty ``HOME`` in its environment. It failed 3 steps: synthesis of the slice
+stopped at once because the synthesis script reads ``FLOW_HOME``, which the Makefile set only as
+an unexported default, and the two layout steps after it did not run. The benches, the model tests
+and the four-state checks passed (7 steps). Commit 92b718a exports the variable.
+
+On a fresh clone of commit 92b718a, with only ``PATH`` and an empty ``HOME`` in the environment,
+``.ci/run`` gave 38 passed and 0 failed in about 16 minutes, alone on the machine. Both final DEF
+files were byte for byte those of the main checkout's build. The top's sign-off bench run, with the
+exact credit check, took 732 s. The commits after it change only documents and run records.

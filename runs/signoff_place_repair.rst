@@ -122,3 +122,14 @@ registers that the session sees. In the top's own timing those are the top's reg
 the top's registers only. No check judges the flat reading of port paths; the README lists it. The
 hold-trim stage acts only on an input path that misses setup in the flow, and left the layout
 unchanged.
+
+Top bench after the exact credit check
+--------------------------------------
+
+Commit c04b8d5 changed the top bench and its ``top_corrupt`` case after the whole run above, and no
+layout. On the same layouts ``signoff run signoff/crd_top.toml --only design,bench,gatesim,coverage``
+passed all four (bench 16 of 16 items, gate-level simulation 24 of 24, coverage 97.5% of lines and
+95.2% of branches), and ``--only design,bench,mutants`` caught 26 of 30 and 20 of 20 in control logic,
+with the same four survivors (``doc/coverage.rst``). The other checks were not run again. The
+change touches only the bench and the ``top_corrupt`` case, and the workload case, whose activity the
+power check reads, is unchanged.
