@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 138000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M6"
@@ -31,3 +31,7 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_read_interval_cycles"
 max = 160
+
+[[goal]]
+figure = "die_area_um2"
+max = 51963
