@@ -38,14 +38,6 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 
 # clock tree: the stock arguments with a skew limit, so that the tree spends no skew on its own
-# choice, and the input registers' own latency built as skew. The slices' clock pins carry the clock
-# tree path of their view, and with three buffer sizes the tree landed the slices' registers 12 ps
-# after its own mean, so it gets every LVT buffer size.
-CTS_BUF_SIZES = 2 3 4 4f 5 6f 8 10 12 12f 16f 24
-export CTS_BUF_LIST = $(foreach size,$(CTS_BUF_SIZES),BUFx$(size)_ASAP7_75t_L)
+# choice, and the input registers' own latency built as skew
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 15 -latency_as_skew
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_input_registers.tcl
-
-# hold repair after global routing aims 16 ps past zero: with the finer tree and the margin of 10 ps,
-# three input paths of the routed top missed hold at the fast corner by up to 2.6 ps
-export HOLD_SLACK_MARGIN = 16
