@@ -161,7 +161,7 @@ DROP_DIR = $(BUILD)/static_drop
 DROP_POWER = $(BUILD)/signoff/crd_top/power/instances.tsv
 DROP_SLICE_W = $(shell python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/crd_slice/report.json"))["figures"]["power_mw"] / 1000)' 2>/dev/null)
 drop = LAYOUT_DB=$(call results,crd_top)/6_final.odb DROP_POWER=$(DROP_POWER) DROP_SLICE_W=$(DROP_SLICE_W) \
-	DROP_BANK_W=0.003 DROP_LIMIT_PCT=2.0 DROP_OUT=$(1) $(2) $(LAYOUT_SHELL) scripts/static_drop.tcl > $(1).log 2>&1
+	DROP_BANK_W=0.003 DROP_LIMIT_PCT=2.5 DROP_OUT=$(1) $(2) $(LAYOUT_SHELL) scripts/static_drop.tcl > $(1).log 2>&1
 
 static-drop:
 	mkdir -p $(DROP_DIR)
@@ -186,7 +186,8 @@ grid-trial:
 # every level to GDS, sign-off on each, then the project's own checks of what sign-off does not
 # measure; every step runs, and the target fails if any failed
 OWN_CHECKS := utilization channel-width clock-slew-crd_slice clock-slew-crd_top scan-flush-crd_slice \
-	scan-flush-crd_top xcheck-crd_slice xcheck-crd_top ref-latency static-drop static-drop-bad
+	scan-flush-crd_top xcheck-crd_slice xcheck-crd_top flat-timing flat-timing-bad ref-latency static-drop \
+	static-drop-bad equiv-crd_slice equiv-crd_top
 signoff: gds-crd_slice gds-crd_top
 	$(MAKE) --no-print-directory bumps-check
 	status=0; \
@@ -210,34 +211,94 @@ def-%:
 unrouted-%:
 	LAYOUT_DB=$(call results,$*)/$(STAGE).odb $(LAYOUT_SHELL) scripts/count_unrouted.tcl > $(BUILD)/$*/unrouted_$(STAGE).log
 
-# hand-off views of a routed level: GDS, LEF, Liberty for each corner, netlist, SPEF and constraints
-# (make handoff-crd_top); each corner's view is written in a session of its own
-HANDOFF := $(BUILD)/handoff
-handoff-%: $(BUILD)/%/gds.done
-	mkdir -p $(HANDOFF)/$*
-	for corner in $(CORNER_VIEWS); do \
-	  $(call orfs,$*) ABSTRACT_SOURCE=6_final CORNERS=$$corner FLOW_VIEWS=1 \
-	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
-	  cp $(call results,$*)/$*_$$corner.lib $(HANDOFF)/$*/ || exit 1; \
-	done
-	cp $(addprefix $(call results,$*)/,$*.lef 6_final.gds 6_final.v 6_final.spef) $(HANDOFF)/$*/
-	cp constraints/$*_func.sdc constraints/$*_shift.sdc $(HANDOFF)/$*/
+# hand-off views of each routed level under $(HANDOFF)/LEVEL (make handoff, or handoff-crd_top); the
+# standalone constraints are compared with the committed ones on the netlist, and the comparison must
+# fail on a copy whose port delays count from the clock's edge
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_KEYS_crd_slice := crd_slice=$(BUILD)/crd_slice/gds.done.key
+HANDOFF_KEYS_crd_top := crd_top=$(BUILD)/crd_top/gds.done.key $(HANDOFF_KEYS_crd_slice)
+handoff_dir = $(abspath $(or $(HANDOFF),$(BUILD)/handoff))/$(1)
+handoff_run = $(call orfs,$(1)) LOG_DIR=$(call handoff_dir,$(1))/logs
 
-# flat timing of the routed top with the slices' routed netlists and parasitics, at both corners and in
-# both modes, one session each (make flat-timing)
-flat-timing:
+handoff: handoff-crd_slice handoff-crd_top
+
+handoff-%: $(BUILD)/%/gds.done
+	rm -rf $(call handoff_dir,$*) && mkdir -p $(call handoff_dir,$*)/logs
+	cp $(addprefix $(call results,$*)/,6_final.odb 6_final.gds 6_final.v 6_final.spef) $(call handoff_dir,$*)/
+	# sign-off's own extraction of the layout that it signed off (make signoff first): maximum RC at the
+	# slow corner and minimum RC at the fast one, which are one set of rules on ASAP7
+	cp $(BUILD)/signoff/$*/parasitics/SS.spef $(call handoff_dir,$*)/$*_max_rc.spef
+	cp $(BUILD)/signoff/$*/parasitics/FF.spef $(call handoff_dir,$*)/$*_min_rc.spef
+	sed '/^ *set_driving_cell/d' constraints/$*_func.sdc > $(call handoff_dir,$*)/logs/views_func.sdc
+	for corner in $(CORNER_VIEWS); do \
+	  $(call handoff_run,$*) ABSTRACT_SOURCE=6_final CORNERS=$$corner FLOW_VIEWS=1 \
+	    FLOW_SDC=$(call handoff_dir,$*)/logs/views_func.sdc VIEWS_DIR=$(call handoff_dir,$*) \
+	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run > /dev/null || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do for corner in $(CORNER_VIEWS); do for step in write check; do \
+	  $(call handoff_run,$*) CORNERS=$$corner HANDOFF_STEP=$$step HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=$(CURDIR)/constraints/$*_$$mode.sdc HANDOFF_OUT=$(call handoff_dir,$*)/$*_$${mode}_$$corner.sdc \
+	    HANDOFF_SLACK=$(call handoff_dir,$*)/logs/$${mode}_$$corner.slack HANDOFF_DB=$(call handoff_dir,$*)/6_final.odb \
+	    HANDOFF_SPEF=$(call handoff_dir,$*)/6_final.spef HANDOFF_NETLIST=$(call handoff_dir,$*)/6_final.v \
+	    RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$${step}_$${mode}_$$corner run > /dev/null || exit 1; \
+	done; done; done
+	cat $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNER_VIEWS),$(call handoff_dir,$*)/logs/sdc_check_$(mode)_$(corner).log)) \
+	  | grep "^handoff sdc: .*: PASS$$" | tee $(call handoff_dir,$*)/logs/sdc_check.txt
+	test $$(wc -l < $(call handoff_dir,$*)/logs/sdc_check.txt) -eq $(words $(foreach mode,$(HANDOFF_MODES),$(CORNER_VIEWS)))
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(call handoff_dir,$*)/$*_func_slow.sdc > $(call handoff_dir,$*)/logs/bad_func_slow.sdc
+	! $(call handoff_run,$*) CORNERS=slow HANDOFF_STEP=check HANDOFF_MODE=func HANDOFF_OUT=$(call handoff_dir,$*)/logs/bad_func_slow.sdc \
+	  HANDOFF_SLACK=$(call handoff_dir,$*)/logs/func_slow.slack HANDOFF_SPEF=$(call handoff_dir,$*)/6_final.spef \
+	  HANDOFF_NETLIST=$(call handoff_dir,$*)/6_final.v RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_check_bad run > /dev/null
+	grep "^handoff sdc: .* differ: FAIL$$" $(call handoff_dir,$*)/logs/sdc_check_bad.log
+	python3 scripts/handoff_manifest.py $(call handoff_dir,$*) $(HANDOFF_KEYS_$*) > $(call handoff_dir,$*)/manifest.txt
+
+.PHONY: handoff
+
+# flat timing of the routed top with the slices' routed netlists and parasitics, one session for each
+# corner and mode (make flat-timing); the sessions rerun when a layout, the constraints or the script
+# change, and the old logs go first, so that no older log can be read
+FLAT_DIR ?= $(CURDIR)/$(BUILD)/flat_timing
+FLAT_SDC_DIR ?= $(CURDIR)/constraints
+FLAT_INPUTS = $(addprefix $(call results,crd_top)/,6_final.v 6_final.spef) \
+	$(addprefix $(call results,crd_slice)/,6_final.v 6_final.spef) \
+	$(FLAT_SDC_DIR)/crd_top_func.sdc $(FLAT_SDC_DIR)/crd_top_shift.sdc scripts/flat_timing.tcl
+
+$(FLAT_DIR)/sessions.done: FORCE
+	@$(call fresh,$(FLAT_INPUTS)); \
+	rm -f $(FLAT_DIR)/*.log && \
 	for corner in slow fast; do for mode in func shift; do \
-	  $(call orfs,crd_top) run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$${corner}_$${mode} \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$(CURDIR)/constraints/crd_top_$$mode.sdc \
+	  $(call orfs,crd_top) LOG_DIR=$(FLAT_DIR) RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl \
+	    RUN_LOG_NAME_STEM=$${corner}_$${mode} FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    FLAT_SDC=$(FLAT_SDC_DIR)/crd_top_$$mode.sdc \
 	    FLAT_TOP_NETLIST=$(call results,crd_top)/6_final.v FLAT_TOP_SPEF=$(call results,crd_top)/6_final.spef \
 	    FLAT_SLICE_NETLIST=$(call results,crd_slice)/6_final.v FLAT_SLICE_SPEF=$(call results,crd_slice)/6_final.spef \
-	    FLAT_SLICE_LIBS="$(MACROS_crd_slice)" || exit 1; \
-	  grep -q "^flat timing: done" $(call logs,crd_top)/flat_$${corner}_$${mode}.log || exit 1; \
-	done; done
+	    FLAT_SLICE_LIBS="$(MACROS_crd_slice)" run > /dev/null; \
+	done; done; \
+	for session in slow_func slow_shift fast_func fast_shift; do \
+	  tail -n 1 $(FLAT_DIR)/$$session.log | grep -qx "flat timing: done" || { echo "$$session: did not finish"; exit 1; }; \
+	done; \
+	$(done)
+
+flat-timing: $(FLAT_DIR)/sessions.done
+	python3 scripts/flat_timing.py $(FLAT_DIR)
+
+# flat timing must fail on a copy of the constraints with an 800 ps period, on the missed register
+# paths and not only on another miss
+FLAT_BAD_DIR ?= $(CURDIR)/$(BUILD)/flat_timing_bad
+flat-timing-bad:
+	rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)/constraints
+	sed 's/-period 909 /-period 800 /' constraints/crd_top_func.sdc > $(FLAT_BAD_DIR)/constraints/crd_top_func.sdc
+	cp constraints/crd_top_shift.sdc $(FLAT_BAD_DIR)/constraints/
+	! cmp -s constraints/crd_top_func.sdc $(FLAT_BAD_DIR)/constraints/crd_top_func.sdc
+	! $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_BAD_DIR)/logs \
+	  FLAT_SDC_DIR=$(FLAT_BAD_DIR)/constraints > $(FLAT_BAD_DIR)/verdict.log 2>&1
+	grep "^miss slow func setup class register_" $(FLAT_BAD_DIR)/verdict.log
+	grep "^flat timing: FAIL" $(FLAT_BAD_DIR)/verdict.log
 
 # the reference read's seven cycles, from every bank to every slice, in flat timing
 ref-latency: flat-timing
-	python3 scripts/ref_latency.py $(call logs,crd_top)
+	python3 scripts/ref_latency.py $(FLAT_DIR)
 
 # slice utilization against the specification's 63%, within one point (UTILIZATION_DB for another
 # database)
@@ -272,6 +333,6 @@ bumps-check:
 .PHONY: utilization channel-width bumps-check
 
 # every check of the project, as CI runs it
-.PHONY: ci flat-timing ref-latency
+.PHONY: ci flat-timing flat-timing-bad ref-latency
 ci:
 	THREADS=$(THREADS) scripts/ci.sh

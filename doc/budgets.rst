@@ -178,3 +178,22 @@ budgets are set by its sign-off limits and are counted from the mean clock arriv
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads 11 fF, which is 60 um of wire
 and one register input. The slice's timing views are written without the drivers.
+
+Slice ports in the four placements
+----------------------------------
+
+The four placements differ in their orientation and in the top's wires and clock tree at each port,
+so the split is checked again in flat timing of the routed top, in which each slice is read from its
+own routed netlist and parasitics. A path through a slice port then runs from register to register
+across both levels and is timed whole. In a flat session the port budgets of the top count from the
+mean clock arrival over every register of the clock, the slices' registers included.
+
+The tables give the worst slack of the paths through each group of slice ports, in the functional
+mode, at the slow corner for setup and at the fast corner for hold. They come from run
+``flat-timing`` on the layouts of run ``place-repair`` (record "Flat timing of the top"). Every group meets
+in every placement. The least setup slack is 39.4 ps, on the scan outputs of ``u_slice0``, where a
+chain's last flip-flop in the slice feeds the lockup latch of the next hop. The least hold slack is
+33.4 ps, on the scan outputs of ``u_slice1``. The scan inputs have no setup path in the functional
+mode, because the hops' setup is left to the shift mode.
+
+.. include:: slice_port_slack.rst

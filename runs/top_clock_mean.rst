@@ -11,25 +11,43 @@ after the top's own (549.0 against 536.8 ps at the slow corner), and one ingress
 Cause
 -----
 
-The slice's timing view gives its clock pin a clock tree path of about 240 to 290 ps at the slow
-corner, and the mean arrival over the slice's own registers is 280.6 ps (the slice's routed layout
-in its own constraints' reading, 32,389 registers). The tree balances the slices' clock pins with the
-view's path, and it was built from three buffer sizes (``BUFx4``, ``BUFx8``, ``BUFx12``). The tree
-builder said that these were too few to build the latencies asked for::
+The flat timing script read the constraints before the parasitics. ``at_mean_arrival`` picks its
+reference register while the constraints are read, so it picked it without wires: a slice register
+(``u_slice2/...g_series[2].g_on.picked[1]``) whose clock, once the wires are read, arrives midway at
+516.1 ps, 10.2 ps after the true mean of 505.9 ps. The script now reads the parasitics, then the
+constraints, then the parasitics again. The reference becomes ``u_ingress.stream_state[1150]``, at the
+mean, and the path from ``ing_data[58]`` to ``u_ingress.edge_beat[67]`` reads +8.1 ps. On the same
+layouts the two means are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - all 142,378 registers (ps)
+     - the top's 12,822 registers (ps)
+   * - slow
+     - 505.9
+     - 509.6
+   * - fast
+     - 310.0
+     - 311.7
+
+The tree of layout place-repair therefore puts the slices' registers within 4 ps of its own mean, and
+the chip's tree, which balances the port registers to the mean over all registers, sees the top's
+budgets as sign-off does.
+
+Trials on the tree
+------------------
+
+Before the cause was found, the tree was changed to bring the slices' registers earlier. Each trial
+built the tree on the placed database of run place-repair (30 s each) and was measured at the slow
+corner with estimated parasitics, with each slice's registers at its clock pin's arrival plus 280.6
+ps, the mean over the slice's registers in its own constraints' reading (a ``BUFx4`` driving the
+clock pin). With three buffer sizes the tree builder warned::
 
    [WARNING CTS-0941] The latencies asked for at the registers of core_clk span 20.0 ps. The tree is
    off by up to +16.7 ps (scan_lockup_12_u_slice3/CLK). ... the cells that were named (-buf_list, in
    the flow CTS_BUF_LIST) are too few for it: name more sizes, or none.
-
-On the placed top of run place-repair, the tree put the slices' registers 4.9 to 16.2 ps after the
-top's mean (mean arrival at each slice pin plus 280.6 ps, estimated parasitics).
-
-Trials
-------
-
-Each trial built the tree on the same placed database (3_place of run place-repair, 30 s each), and
-was measured at the slow corner with estimated parasitics: the mean over the top's 12,822 registers,
-and the mean over all registers with each slice's registers at its pin arrival plus 280.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -62,49 +80,38 @@ and the mean over all registers with each slice's registers at its pin arrival p
      - 492.0, 462.9, 480.6
      - +7.7, +24.2, +9.9
 
-A latency on the slice pins or on the top's registers moved the result by more than the latency
-asked for and in no steady direction, which is what CTS-0941 warns of. With every LVT size the tree
-lands the slices' registers within 3 ps of its own mean without any latency on them, and its
-latency falls by 21 ps.
+A latency on the slice pins or on the top's registers moved the estimate by more than the latency
+asked for and in no steady direction, which is what CTS-0941 warns of. With every LVT size the
+estimate put the slices' registers within 3 ps of the top's mean without any latency on them.
 
-Change
-------
-
-The top builds its tree from the twelve LVT buffer sizes (``BUFx2`` to ``BUFx24``). The slice keeps
-its three sizes. Routed from the same placement, the first layout missed hold at the fast corner by
-2.6 ps on three ingress input paths (``edge_beat[76]``, ``[47]``, ``[70]``), which had 78 ps of setup
-in hand, with the flow's hold margin of 10 ps. The top's hold repair after global routing now aims
-16 ps past zero.
+That tree was routed from the same placement, with hold repair aiming 16 ps past zero, because with
+10 ps three input paths missed hold at the fast corner by up to 2.6 ps. Flat timing with the
+corrected script then read the opposite of the estimate:
 
 .. list-table::
    :header-rows: 1
 
-   * - layout from 3_place of place-repair
-     - place-repair
-     - every LVT size
-     - and hold margin 16 ps
-   * - setup, slow, after the hold trim (ps)
+   * - routed top
+     - three sizes (place-repair)
+     - every LVT size, hold margin 16 ps
+   * - flow setup, slow, after the hold trim (ps)
      - +9.5
-     - +10.0
      - +9.3
-   * - hold, fast (ps)
+   * - flow hold, fast (ps)
      - +1.5
-     - -2.6
      - +2.4
-   * - top's mean, slow, routed (ps)
-     - 536.8
-     - 490.8
-     - 491.3
-   * - all registers minus top's, slow, routed (ps)
-     - +12.2 (flat timing)
-     - +1.7 (estimate)
-     - +1.2 (estimate)
-   * - cell area (um2)
-     - 239,456
-     - 239,511
-     - 239,665
+   * - flat mean, all minus top's, slow (ps)
+     - -3.7
+     - -12.9
+   * - flat mean, all minus top's, fast (ps)
+     - -1.7
+     - -17.6
+   * - flat hold, fast (ps)
+     - +2.0
+     - -11.7 (``ing_data[99]`` to ``u_ingress.edge_beat[108]``)
 
-The figures are the flow's routed timing after the hold trim. The estimate adds 280.6 ps to each
-slice pin's routed arrival. Flat timing of the rebuilt layouts gives the two means directly, at both
-corners. These trials ran on the placement of run place-repair. The layouts that sign-off reads are
-built again from the RTL with the review findings fixed.
+The estimate places the slices' registers about 14 ps later than flat timing does, because the
+slice's own reading drives its clock pin from a ``BUFx4`` and the top's tree drives it with a sharper
+edge. The tree of every LVT size was therefore taken back, and the top keeps its tree of three
+sizes and the flow's hold margin of 10 ps. Flat timing of the layouts that sign-off reads gives both
+means at both corners (``runs/flat_timing.rst``).
