@@ -1,102 +1,437 @@
 Frogfish-CRD integration
 ========================
 
-``crd_top`` is delivered as a hardened block of 624.904 by 476.904 um in ASAP7. It contains four
-copies of the hardened slice ``crd_slice`` and the top's own logic and banks, and is placed in the
-chip as one macro. Ports, formats and registers are given in Frogfish-CRD interface, and the
-structure behind them in Frogfish-CRD specification.
+``crd_top`` is delivered as a hardened block of 624.904 by 476.904 um in ASAP7, placed in the chip as
+one macro for each of the four subsystems. It contains four copies of the hardened slice
+``crd_slice``, eight 256x256 reference banks and the top's own logic. Ports, formats and registers
+are given in Frogfish-CRD interface, and the structure behind them in Frogfish-CRD specification.
 
-Hand-off views
---------------
+The views of this release come from commit **[release commit: to be entered after the release
+run]** and run **[release run: to be entered after the release run]**. Figures below name the run
+that made them.
 
-``make handoff-crd_top`` routes both levels and writes the views under ``build/handoff/crd_top``.
-``make handoff-crd_slice`` does the same for the slice alone.
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - content
-   * - ``6_final.gds``
-     - layout, with the slices and the SRAM abstracts merged
-   * - ``crd_top.lef``
-     - abstract: outline, pins, and obstructions on every layer the block uses
-   * - ``crd_top_slow.lib``, ``crd_top_typ.lib``, ``crd_top_fast.lib``
-     - timing views at the SS, TT and FF corners, each written in a session of its own
-   * - ``6_final.v``
-     - routed netlist, scan stitched, slices as instances of ``crd_slice``
-   * - ``6_final.spef``
-     - parasitics of the top's own nets
-   * - ``crd_top_func.sdc``, ``crd_top_shift.sdc``
-     - constraints of the functional and the shift mode
+   * - clock
+     - functional mode
+     - shift mode
+     - reaches
+   * - ``core_clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - every datapath register, the slices included
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the control ring at the top
 
-The timing views count from the clock pin. The source latency of the chip's clock tree must be
-added at the chip level.
+The two clocks are asynchronous in the functional mode. In the shift mode the tester drives both
+from one source, in phase, and they are timed as one synchronous pair. Both clock pins are on the
+south edge under the centre column. The block was timed with 27 ps of setup and 8 ps of hold
+uncertainty on each clock, which the chip's jitter must stay within, and with a clock-path slew
+limit of 75 ps inside the block.
 
-Clocks and resets
------------------
+The timing views count from the clock pin, with no source latency, so the chip adds the latency of
+its own tree up to the pin. Port budgets count from the mean clock arrival at the block's registers,
+measured from the clock pin with every input driven by ``BUFx4_ASAP7_75t_L``:
 
-``core_clk`` runs at 1.1 GHz (909 ps) and ``ring_clk`` at 100 MHz, asynchronous to each other. Both
-enter on the south edge within the center column. The block's own tree has its insertion delay in
-the timing views. In the shift mode both clocks run at 100 MHz from the same pins.
+.. list-table:: Mean clock arrival at the registers (``make handoff`` on layout place-repair)
+   :header-rows: 1
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is synchronized inside the
-block for assertion and release, so it may come from any domain. The minimum lengths are 64
-``core_clk`` cycles and 4 ``ring_clk`` cycles. A core reset acts four cycles after the pin falls and
-ends four cycles after it rises.
+   * - clock and registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``, the top's registers
+     - 509.6
+     - 384.1
+     - 311.7
+   * - ``ring_clk``, the top's registers
+     - 216.7
+     - 161.2
+     - 129.8
+   * - ``core_clk``, a slice's registers (slice alone)
+     - 280.6
+     - 206.1
+     - 163.9
 
-Neighbours
-----------
+A register of the DMA or the analysis engine that is clocked earlier or later than this mean takes
+the difference out of its own part of the budget.
 
-The block relies on the DMA and the analysis engine as Frogfish-CRD specification, section DMA and
-analysis engine rules, states. In short, the DMA spaces the beats of one slice two cycles apart,
-holds a credit for each beat, restarts the credit exchange when ``ing_link_up`` falls, and sends
-container-slice headers in position order and the reference in blocks of at most 256 words. The
-analysis engine keeps a container slice's records only after its good trailer, and discards every
-record of an unfinished container slice when ``egr_link_up`` falls.
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is synchronized by two
+flip-flops on its own clock, for its assertion as well as its release, so a reset acts only while its
+clock runs. The chip must keep both clocks running throughout a reset. ``scan_mode`` bypasses both
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles
+     - Acts four cycles after the pin falls and ends four cycles after it rises. Clears all core
+       state, the links, the counters and the configuration. A ring access that waits on the core
+       ends with status 2.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Returns the ring registers to their defaults and drops the frame in flight. The core keeps
+       its configuration and counters and goes on decoding.
+
+Either reset may come alone or with the other, and both together act as each does alone. The 64
+core cycles (58 ns) of a core reset cover five ring cycles, so the ring side always sees it. Inside the block each reset pin is bounded to
+909 ps of wire and logic up to its synchronizer's first stage, and it has no hold requirement in the
+functional mode.
 
 Port timing
 -----------
 
-The port budgets are the specification's, counted from the mean clock arrival at the block's edge
-registers. The chip must deliver inputs and take outputs within the rest of the cycle.
+Each input and output path is split between the chip and the block. The chip's part runs from the
+mean clock arrival at the block's registers to the block's input pin, or from the block's output pin
+to the capturing register's setup at the chip. It is given as the largest delay at SS, derates
+included, and the smallest delay at FF, which must not be negative. The block keeps the rest of the
+period, less the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - neighbour
+     - clock
+     - chip's part, max
+     - chip's part, min
+   * - ``ing_valid``, ``ing_data``, ``ing_stream``, ``ing_sob``, ``ing_eob``, ``ing_link_ack``
+     - DMA, launching
+     - ``core_clk``
+     - 590 ps
+     - 0 ps
+   * - ``ing_credit_valid``, ``ing_credit_stream``, ``ing_link_up``
+     - DMA, capturing
+     - ``core_clk``
+     - 590 ps
+     - 0 ps
+   * - ``egr_ready``
+     - analysis engine, launching
+     - ``core_clk``
+     - 410 ps
+     - 0 ps
+   * - ``egr_valid``, ``egr_data``, ``egr_last``, ``egr_link_up``
+     - analysis engine, capturing
+     - ``core_clk``
+     - 410 ps
+     - 0 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ring master
+     - ``ring_clk``
+     - 5.0 ns
+     - 0 ns
+   * - ``scan_*`` (functional mode, static)
+     - tester
+     - ``core_clk``
+     - 300 ps
+     - 0 ps
+   * - every port (shift mode)
+     - tester
+     - its own clock
+     - 3.5 ns
+     - 0 ns
+
+The DMA must therefore launch each ingress input from a register and bring it to the block's west
+pins within 590 ps of the block's mean clock arrival, with its clock-to-output, wire and clock skew
+included. Its path from the credit outputs to its capturing register, setup and skew included, may
+take up to 590 ps. The analysis engine meets the same rules on the east pins with 410 ps. Every
+input was timed with a ``BUFx4_ASAP7_75t_L`` driver and every output with a load of 10 fF, and a
+weaker driver or a larger load must be timed at the chip with the views.
+
+The block relies on the rules of Frogfish-CRD specification, section DMA and analysis engine rules:
+the DMA spaces the beats of one slice two cycles apart, holds a credit for each beat, clears its
+credits when ``ing_link_up`` falls, answers with ``ing_link_ack``, and sends container slice headers
+in position order and the reference in blocks of at most 256 words. The analysis engine keeps a
+container slice's records only after its good trailer, and discards every record of an unfinished
+container slice when ``egr_link_up`` falls.
+
+Control ring
+------------
+
+``ring_in`` enters node 0 (the top), passes nodes 1 to 4 (``u_slice0`` to ``u_slice3``) and leaves
+from node 4 at ``ring_out``. The ring master keeps one frame of three flits on the ring at a time and
+waits for it at ``ring_out``. Node numbers 0 to 4 are fixed inside the block and a frame carries no
+other address, so each subsystem needs a ring loop of its own from the ring master.
+
+Test
+----
+
+The block has 16 scan chains. Chain ``k`` runs from ``scan_in[k]`` through the top's own segment and
+chain ``k`` of ``u_slice0`` to ``u_slice3``, to ``scan_out[k]``. A lockup latch
+(``DLLx1_ASAP7_75t_L``, open while its clock is low) sits at every hop from the top into a slice and
+between slices, and where a chain changes clock. Chain 0 carries the 433 ring flip-flops in the
+middle of its core segment and so has two more latches.
+
+.. list-table:: Chain lengths (stitch report and scan flush of layout place-repair)
+   :header-rows: 1
+
+   * - chains
+     - top's own segment
+     - each slice's chain
+     - total
+     - lockup latches
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 827
+     - 2,023
+     - 8,919
+     - 6
+     - inverted
+   * - 5, 10
+     - 828
+     - 2,023
+     - 8,920
+     - 4
+     - true
+   * - 1 to 4, 6 to 9, 11 to 15
+     - 828
+     - 2,024
+     - 8,924
+     - 4
+     - true
+
+The scan flip-flops have only an inverted output, so the data inverts at every flip-flop and a
+pattern tool must read the stitched netlist. ``scan_en`` is the shift enable, also of every clock
+gate. ``scan_mode`` must be 1 during shift and capture. Both are 0 in the functional mode. The
+project's scan flush of the routed netlists (``make scan-flush-crd_top``) shifted every chain in
+9,180 cycles on layout place-repair.
+
+Power and bumps
+---------------
+
+The block's supply straps are on M8 and M9, and the chip feeds them from flip-chip bumps of 16 um.
+Each rail has 108 bumps in 12 columns and 9 rows at a 50 um pitch, and the two rails interleave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - first column, from the core's west edge
+     - first row, above the core's south edge
+     - current (sign-off power of layout place-repair)
+   * - VDD
+     - 49.236 um
+     - 25 um
+     - 550 mA, 5.1 mA a bump on average
+   * - VSS
+     - 24.236 um
+     - 50 um
+     - 550 mA, 5.1 mA a bump on average
+
+The core edge lies 4.5 um inside the die on every side. Under each bump lie three 2 um M9 straps of
+its rail at a 4.2 um pitch, and the sign-off drop analysis feeds each rail at five points on each of
+them, as ``signoff/crd_top_bumps.toml`` lists (``make signoff/crd_top_bumps.toml`` writes it from the
+core and the routed straps, and ``make bumps-check`` compares). The currents follow from the top's
+sign-off power of 385.0 mW on the workload run, at the 0.70 V of the drop analysis. The static drop
+limits are 2.5% from the bumps to every pin of the top, the slices' pins included, and 0.5% inside a
+slice, so the chip's bump plan must keep these positions.
+
+Outline and pins
+----------------
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - edge
-     - budget inside the block
+     - layers
    * - ``ing_*``
-     - west
-     - 590 ps
+     - west, in the channel between the north and south slices
+     - M4, M6
    * - ``egr_*``
+     - east, in the same channel
+     - M4, M6
+   * - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``ring_*``, ``scan_*``
+     - south, under the centre column
+     - M5, M7
+
+The block routes signals on M1 to M7 and its supply on M8 and M9. Its abstract obstructs every
+layer from M1 to M9 over the whole outline, so the chip routes no wire across the block.
+
+Slices inside the block
+-----------------------
+
+The four slices stand in the corners of the block, each with its port edge towards the centre
+column. One pin plan serves all four: in R0 every slice port is on the east edge, in the half nearest
+the die centre, upward from that corner in the order reference port, block input, record port, then
+control, events, clock, reset and scan. Each pin takes three M4 tracks (0.144 um). The pins are on
+M4 alone and the slice's side is 4,749 M4 pitches (227.952 um), so a copy that is mirrored upside
+down keeps its pins on the top's tracks, half a pitch off the upright copies.
+
+.. list-table:: Placements (DEF of layout place-repair)
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - origin (um)
+     - port edge faces
+   * - ``u_slice0``
+     - north-west
+     - R0
+     - 4.536, 244.272
      - east
-     - 410 ps
-   * - ``ring_in_*``, ``ring_out_*``
-     - south
-     - 5.0 ns
-   * - ``scan_*``
-     - south
-     - shift mode only, 10 ns period
+   * - ``u_slice1``
+     - north-east
+     - MY
+     - 392.364, 244.272
+     - west
+   * - ``u_slice2``
+     - south-west
+     - MX
+     - 4.536, 4.632
+     - east
+   * - ``u_slice3``
+     - south-east
+     - R180
+     - 392.364, 4.632
+     - west
 
-Power
------
+Over a slice the top respects these rules:
 
-The supply straps are on M8 and M9, VDD and VSS interleaved under flip-chip bumps at a 50 um
-pitch for each rail. The bump columns stand 24.236 um (first VSS column) and 49.236 um (first VDD
-column) from the core's west edge, and the bump rows 50 um (VSS) and 25 um (VDD) above its south
-edge. Each 16 um pad covers three 2 um M9 straps of its rail. The static drop inside the block is
-budgeted at 2.0% from the bumps to every pin of the top, including the slice pins, and 1.0% inside
-a slice. The chip's bump plan must keep these positions, which ``make signoff/crd_top_bumps.toml``
-writes from the core outline and the routed straps.
+* The slice owns M1 to M6, which its abstract obstructs over the whole outline. Top signals cross a
+  slice only on M7.
+* The slice's supply pins are its M6 straps, 0.288 um wide, VDD and VSS in turn. The top joins them
+  with via stacks up to M9, cut to two columns so that no landing shape on M6 or M7 is wider than
+  640 nm, and lays 2 um M8 straps in the gaps between the slice's pin pairs.
+* The cell rows stop 2 um from every slice, and a soft blockage 5 um wide keeps cells back from each
+  slice's port edge.
+* The channel between the north and south slices is 11.688 um wide and the centre column
+  159.876 um.
 
-Test
-----
+Hand-off views
+--------------
 
-The block has 16 scan chains. Chain ``k`` runs from ``scan_in[k]`` through the top's own segment
-and chain ``k`` of each slice, with a lockup latch at every hop between levels, to
-``scan_out[k]``. ``scan_en`` is the shift enable, also of every clock gate. ``scan_mode`` bypasses
-both reset synchronizers and must be 1 during shift and capture. In the functional mode both are 0.
-The chains invert the data at every flip-flop, because the scan flip-flops have only an inverted
-output, so a pattern tool must read the stitched netlist.
+``make handoff`` writes the views of both levels under ``build/handoff/crd_top`` and
+``build/handoff/crd_slice`` from the routed databases that sign-off reads, the top's after its
+hold-trim ECO stage. It depends on both layouts, whose stages run again only where their content
+keys have changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content and origin
+   * - ``6_final.odb``, ``6_final.gds``
+     - routed database and layout, the top's GDS with the slices' layout in it
+   * - ``6_final.v``
+     - routed netlist, scan stitched, without supply pins or physical-only cells, the slices as
+       instances of ``crd_slice``
+   * - ``6_final.spef``
+     - the router's extraction of the level's own nets, with the kit's one set of rules
+   * - ``crd_top.lef``, ``crd_slice.lef``
+     - abstract from the final database: outline, pins, and every layer in use obstructed
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models at SS, TT and FF, each written in a session of its own with only that corner's
+       libraries loaded, from the final database and its SPEF, and from the functional constraints
+       without their driver lines, with the test controls free as in the layout flow
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of each mode (``func``, ``shift``) at each corner (``slow``, ``typ``, ``fast``),
+       standing alone with no file of the sign-off tool sourced
+   * - ``manifest.txt``
+     - sha256 of every file, the commit (marked where the tree differs from it) and the content
+       key of each layout that the views come from
+
+Each timing view is written with one corner loaded, because with several loaded the fast view
+takes the slow corner's clock-to-output, and without driver lines, because a driver on the clock
+port would be counted into every arc. The slice's views written here are byte for byte the ones that
+the top's own flow reads (``make handoff`` on layout place-repair).
+
+The committed constraints take the port reference from a helper of the sign-off tool, which picks at
+each corner the register clock pin whose arrival is the mean over the registers. The standalone
+constraints are written in a session that reads the final database, its SPEF and the committed
+constraints as sign-off reads them. Each reference is put in place as that pin, the helper's lines
+are dropped, and each switch on the flow's variables keeps the branch that sign-off reads. A second
+session reads the netlist, its SPEF and the written constraints alone, and compares the worst setup
+and hold slack and the setup and hold slack of every port with the first session's, within 0.01 ps:
+
+.. list-table:: Standalone constraints against the committed ones (``make handoff`` on layout place-repair)
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - figures at each corner
+     - differing
+   * - ``crd_slice``
+     - func
+     - +25.56
+     - +5.22
+     - 1,298
+     - 0 at SS, TT and FF
+   * - ``crd_slice``
+     - shift
+     - +5,972.07
+     - +5.22
+     - 1,298
+     - 0 at SS, TT and FF
+   * - ``crd_top``
+     - func
+     - +4.74
+     - +4.14
+     - 698
+     - 0 at SS, TT and FF
+   * - ``crd_top``
+     - shift
+     - +4,129.36
+     - +4.14
+     - 698
+     - 0 at SS, TT and FF
+
+The same comparison on a copy of the functional constraints at SS with the reference pins taken out
+fails, as it must: the top reads -425.25 ps against +4.74 ps with 690 figures differing, and the
+slice -107.54 ps against +25.56 ps with 1,292.
+
+What the views leave out
+   * The SRAMs have typical timing views only, which the slow and fast timing read too, with a 10%
+     derate, so every figure through an SRAM is an estimate, and so are the SRAM power and the drop
+     that follows from it. The kit's SRAMs have no layout, and their cells stand empty in the GDS.
+   * Sign-off's DRC deck runs on a sample of windows: 605 of the top's 3,024 and 106 of the slice's
+     529 (run place-repair).
+   * ASAP7's extraction rules hold one set, so one SPEF serves every corner. Sign-off extracts its
+     own parasitics from the same rules and reads the top's setup at +9.2 ps (run place-repair),
+     where the hand-off SPEF gives +4.74 ps on the same layout.
+   * The top's SPEF holds its own nets only. Flat timing reads it with each slice's netlist and
+     SPEF.
+   * The timing models hold no power data, and they leave out path exceptions given with
+     ``-through`` or ``-to``, so a port path under such an exception is timed tighter than the
+     constraints time it.
+   * The timing models are of the functional mode. The shift mode is timed with the netlist and its
+     constraints.
+
+Open items
+----------
+
+* Sign-off's IR check puts each slice's whole current into the middle of each of its 84 M6 pin
+  straps and reads 2.04% on VDD and 3.28% on VSS there (run place-repair), against the top's limit of
+  2.5%. Every other pin reads at most 0.87%. The row ``crd_top:ir`` of ``signoff/pending`` lists it
+  as a fault of the sign-off tool. The project's static drop check, ``make static-drop``, spreads the
+  current along the straps as it enters the slice and stands in: 0.91% on VDD and 0.85% on VSS
+  against 2.0%.
+* Flat timing of the top with both routed netlists reads -2.7 ps of setup on one input path,
+  ``ing_data[58]`` to ``u_ingress.edge_beat[67]``, which sign-off reads at +9.2 ps. Flat timing
+  counts the port budget from the mean arrival over the slices' registers too, 12.2 ps later. No
+  check judges the flat reading of port paths.
+* The SRAMs' timing, power and drop are estimates, and the DRC deck runs on a sample of windows, as
+  above.
+* The reference RTL reads past the end of some arrays, which the equivalence proof treats as
+  don't-care, and ``WINDOW_LOW`` is not checked during traffic.
+* Sign-off compares the top with the slices' scan inputs held at 0, and takes the raw core reset's
+  reach through the merged test bypass on its written reason. The project's equivalence proof of the
+  routed top covers both.
+* The top bench checks the credit of a dropped beat exactly only for two beats dropped on streams
+  with no other credit due (Frogfish-CRD verification coverage).

@@ -19,6 +19,12 @@ if {$built} {
 
 # the view counts from the clock pin, so the source latency stays out of it
 set_clock_latency -source 0 [all_clocks]
+
+# beside the database, or in VIEWS_DIR for the hand-off
+set views $::env(RESULTS_DIR)
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views $::env(VIEWS_DIR)
+}
 set corner $::env(CORNERS)
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
