@@ -16,28 +16,25 @@ interface); this document gives the structure behind them.
    * - level
      - module
      - instances
-     - own cells (planned)
-     - own cells (synthesized)
      - macros
    * - top
      - ``crd_top``
      - 1
-     - 28,000
-     - 46,364
      - 8 x ``fakeram7_256x256``
    * - slice
      - ``crd_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 69,000
-     - 111,405
      - 6 x ``fakeram7_64x256``, 2 x ``fakeregfile_128x64``
 
 The slice parameter ``LANES`` (accepted 2 to 7) sets the number of rANS
 lanes. Each lane owns three ``fakeram7_64x256`` (its table) and one
-``fakeregfile_128x64`` (its FIFO). ``LANES`` is 2, set from the first
-synthesis as the count nearest the planned 69,000 cells (2 lanes gave
-111,276 cells, 7 lanes 147,113). The subsystem therefore holds 40 SRAM
-macros. The slice is instantiated without a parameter override.
+``fakeregfile_128x64`` (its FIFO). ``LANES`` was planned at 6. No value
+reached the planned 69,000 slice cells in the first synthesis (run
+release), which gave 111,276 cells at 2 lanes, 139,322 at 6 and 147,113
+at 7, so ``LANES`` is 2, the count nearest the plan. The subsystem
+therefore holds 40 SRAM macros. The slice is instantiated without a
+parameter override. The cell counts of both levels are given in section
+Cell counts.
 
 Decoding
 --------
@@ -299,20 +296,28 @@ Slice outline
 
 The die is 227.952 um square with a 2.16 um core margin, sized at 63% from the
 routed area of the full-size layout. Utilization is
-(standard cells and taps + macros) / core area. The outline is fixed at RTL
-freeze. The derivation, and that of the top
-die, is in Frogfish-CRD slice budgets, section Floorplan.
+(standard cells and taps + macros) / core area. The derivation, and that of
+the top die, is in Frogfish-CRD slice budgets, section Floorplan.
+
+The outline is fixed at RTL freeze. At the freeze the slice's die area joined
+its sign-off limits as a goal of at most 51,963 um2, which the 227.952 um
+square (51,962.1 um2) meets, so the outline may not grow. A later change
+that needs more cell area must fit in this outline.
 
 Layers and power
    Signals use M1 to M6 in the slice and M1 to M7 at the top. The slice
    grid ends in M6 straps, which are its power pins. The top grid has M8
    and M9 straps with via stacks through M7 to the slice pins. Supply comes
    from flip-chip bumps at a 50 um pitch per rail, VDD and VSS interleaved,
-   and the IR analysis feeds each rail at its bumps. The 3% static drop is
-   split into 2.0% at the top, from the bumps to every pin including the
-   slice pins, and 1.0% inside the slice, because the drops of the two
-   levels add. SRAM power for the analysis is 3.0 mW per 256x256, 1.5 mW per
-   64x256 and 1.0 mW per 128x64, one access a cycle; these are estimates.
+   and the IR analysis feeds each rail at its bumps. The drops of the two
+   levels add, so the 3% static drop of each rail is shared between them:
+   2.5% at the top, from the bumps to every pin including the slice pins,
+   and 0.5% inside the slice. At the analysis supply of 0.7 V these are
+   17.5 mV and 3.5 mV. The first split was 2.0% and 1.0%. It moved to the
+   top after the slice read 0.36% on VDD and 0.37% on VSS in its whole
+   sign-off run (layout place-repair). SRAM power for the analysis is
+   3.0 mW per 256x256, 1.5 mW per 64x256 and 1.0 mW per 128x64, one access
+   a cycle. These powers are estimates.
 
 Top grid
    M9 carries every rail's bumps. Under each column of bumps lie three 2 um
@@ -320,9 +325,9 @@ Top grid
    single strap of each rail, so that no point of a slice pin is more than
    18 um from a strap of its rail. The slices' M6 pins are thin (0.288 um),
    and a pin that runs 40 um beyond the last strap of its rail drops over
-   10 mV on its own. M8 straps of 2 um lie in the gaps between the slices'
-   pin pairs, VDD and VSS in turn, and join the single M9 straps to the
-   bundles. Over the centre column and the channel, M8 straps alternate
+   10 mV on its own, more than half of the top's 17.5 mV. M8 straps of 2 um
+   lie in the gaps between the slices' pin pairs, VDD and VSS in turn, and
+   join the single M9 straps to the bundles. Over the centre column and the channel, M8 straps alternate
    every 4.2 um, with one of each rail in the middle of the channel, and M5
    straps every 5.4 um reach the cell rails and the banks' M4 pins. M6 and
    M7 carry only via stacks. Their arrays are cut to four rows (M5 to M8)
@@ -343,6 +348,274 @@ and ends at ``scan_out[k]``. A lockup latch sits at every hop between
 levels, and no chain ends on a synchronizer's first stage. Clock gates are
 ICG cells behind a wrapper, with the test enable on ``scan_en``. In shift
 mode both clocks run at 100 MHz from their own ports.
+
+Cell counts
+-----------
+
+The planned cell counts are estimates from before the RTL, and the slice's
+was made for six lanes. Scaled by the ratio of the first synthesis's
+counts at two and six lanes, given above, the slice's plan comes to about
+55,100 cells at ``LANES = 2``. The top has no lanes, so its plan stands as
+made. The synthesized counts include the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - planned, corrected to ``LANES = 2``
+     - synthesized (run place-repair)
+     - cells setting of the sign-off limits
+   * - slice
+     - 69,000
+     - 55,100
+     - 117,108
+     - 138,000
+   * - top
+     - 28,000
+     - 28,000
+     - 46,402
+     - 56,000
+
+The cells setting of each level's sign-off limits is twice its planned
+count, on purpose. The planned counts are estimates, and synthesis settings
+alone can move a count by half, so a setting at the plan would judge the
+estimate and not the design. Both levels are within their settings and both
+exceed their plans. The slice is 2.1 times its corrected plan, and the top
+is 66% over its own.
+
+Cell account
+   The tables give the cells of each unit at synthesis, from the netlists
+   that run place-repair was built from. They are generated by
+   ``scripts/unit_cells.py`` (``python3 scripts/unit_cells.py crd_slice``,
+   and ``crd_top``) and copied here unchanged. The cells column counts every library cell,
+   registers and clock gates included. Registers are the flip-flops, which
+   become scan flip-flops only after synthesis. Macros are counted apart, so
+   cells and macros add up to the synthesized count.
+
+   The synthesized netlist is flat. Registers, clock gates and macros keep
+   their hierarchical names, so their units are exact, but logic cells have
+   made-up names and are charged by connection. A logic cell goes to the
+   unit whose registers, clock gates, macros and ports it feeds when that is
+   one unit, or else to the unit that it reads from when that is one unit.
+   The slice instances at the top count as ports. Cells that neither rule
+   places are listed as between units. The counts of logic cells are
+   therefore approximate, while those of registers, clock gates and macros
+   are exact.
+
+   The specification plans each level as a whole and gives no estimate for
+   a unit, so no unit can be held to an estimate of its own. The excess is
+   explained against the level's plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - clock gates
+     - macros
+   * - block input
+     - 2,735
+     - 566
+     - 0
+     - 0
+   * - unpacker
+     - 13,754
+     - 2,512
+     - 0
+     - 0
+   * - lane 0 pipeline, table and FIFO
+     - 6,861
+     - 2,175
+     - 2
+     - 4
+   * - lane 0 stream readers
+     - 3,188
+     - 672
+     - 0
+     - 0
+   * - lane 0 series contexts
+     - 3,173
+     - 956
+     - 1
+     - 0
+   * - lane 1 pipeline, table and FIFO
+     - 9,074
+     - 2,498
+     - 2
+     - 4
+   * - lane 1 stream readers
+     - 16,585
+     - 4,056
+     - 0
+     - 0
+   * - lane 1 series contexts
+     - 36,763
+     - 10,668
+     - 12
+     - 0
+   * - decoder control
+     - 626
+     - 241
+     - 0
+     - 0
+   * - ITF8 decoder
+     - 146
+     - 34
+     - 0
+     - 0
+   * - reference fetch
+     - 2,851
+     - 1,539
+     - 4
+     - 0
+   * - base builder
+     - 4,278
+     - 2,315
+     - 64
+     - 0
+   * - rebuilder FIFOs
+     - 2,584
+     - 841
+     - 0
+     - 0
+   * - rebuilder control
+     - 4,035
+     - 592
+     - 0
+     - 0
+   * - packer
+     - 5,916
+     - 2,424
+     - 32
+     - 0
+   * - packer FIFO
+     - 808
+     - 262
+     - 0
+     - 0
+   * - slice control
+     - 87
+     - 30
+     - 0
+     - 0
+   * - between units
+     - 3,636
+     - 0
+     - 0
+     - 0
+   * - total
+     - 117,100
+     - 32,381
+     - 117
+     - 8
+
+The two lanes hold 75,644 of the slice's 117,100 library cells and 21,025
+of its 32,381 registers. Most of it is state that each series or stream
+keeps for itself, and the number of lanes does not change it. Every decoded
+series keeps its symbol map of 64 bytes, its four 32-bit states, its bounds
+and its symbol buffer in flip-flops, 889 of them in each series of lane 1.
+Every stream keeps a byte window of four 64-bit words. At ``LANES = 2``
+lane 1 holds twelve decoded series and thirteen streams, so its series
+contexts and stream readers alone come to 53,348 cells and 14,724
+registers, nearly the whole corrected plan of the slice. More lanes would
+spread the same series over more lanes, which is why four more lanes cost
+only about 28,000 cells in the first synthesis. The unpacker, at 13,754
+cells, is the next largest unit. The slice's registers alone are 47% of
+the planned 69,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - clock gates
+     - macros
+   * - reset
+     - 29
+     - 12
+     - 0
+     - 0
+   * - ingress
+     - 10,108
+     - 3,360
+     - 0
+     - 0
+   * - credit return
+     - 4,287
+     - 542
+     - 0
+     - 0
+   * - bank logic, eight banks
+     - 2,781
+     - 2,248
+     - 0
+     - 8
+   * - crossbar
+     - 8,337
+     - 2,064
+     - 0
+     - 0
+   * - reference window control
+     - 5,424
+     - 1,360
+     - 0
+     - 0
+   * - latency monitor
+     - 1,928
+     - 364
+     - 0
+     - 0
+   * - egress
+     - 4,773
+     - 1,570
+     - 0
+     - 0
+   * - ring nodes
+     - 2,912
+     - 609
+     - 0
+     - 0
+   * - ring counters
+     - 5,329
+     - 960
+     - 0
+     - 0
+   * - ring control
+     - 147
+     - 58
+     - 0
+     - 0
+   * - slices
+     - 0
+     - 0
+     - 0
+     - 4
+   * - top control
+     - 200
+     - 100
+     - 0
+     - 0
+   * - between units
+     - 135
+     - 0
+     - 0
+     - 0
+   * - total
+     - 46,390
+     - 13,247
+     - 0
+     - 12
+
+The top's 13,247 registers are 47% of its planned 28,000 cells. The
+ingress is the largest unit. Beside the 128-bit beat pipeline from the west
+edge, it keeps a 32-bit CRC state for each of its 57 streams (1,824
+flip-flops). The bank read registers, the crossbar output registers and the
+return registers of the reference read pipeline hold 256 bits for each bank
+or slice, 4,096 flip-flops between them. The ring's event counters take
+5,329 cells.
 
 RTL freeze
 ----------
