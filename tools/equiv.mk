@@ -12,11 +12,15 @@ equiv_run = HARD_LIBS="$(MACROS_$(1))" HARD_MACROS="$(BOXES_$(1))" EQUIV_THREADS
 equiv-%: FORCE
 	$(call equiv_run,$*,$(call equiv_netlist,$*),$(EQUIV_DIR))
 
-# the step must find a changed gate: the first AND2x2 of the netlist becomes an OR2x2, and only a
-# difference (exit 1 of the checker) passes, so a check that could not run is no pass here either
+# the step must find a changed gate: the AND2 that drives a control register becomes an OR2, and only
+# a difference (exit 1 of the checker) passes, so a check that could not run is no pass here either.
+# The register's cone is small, because a gate deep in the lanes' arithmetic was not decided within
+# the budget once unknown values of the RTL stopped being don't-cares.
+EQUIV_BAD_REGISTER_crd_slice := u_decoder.u_unpacker.map_slot_valid$$_SDFF_PP0_
+EQUIV_BAD_REGISTER_crd_top := u_ring.g_node[4].u_node.state[2]$$_SDFFE_PP0P_
 equiv-bad-%: FORCE
 	mkdir -p $(EQUIV_DIR)/bad
-	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(call equiv_netlist,$*) > $(EQUIV_DIR)/bad/$*_one_gate.v
+	python3 tools/equiv_bad.py $(call equiv_netlist,$*) '$(EQUIV_BAD_REGISTER_$*)' $(EQUIV_DIR)/bad/$*_one_gate.v
 	! cmp -s $(EQUIV_DIR)/bad/$*_one_gate.v $(call equiv_netlist,$*)
 	$(call equiv_run,$*,$(EQUIV_DIR)/bad/$*_one_gate.v,$(EQUIV_DIR)/bad) > $(EQUIV_DIR)/bad/$*.log || true
 	cat $(EQUIV_DIR)/bad/$*.log

@@ -8,7 +8,7 @@ set hard_macros [expr {[info exists ::env(HARD_MACROS)] ? $::env(HARD_MACROS) : 
 set hard_libs [expr {[info exists ::env(HARD_LIBS)] ? $::env(HARD_LIBS) : {}}]
 set parameters [expr {[info exists ::env(TOP_PARAMETERS)] ? $::env(TOP_PARAMETERS) : {}}]
 
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
 
 # slow corner, LVT first: it sets the units and gives the flip-flops
 foreach vt {LVT SLVT RVT} {
@@ -50,6 +50,13 @@ read_sdc -read_dir /opt/signoff $sdc
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
   set_dont_touch $gates
+}
+
+# the reset synchronizers' test bypass stays one cell, so that case analysis on scan_mode blocks the
+# raw reset there
+set bypass [get_cells -hierarchical -quiet -filter "ref_name =~ AO22x2_ASAP7_75t_L"]
+if {[llength $bypass]} {
+  set_dont_touch $bypass
 }
 
 # the constraints derate cells and wires by 5%, which the layout estimate leaves out, and placement

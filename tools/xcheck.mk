@@ -4,7 +4,7 @@ XCHECK_THREADS ?= 2
 XCHECK_SEED ?= 1
 XCHECK_ARGS ?=
 XCHECK_MODELS := rtl/macros/fakeram7_256x256.sv rtl/macros/fakeram7_64x256.sv rtl/macros/fakeregfile_128x64.sv \
-	tb/icg_model.sv
+	tb/icg_model.sv tb/ao22_model.sv
 
 # registers and memories start at X, which is the simulator's default; only its exit 0 with the
 # bench's PASS line passes
