@@ -73,9 +73,8 @@ set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # asynchronous resets
-# each reset enters a two-stage synchronizer on its own clock, so it has no clock of its own and only
-# the wire from the port is bounded; the synchronizer's test bypass, merged by synthesis into the
-# logic behind it, would otherwise be timed from the mean clock arrival in functional operation too
+# each reset enters a two-stage synchronizer on its own clock and has no clock of its own. With
+# scan_mode at 0 the bypass cell blocks every other path, so this bounds the wire to the first stage.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # the flow keeps the resets' hold, which the shift mode times against the tester's reset, so that
 # repair pads it

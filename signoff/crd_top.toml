@@ -97,8 +97,3 @@ scheme = "qualified"
 from = ["u_ring.g_node[*].u_node.u_handshake.read_hold"]
 to = ["u_ring.g_node[*].u_node.frame_data"]
 reason = "read data is held in the core clock from the acknowledge toggle on, and the ring takes it only once the synchronized acknowledge is seen"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-reason = "the reset synchronizer's test bypass (scan_mode ? core_rst_n : synchronized reset), which synthesis merged into the logic behind it; with scan_mode at 0 in functional operation the raw reset reaches no register but the synchronizer's first stage, which the equivalence proof of the routed top against the RTL shows"

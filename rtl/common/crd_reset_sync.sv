@@ -15,6 +15,15 @@ module crd_reset_sync (
     .sync_out (synced_rst_n)
   );
 
-  assign sync_rst_n = scan_mode ? async_rst_n : synced_rst_n;
+  // the test bypass is a kit cell that synthesis keeps. Merged into the
+  // logic behind it, the raw reset would reach registers through gates
+  // that case analysis on scan_mode can't block.
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (async_rst_n),
+    .B1 (!scan_mode),
+    .B2 (synced_rst_n),
+    .Y  (sync_rst_n)
+  );
 
 endmodule

@@ -51,6 +51,11 @@ module crd_decoder #(
 
   localparam logic [13:0][2:0] LANE_OF = lane_table();
 
+  // the lane code has room for seven lanes, so reads hold it below LANES
+  function automatic logic [2:0] bounded(input logic [2:0] lane);
+    return (lane < 3'(LANES)) ? lane : 3'(LANES - 1);
+  endfunction
+
   // unpacker
   logic [3:0]        unpack_series;
   logic [2:0]        unpack_lane;
@@ -102,16 +107,16 @@ module crd_decoder #(
     .stream_lane          (unpack_lane),
     .stream_pop           (unpack_pop),
     .stream_skip          (unpack_skip),
-    .stream_byte          (lane_unpack_byte[unpack_lane]),
-    .stream_byte_valid    (lane_unpack_byte_valid[unpack_lane]),
-    .stream_exhausted     (lane_unpack_exhausted[unpack_lane]),
+    .stream_byte          (lane_unpack_byte[bounded(unpack_lane)]),
+    .stream_byte_valid    (lane_unpack_byte_valid[bounded(unpack_lane)]),
+    .stream_exhausted     (lane_unpack_exhausted[bounded(unpack_lane)]),
     .table_write          (table_write),
     .table_read           (table_read),
     .table_row            (table_row),
     .table_data           (table_data),
     .readback_force       (readback_force),
     .readback_field       (readback_field),
-    .readback_data        (lane_readback_data[unpack_lane]),
+    .readback_data        (lane_readback_data[bounded(unpack_lane)]),
     .context_write        (context_write),
     .context_order1       (context_order1),
     .context_wide         (context_wide),

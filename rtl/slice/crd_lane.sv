@@ -65,6 +65,11 @@ module crd_lane #(
     return on_lane(series) && (series != 0);
   endfunction
 
+  // reads at codes 14 and 15, which name no series, take series 13
+  function automatic logic [3:0] bounded(input logic [3:0] series);
+    return (series < 4'd14) ? series : 4'd13;
+  endfunction
+
   // round robin order: with last granted, AHEAD[last][s] marks the streams
   // or series served before s in the next round
   function automatic logic [13:0][13:0][13:0] ahead_table();
@@ -200,9 +205,9 @@ module crd_lane #(
     .read_data     (fifo_read_data)
   );
 
-  assign unpack_byte = first_byte[unpack_series];
-  assign unpack_byte_valid = (byte_count[unpack_series] != 6'd0);
-  assign unpack_exhausted = exhausted[unpack_series] && (byte_count[unpack_series] == 6'd0);
+  assign unpack_byte = first_byte[bounded(unpack_series)];
+  assign unpack_byte_valid = (byte_count[bounded(unpack_series)] != 6'd0);
+  assign unpack_exhausted = exhausted[bounded(unpack_series)] && (byte_count[bounded(unpack_series)] == 6'd0);
 
   // series contexts
   logic [13:0]             loaded;
@@ -291,20 +296,20 @@ module crd_lane #(
 
   assign sum = {p5_product_high, 10'd0} + {{9{p5_product_low[23]}}, p5_product_low};
   assign byte_need = 2'(sum < 33'h0800000) + 2'(sum < 33'h0008000);
-  assign p5_live = p5_valid && !failed[p5_series] && !abort;
+  assign p5_live = p5_valid && !failed[bounded(p5_series)] && !abort;
 
   always_comb begin
     case (byte_need)
       2'd0: renormalized = sum[31:0];
-      2'd1: renormalized = {sum[23:0], first_byte[p5_series]};
-      default: renormalized = {sum[15:0], first_byte[p5_series], second_byte[p5_series]};
+      2'd1: renormalized = {sum[23:0], first_byte[bounded(p5_series)]};
+      default: renormalized = {sum[15:0], first_byte[bounded(p5_series)], second_byte[bounded(p5_series)]};
     endcase
   end
 
   assign breach = p5_no_table
-               || (6'(byte_need) > byte_count[p5_series])
-               || ((byte_need != 2'd0) && left_none[p5_series])
-               || ((byte_need == 2'd2) && left_one[p5_series]);
+               || (6'(byte_need) > byte_count[bounded(p5_series)])
+               || ((byte_need != 2'd0) && left_none[bounded(p5_series)])
+               || ((byte_need == 2'd2) && left_one[bounded(p5_series)]);
 
   for (genvar s = 0; s < 14; s++) begin : g_series
     if (decoded(s)) begin : g_on
@@ -687,7 +692,7 @@ module crd_lane #(
   logic [31:0] p1_x;
 
   assign p1_x = (p5_live && (p5_series == p1_series) && (p5_state == p1_state))
-              ? renormalized : states[p1_series][p1_state];
+              ? renormalized : states[bounded(p1_series)][p1_state];
 
   always_ff @(posedge clk) begin
     p1_series <= issue_series;
@@ -701,13 +706,13 @@ module crd_lane #(
     p2_wide_row <= p1_wide_row;
     p2_x <= p1_x;
     p2_target <= {4{p1_x[11:0]}};
-    if (wide[p1_series] && (p1_wide_row != 2'd0)) begin
-      p2_first_start <= bounds[p1_series][p1_wide_row - 2'd1][11:0];
+    if (wide[bounded(p1_series)] && (p1_wide_row != 2'd0)) begin
+      p2_first_start <= bounds[bounded(p1_series)][p1_wide_row - 2'd1][11:0];
     end else begin
       p2_first_start <= 12'd0;
     end
-    if (wide[p1_series] && (p1_wide_row != 2'd3)) begin
-      p2_row_end <= bounds[p1_series][p1_wide_row];
+    if (wide[bounded(p1_series)] && (p1_wide_row != 2'd3)) begin
+      p2_row_end <= bounds[bounded(p1_series)][p1_wide_row];
     end else begin
       p2_row_end <= 13'd4096;
     end
@@ -817,7 +822,7 @@ module crd_lane #(
     p4_no_table <= p3_no_table;
     p4_slot <= p3_slot;
     p4_wide_row <= p3_wide_row;
-    p4_wide <= wide[p3_series];
+    p4_wide <= wide[bounded(p3_series)];
   end
 
   // multiply stage; the product is kept in two halves, and the low half
@@ -828,7 +833,7 @@ module crd_lane #(
     p5_product_high <= p4_frequency * p4_x[31:22];
     p5_product_low <= 24'(p4_frequency * p4_x[21:12]) + {{11{p4_offset[12]}}, p4_offset};
     p5_no_table <= p4_no_table;
-    p5_symbol <= p4_wide ? {p4_wide_row, p4_slot} : symbol_pick[p4_series];
+    p5_symbol <= p4_wide ? {p4_wide_row, p4_slot} : symbol_pick[bounded(p4_series)];
   end
 
 endmodule

@@ -53,6 +53,11 @@ module crd_unpacker #(
 
   localparam logic [13:0][2:0] LANE_OF = lane_table();
 
+  // the lane code has room for seven lanes, so reads hold it below LANES
+  function automatic logic [2:0] bounded(input logic [2:0] lane);
+    return (lane < 3'(LANES)) ? lane : 3'(LANES - 1);
+  endfunction
+
   // usable window: 2048 words less one word of start offset
   localparam logic [32:0] WINDOW_BASES = 33'd131008;
 
@@ -159,7 +164,7 @@ module crd_unpacker #(
   logic [6:0]         row_base;
 
   assign stream_series = series;
-  assign stream_lane = LANE_OF[series];
+  assign stream_lane = (series < 4'd14) ? LANE_OF[series] : 3'd0;
 
   // byte intake: the selected stream's head byte is registered first, and a
   // byte is taken every other cycle at most, to keep the lane and stream
@@ -702,7 +707,7 @@ module crd_unpacker #(
     end
     if (state == S_SERIES) begin
       order1 <= (order_code == crd_pkg::ORDER_1_INTERLEAVED);
-      row_base <= rows_used[stream_lane];
+      row_base <= rows_used[bounded(stream_lane)];
     end
     if ((state == S_STATES) && take) begin
       state_bytes <= {input_byte, state_bytes[127:8]};

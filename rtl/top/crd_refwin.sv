@@ -106,14 +106,19 @@ module crd_refwin (
   for (genvar slice = 0; slice < 4; slice++) begin : g_header
     logic arrived;
     logic taken;
+    logic [7:0][23:0] starts;
+    logic [2:0] oldest;
 
     assign arrived = header_valid && (header_slice == slice);
     assign taken = low_valid[slice] && !low_valid_last[slice] && (headers_waiting[slice] != 3'd0);
 
+    // the starts of the waiting headers in arrival order; the oldest is the lowest
+    assign waiting_start[slice] = starts[oldest];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         headers_waiting[slice] <= '0;
-        waiting_start[slice] <= '0;
+        oldest <= '0;
       end else begin
         if (arrived && !taken && (headers_waiting[slice] != 3'd7)) begin
           headers_waiting[slice] <= headers_waiting[slice] + 3'd1;
@@ -121,10 +126,13 @@ module crd_refwin (
           headers_waiting[slice] <= headers_waiting[slice] - 3'd1;
         end
 
-        // with several waiting this keeps the oldest start, which is the lowest
-        if (arrived && ((headers_waiting[slice] == 3'd0) || (taken && headers_waiting[slice] == 3'd1))) begin
-          waiting_start[slice] <= header_word;
+        if (taken) begin
+          oldest <= oldest + 3'd1;
         end
+      end
+
+      if (arrived && (taken || (headers_waiting[slice] != 3'd7))) begin
+        starts[oldest + headers_waiting[slice]] <= header_word;
       end
     end
   end
