@@ -297,8 +297,10 @@ flat-timing-bad:
 	grep "^flat timing: FAIL" $(FLAT_BAD_DIR)/verdict.log
 
 # the reference read's seven cycles, from every bank to every slice, in flat timing
+# and the top bench's count of each pair in sign-off's latency run (make signoff runs it first)
+REF_LATENCY_BENCH ?= $(BUILD)/signoff/crd_top/bench/run.test=latency,case=top_latency.log
 ref-latency: flat-timing
-	python3 scripts/ref_latency.py $(FLAT_DIR)
+	python3 scripts/ref_latency.py $(FLAT_DIR) --bench "$(REF_LATENCY_BENCH)" --rst $(FLAT_DIR)/pairs.rst
 
 # slice utilization against the specification's 63%, within one point (UTILIZATION_DB for another
 # database)

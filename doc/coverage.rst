@@ -27,13 +27,15 @@ folder's own list.
      - blocks sent whole and beat by beat at the two-cycle limit
    * - ``spacing``
      - ``slice_spacing``
-     - a dropped beat, its credit, ``evt_spacing``, the drain to the recorded block end
+     - a dropped beat, its credit, ``evt_spacing``, the drain to the recorded block end, and QS
+       compressed sizes cut so that lane 0 breaches with no byte left, and with one left and two
+       needed
    * - ``order1``
      - ``slice_layout``
      - interleaved order 1, and the quartered layout flagged and drained
    * - ``wide``
      - ``slice_wide``
-     - an order-0 series over four table rows
+     - an order-0 series over four table rows, and an MQ decode on the even start of slot 27
    * - ``table``
      - ``slice_table``
      - order-1 tables that need more than 64 rows on lane 1
@@ -55,7 +57,8 @@ folder's own list.
      - a core reset at record line 300
    * - ``reset_min``
      - ``slice_damage``
-     - a minimum core reset from a random start, then the damage case whole
+     - a minimum core reset from a random start, then the damage case whole, which ends with a read
+       beyond a span whose end lies just above a multiple of 65,536 bases
 
 .. list-table:: top testbench
    :header-rows: 1
@@ -65,17 +68,20 @@ folder's own list.
      - what it shows
    * - ``workload``
      - ``top_workload``
-     - read interval, a window that loads continuously and wraps
+     - read interval, a window that loads continuously and wraps, ``WINDOW_LOW`` read during the traffic
    * - ``latency``
-     - ``top_latency``
-     - a least latency of 7 cycles on every bank
+     - ``top_latency``, ``top_latency_slice0`` to ``3``
+     - a least latency of 7 cycles on every bank, then each slice alone after a core reset, with
+       exactly 7 cycles on each bank
    * - ``contention``
-     - ``top_contention``
+     - ``top_contention``, ``top_round_robin``
      - four slices reading the same words on every bank, the reference written first, bursty egress,
-       and the greatest latency of every bank bounded
+       and the greatest latency of every bank bounded, then after a core reset one read of bank 1 from
+       every slice freed in one cycle, the records leaving in the bank's round-robin order
    * - ``window``
      - ``top_window``
-     - container slices whose union exceeds the window, a read across word 2,048
+     - container slices whose union exceeds the window, a read across word 2,048, ``WINDOW_LOW`` read
+       during the traffic
    * - ``window_span``
      - ``top_window_span``
      - a span over the window flagged, the other slices unaffected
@@ -88,7 +94,7 @@ folder's own list.
      - a bound error and a dropped beat on every slice, the layout errors on slice 0, order-1 BF, RL,
        AP and MQ and an order-0 QS of 64 scores on every slice, a dropped padding beat, beats on
        reserved streams, on slice 3 a dropped last header beat and QS decodes at the start of slot 61,
-       and on slices 0 and 2 a beat dropped on an idle stream, with exactly one credit
+       and on slices 0 and 2 a beat dropped on a stream that owes no credit, with exactly one credit
    * - ``core_reset``
      - ``top_latency``
      - a core reset in mid-record with a late link acknowledge
@@ -117,6 +123,19 @@ Checks added in the runs
    no record of an unfinished container slice for the receiver to discard. Both ``workload`` runs
    fail when the read interval exceeds 160 cycles.
 
+   Every slice run bounds ``ref_low_word`` by the span of the container slice being decoded. The
+   interface manual defines it as the lowest word that the slice may still request, and a read whose
+   reference range leaves the span breaches, so the slice never requests a word past its span. While
+   ``ref_low_valid`` is 1 the value must not pass the word that holds the span end (start plus span,
+   less the window base). The manual does not say what the value is once no request can follow, for
+   example after a read that lies beyond its span, or whether the word just past the span's last
+   base is allowed. The check allows that word, which is where the rebuilder clamps. The bench takes
+   start and span from the first beat of each header and follows the container slices by the rises
+   of ``ref_low_valid``. It fails if their count differs from the headers at the end, and a case
+   that drops the first beat of a header stops the run. The check failed on a copy of the RTL that
+   keeps ``ref_low_valid`` at 1 between container slices, in ``order1`` and ``corrupt``, with both
+   messages.
+
    The ``contention`` run holds the beats of every slice until the whole reference has been written,
    so that no read waits for a word or for a bank write, and then reads ``REF_LATENCY_BANK0`` to
    ``7``. Every bank must have been read, with a least latency of at least 7 cycles and a greatest
@@ -125,35 +144,81 @@ Checks added in the runs
    ahead of it for as long, so the round robin allows 7 + 4 x 4 - 1 cycles. In the case the greatest
    latency is 8 cycles on every bank.
 
-   Every run checks that a credit of the stream of a dropped beat arrives within 100 cycles of the
-   beat. The slice returns one credit a cycle in round-robin order over its 14 series, so at most 13
-   credits go ahead of the one of the dropped beat, and the return port's round robin over 64
-   streams puts at most 63 more ahead of it. The remaining 24 cycles are left for the path from the
-   ingress through the slice and back to the port. The ``corrupt`` run drops eleven beats, and the
-   ``damage`` run two. In the runs the credit came at most 16 cycles after the beat.
+   The ``latency`` run then measures every bank against every slice. The bench may not reach inside
+   the design, so after a core reset it enables one slice alone, with a case whose reads cover all
+   eight banks and whose reference is written first, and reads ``REF_LATENCY_BANK0`` to ``7`` after
+   the traffic. These registers count from the slice request register to the slice response
+   register, as the seven-cycle bound does. Each of the 32 pairs must show a least and a greatest
+   latency of exactly 7 cycles, and the run prints one line for each, in the form ``bank 3 slice 1
+   reference latency: least 7, greatest 7 cycles``. The check failed on slice 2 alone with a copy of
+   the RTL whose latency monitor adds one cycle to the samples of slice 2, which the check of each
+   bank passes, because it does not bound the greatest latency. The four passes took the run from
+   12,203 to 35,250 core cycles.
 
-   Two of the dropped beats of ``top_corrupt`` are checked exactly: the first beat of the QS block of
-   the second container slice of slice 0 and the first beat of the DL block of the third container
-   slice of slice 2 (flag bit 4). The DMA model holds such a beat until every earlier beat of its
-   stream has been credited, sends it in the cycle after a beat of the same slice on another stream,
-   and then sends no beat of the stream for 100 cycles. Exactly one credit of the stream must arrive
-   in that time. No credit, a late credit or a second credit fails the run, and the run prints the
-   cycles that each credit took (16 for both). Both container slices stop at a 257-symbol MQ table,
-   so that the lost first beat changes no record but the spacing bit of the trailer, which the
-   generator checks. In trials every other dropped beat of the cases stalled the run when it was held
-   for an idle stream, because one or two earlier beats of its stream were never credited before it.
-   The slice reads a block only as far as its decoding needs bytes, and a dropped last beat carries
-   the block end that the slice waits for before it drains the block.
+   The ``workload``, ``latency``, ``contention``, ``window``, ``window_span``, ``crc``, ``corrupt`` and
+   ``damage`` runs read ``WINDOW_LOW`` over the ring while the traffic flows, and compare each value
+   with the bounds that the interface manual's rule gives at that time. For each enabled slice the
+   bench knows the container slice headers that it has sent to the slice and the trailers that it
+   has received from it. A busy slice counts with a low word from its container
+   slice's start to its span end, and an idle one with a waiting or the newest header start. The
+   slice therefore counts at least the start word of its oldest container slice whose trailer has
+   not been received, or the newest header start if that is lower, and at most the greatest of the
+   newest header start and the span ends of its container slices whose trailer is still due.
+   ``WINDOW_LOW`` must lie between the least of the slices' lower bounds, taken at its lowest over
+   the cycles from the start of the read frame to its return, and the least of their upper bounds,
+   taken at its highest. A header start counts for the lower bound only 16 cycles after the header's
+   first beat, which allows for the top's pipeline from the ingress port. The ``workload`` and
+   ``window`` runs also fail if the value changes fewer than two times. The check fails on a copy
+   of the RTL whose window takes the least low of slices 2 and 3 only.
 
-   For the other dropped beats any credit of the stream still counts, so a late credit passes unseen
-   while other beats of the stream are being credited, and a second credit shows only as a credit
-   beyond the stream's limit. A lost credit shows in the count of the stream's credits at the end of
-   the run. The check of those beats fails on a copy of the RTL in which slice 3 returns no credit
-   after its first dropped beat. The exact check fails on copies in which the slice returns no
-   credit for a dropped beat, returns two, or holds it until the next credit grant of its series. A
-   copy that holds it until the next credit grant of any series of the slice passes the exact check,
-   because both credits still came within 100 cycles (after 38 and 48), and fails the check of the
-   other dropped beats.
+   The credit of every dropped beat is checked within 100 cycles of the beat, the interface manual's
+   bound. The DMA model sends no other beat of the stream in those 100 cycles and notes the credits
+   that the stream owed for its earlier beats when the beat was sent. Only those and the credit of
+   the dropped beat can then arrive, so the run fails if no credit of the stream arrives, or more
+   than the owed ones and one. A beat sent while its stream owes nothing must get exactly one
+   credit. A beat marked with flag bit 4 is held until its stream owes nothing: the first beat of
+   the QS block of the second container slice of slice 0 and the first beat of the DL block of the
+   third container slice of slice 2 in ``top_corrupt``. Both container slices stop at a 257-symbol
+   MQ table, so that the lost first beat changes no record but the spacing bit of the trailer,
+   which the generator checks. The other dropped beats are sent where the case places them. The
+   slice reads a block only as far as its decoding needs bytes, and a dropped last beat carries
+   the block end that the slice waits for, so in trials every other dropped beat of the cases
+   stalled the run when it was held until its stream owed nothing.
+
+   In ``corrupt`` 2 of the 11 dropped beats were sent with nothing owed, and the others with 1 to 63
+   credits owed. In ``damage`` the two dropped beats were sent with 3 and 45 owed. Every first
+   credit came 16 cycles after its beat. Where credits are owed, a late credit of the dropped beat
+   still passes if an owed credit arrives in its place within the 100 cycles, because the port does
+   not tell the credits of one stream apart. Since no beat of the stream arrives in that time, the
+   slice frees an owed beat there only if the dropped beat's marks let it end the block.
+
+   The check fails on three copies of the RTL whose block input credits a dropped beat never, twice,
+   or only at the next credit grant of its series. The first fails 5 windows in ``corrupt`` and both
+   in ``damage``. The second gives a credit beyond the stream's limit in both runs and two credits
+   for the idle beat of slice 0. The third fails 6 windows in ``corrupt``, 4 of them with credits
+   owed, and both in ``damage``. The check before this one took any credit of the stream for the
+   dropped beat and saw the third copy only at the two marked beats.
+
+   After ``top_contention`` the ``contention`` run resets the core and runs ``top_round_robin``. The
+   DMA model holds each of its two reference blocks until 4,000 cycles have passed with no data
+   beat sent, no record beat taken and no block ended, so that every slice waits at the head of its
+   queue. In trials the slowest slice first requested 3,050 cycles after the last data beat. The
+   first block frees one read of bank 1 from slices 0 and 1 and one of bank 5 from slices 2 and 3,
+   so bank 1 last grants slice 1. The second frees one read of bank 1 from every slice in one cycle,
+   which the round robin grants to slices 2, 3, 0 and 1. The reads are alike (40 bases in one word
+   and no features), so the second read records leave the egress in that order, and any other order
+   fails the run. A copy of the RTL with slice 0 always in the upper half of bank 1's round robin
+   sends them in the order 0, 1, 2, 3 and fails.
+
+Failing runs
+   On the frozen RTL the ``WINDOW_LOW`` check fails the ``workload``, ``window_span``, ``corrupt``
+   and ``damage`` runs. When a second header reaches a slice before the slice has taken the first,
+   the window keeps only the first header's start, and once the slice has finished that container
+   slice it counts with the start of the header already taken, not with the one waiting. In
+   ``workload`` ``WINDOW_LOW`` falls from 427 to 0 at core cycle 12,135, while slice 0 waits with a
+   header of start word 1,920. The value is below the rule's, so it can hold back reference credits
+   but never lets a word be overwritten early. A copy of the RTL whose window keeps the start of
+   every waiting header passes every run.
 
 Line and branch coverage
 ------------------------
@@ -175,8 +240,8 @@ that the section Mutants describes.
      - 95.9%
      - 94.0%
    * - top
-     - 97.5%
-     - 95.2%
+     - 97.4%
+     - 95.1%
 
 While the benches were extended, the points not reached were read from Verilator's own coverage
 report. The two that are unreachable by construction at the top are these, and the sign-off figures
@@ -224,20 +289,42 @@ on each mutant, so its cost grows with the runs' time.
    * - slice
      - 20 of 30
      - 18 of 20
-     - 26 of 30
+     - 28 of 30
      - 20 of 20
-     - 10.5 min (626 s in the check)
+     - 5.5 min (330 s in the check)
    * - top
      - 22 of 30
      - 17 of 20
-     - 26 of 30
+     - 27 of 30
      - 20 of 20
-     - 11.1 min (661 s in the check)
+     - 13.9 min (830 s in the check)
 
 The first runs took 16 and 27 minutes. CI runs the two checks side by side, beside the layout, so
 the top's check sets the length of a CI run. The slice RTL changed for timing between the first and
 the last runs, so some of the slice's mutants were drawn afresh. At the slice level one control
 mutant was proved equivalent and replaced.
+
+Three slice survivors are caught since three slice cases were extended and the bench bounds
+``ref_low_word`` by the span. The last container slice of ``slice_damage`` starts 18,579 bases below
+196,608 (3 x 65,536), its span ends 64 bases above that, and an AP delta puts its last read 8,192
+bases above it, so the read breaches. The rebuilder clamps the low word to the span end there, and
+the mutant that sets bit 3 of the carried upper half of the span end lets ``ref_low_word`` reach the
+read's word, which fails ``reset_min``. In ``slice_wide`` the mapping qualities are the first draw,
+from 64 values with weights of 1 to 3, of which an MQ decode lands on the start of slot 27 and that
+start is even (the eighth decode, start 2,904 of 38 slots). The mutant that sets bit 0 of that start
+in lane 1's compare decodes slot 26 there, and ``wide`` fails at the mapping quality of record 7.
+
+The bounded array reads of DR-19 (design review) changed the draw. The mutant of the unpacker's lane
+select of the readback data left it, and one in lane 0's bound of the series code came in
+(``crd_lane.sv:70``, bit 1 inverted in the logic of ``breach``). Series 13 then reads as code 15,
+past the end of the arrays, so one term of ``breach`` is lost. On copies of the RTL with the
+mutant, and the read past the end taken as 0, every run fails where it lies at the window's byte
+count, and every run passed where it lies at ``left_none`` or ``left_one``, because no slice case
+ended a QS stream at its compressed size. Two container slices of ``slice_spacing`` now do. In the
+first the QS compressed size is cut past the middle of its byte stream where the first failing
+renormalization finds no byte left, and in the second, whose order-0 QS has 22 scores of frequency
+4, where it finds one byte and needs two. Both copies fail ``spacing``. The check took 330 s with
+the machine's load average between 15 and 22, and the runs 5.6 s of simulation.
 
 At the top the control figure rose from 17 to 19 when ``top_corrupt`` gained a bound error, a
 dropped beat and order-1 series on every slice, which catch the order-1 RL mutant of slice 1 and
@@ -259,6 +346,17 @@ The exact check of a credit on an idle stream then added one container slice on 
 survivors and the line and branch coverage did not change. The top's check took 661 s, and the
 runs 28.9 s of processor time, of which ``corrupt`` took 3.1 s.
 
+The checks of ``WINDOW_LOW`` and of every dropped beat's credit, and ``top_round_robin`` in the
+``contention`` run, then raised the top's figure to 27 of 30, with the round-robin mutant of bank 1
+caught by ``contention``. The frozen RTL fails the ``WINDOW_LOW`` check, and the mutant check needs
+every run to pass, so these figures and the line and branch coverage above come from one sign-off
+run of its lock, design, bench, coverage and mutants checks on a copy of the project whose window
+keeps the start of every waiting header, with the RTL of DR-19 and DR-20 as it then stood. One
+control mutant of the draw moved with that RTL (``crd_lane_stream.sv:62`` in place of
+``crd_lane.sv:204``), and both are caught. The runs took 28.4 s of simulation, and the check 830 s
+on a machine with a load of 13 to 19 on 15 cores. The ``contention`` run grew from 17,560 to
+28,793 core cycles, most of it the two quiet spells of 4,000 cycles.
+
 Survivors
    These mutants are not caught, with the reason.
 
@@ -270,54 +368,72 @@ Survivors
      - change
      - reason
    * - slice
-     - ``crd_rebuilder.sv:318``
-     - bit 3 of the carried upper half of the span end stuck at 1
-     - The carried half is used only when the span end crosses a multiple of 65,536 bases, and it
-       shows only in ``ref_low_word`` while the clamp to the span end acts. No case has such a
-       span, and no check bounds ``ref_low_word`` by the span.
-   * - slice
-     - ``crd_lane_compare.sv:18``, lane 1
-     - bit 0 of the cumulative frequency of slot 27 stuck at 1
-     - A decode changes only when the state's low 12 bits equal the start of slot 27 and that start
-       is even, about once in 4,096 decodes of a lane-1 series with 28 or more symbols. No case
-       decodes that many.
-   * - slice
-     - ``crd_lane.sv:399``, FP
+     - ``crd_lane.sv:404``, FP
      - the context load of FP taken in every cycle in which the unpacker is on FP
-     - The extra loads go into a series that is not loaded yet, and the real load writes the same
-       values, so no output changes.
+     - Equivalent at the ports. The mutant loads ``order1_flag``, ``wide_flag``, ``base``,
+       ``bound_values``, ``symbols_left``, ``state_index`` and ``wait_count`` of FP in lane 1 in
+       every cycle in which the unpacker's series is 8. These registers are read only for a series
+       that issues or is in the lane pipeline, and a series issues only while its ``loaded_flag`` is
+       set. That flag is set by FP's own context write (``S_CONTEXT_LOAD`` with series 8) and
+       cleared by reset and by ``slice_done``. After ``S_CONTEXT_LOAD`` the series is 9, then only
+       counts up to 13 and holds through ``S_ERROR``, ``S_START`` and ``S_WAIT``. It is set to 0
+       only in ``S_IDLE``, which follows ``S_WAIT`` on ``slice_done``. ``S_CONTEXT_LOAD`` takes no
+       byte, so it never starves into ``S_ERROR`` with series 8. While FP is loaded the series is
+       therefore 8 only in the cycle of the real load, and the extra loads before it, into a series
+       that is not loaded, are all overwritten by that load.
    * - slice
      - ``crd_lane_stream.sv:88``, BF stream
      - the mark write of ``flag_dropped`` at region offset 4 inverted
-     - A block is written in pairs of words, so its last word always lies at an odd offset, and the
-       flag at an even offset is never read.
+     - Equivalent at the ports. The mutant writes ``dropped_pending || mark_dropped``, which is 1,
+       into ``flag_dropped[4]`` in every cycle but those of a mark at offset 4. The flag is read
+       only into ``block_dropped``, at the fetch of a word with ``flag_last`` set. The block input
+       writes each accepted beat as two words in consecutive cycles and counts them per stream from
+       reset, so the word at an even offset is the first half of a beat, written with ``word_last``
+       0. A mark sets ``flag_last`` on its stream's newest word. It reaches the lane three cycles
+       after the dropped beat is registered, when the stream's count holds both halves of every beat
+       accepted before it and no half of a later one, because the next beat is accepted two cycles
+       after the dropped one at the earliest. The newest word then lies at an odd offset. A word is
+       fetched only after it has been written, so ``flag_last[4]`` is 0 at every fetch at offset 4,
+       and ``flag_dropped[4]`` is never read.
    * - top
      - ``crd_event_counter.sv:15``, slice 1 ``CRC``
      - bit 16 of the count stuck at 1 in the upper half's increment
-     - The upper half steps only after 65,536 events in one counter. A ring write sets a counter to
-       0, so no run can start a counter near its carry, and 65,536 bad blocks on one slice take more
-       than 131,000 cycles, about 13 s of simulation against the 40 s that all runs share.
+     - The upper half first steps at the 65,536th event of the counter, where it becomes 2 instead
+       of 1. A ring write only clears a counter and the bench may not reach inside the design, so
+       every run starts the counter at 0. Each event is a data block of slice 1 that failed its CRC,
+       and beats for one slice are at least two cycles apart, so a run that catches the mutant takes
+       at least 131,072 cycles. A trial case, not kept, sent container slices of one 20-base read to
+       slice 1 with the CRC of all 13 data blocks inverted (47 beats each). Between 40 and 80 of
+       them, each container slice added 1,408 core cycles and 0.155 s of simulation. The 5,042 container slices
+       that reach 65,536 events would add about 7.1 million cycles and 780 s to one run, against
+       about 288,000 cycles for all the runs together. The mutant check repeats every run for each
+       mutant, so 30 mutants would take about 6.5 hours more than the 830 s of the last check, and
+       the test is not added.
    * - top
      - ``crd_ring_node.sv:142``, node 1
      - ``state == WAIT`` with bit 2 of the state ignored
-     - The only other state that would match is code 7, which the state machine never takes.
+     - Equivalent at the ports. The compare then also matches code 7. The state register is written
+       only with IDLE, TAKE, ISSUE, WAIT and SEND (codes 0 to 4), at its reset and in every arm of
+       its case statement, so code 7 can stand only before the first ring reset acts. What the
+       mutant writes to ``frame_status`` and ``frame_data`` then never leaves the node, because
+       ``out_data`` shows them only in SEND, and a frame reaches SEND only through TAKE, which loads
+       both halves of ``frame_data``, and ISSUE, which writes ``frame_status``.
    * - top
      - ``crd_clock_gate.sv:8``, slice 3 packer ring entry 13
      - clock of the gate inverted
-     - The entry is written half a cycle early with the same data, and no check sees the
-       difference.
-   * - top
-     - ``crd_round_robin.sv:28``, bank 1
-     - slice 0 always in the upper half of the round robin
-     - Slice 0 then wins every meet on bank 1. The greatest latency rises above what a fair round
-       robin gives only if slice 0 wins bank 1 twice while another slice waits there. Within a read
-       a slice requests the words of its runs of bases in increasing order, and a deletion skips at
-       most 256 bases, so two requests of one slice on bank 1 have a request on another bank between
-       them. In the runs a slice requests at most about one word every three cycles, so bank 1 stays
-       contended for only a few cycles at a time. A trial case in which all four slices read only
-       banks 1 and 5 (a deletion of 255 bases after every base, 20 reads each) gave a greatest
-       latency of 9 cycles on bank 1 with and without the mutant. The mutant changes which slice
-       waits, which no port shows.
+     - Equivalent at the ports. The gate then opens while ``core_clk`` is high and writes the entry
+       at the falling edge, half a cycle early, with the data and enable of the same cycle. The ring
+       is read only in a cycle with ``beat_go``, at ``ring_read``, and a push writes at
+       ``ring_write``. Both pointers have six bits over 32 entries, so their entry indices are equal
+       only when the ring is empty or full. A push needs room, so the ring is not full then, and a
+       record's beats are sent only after all its entries have been pushed, so it is not empty while
+       ``beat_go`` reads. The entry is therefore never read in the cycle in which it is written, and
+       every later read sees the same data. The ring's data reaches ``push_data`` only with
+       ``beat_go``.
+
+The fourth survivor of the top's earlier runs, slice 0 always in the upper half of bank 1's round
+robin (``crd_round_robin.sv:28``), is caught by the ``contention`` run since ``top_round_robin`` was
+added.
 
 Yosys reading of the RTL
    The first mutant runs could not start, because the RTL as Yosys reads it failed the workload run

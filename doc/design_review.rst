@@ -7,8 +7,9 @@ step by step, and only faults that could be shown with a failing case were
 kept. The table gives each finding, its severity, the change made to the
 specification and the test or run that covers it. Findings DR-1 to DR-10
 come from the first review, DR-11 to DR-16 from the second, DR-17 from
-the review of the lane count chosen at first synthesis, and DR-18 from the
-top's first whole sign-off run. Bench runs
+the review of the lane count chosen at first synthesis, DR-18 from the
+top's first whole sign-off run, and DR-19 to DR-23 from the review of the
+RTL after its freeze. Bench runs
 are named by their plusargs in the design files (slice bench
 ``crd_slice_tb``, top bench ``crd_top_tb``).
 
@@ -181,3 +182,105 @@ are named by their plusargs in the design files (slice bench
        (Frogfish-CRD specification, section Floorplan, Top grid).
      - sign-off's drc and ir checks of the top, and ``make static-drop``
        with ``make static-drop-bad``
+   * - DR-19
+     - Reads could pass the end of their arrays. A lane's series code is
+       four bits wide, but its per-series arrays hold 14 entries, and the
+       unpacker's lane code is three bits wide for ``LANES = 2``. A read at
+       series code 14 or 15, or at lane 2 to 7, gives x in simulation, and
+       the equivalence proof took any value of the netlist there as equal,
+       so the netlist was unverified at those reads.
+     - moderate
+     - Each such read is bounded. In ``crd_lane`` series codes 14 and 15
+       read series 13 (``first_byte``, ``second_byte``, ``byte_count``,
+       ``exhausted``, ``failed``, ``left_none``, ``left_one``, ``states``,
+       ``wide``, ``bounds`` and ``symbol_pick``). In ``crd_decoder`` lane
+       codes from ``LANES`` up read the last lane (``lane_unpack_byte``,
+       ``lane_unpack_byte_valid``, ``lane_unpack_exhausted`` and
+       ``lane_readback_data``), and so do the unpacker's reads of
+       ``rows_used``. The unpacker's ``LANE_OF`` gives lane 0 past series
+       13. Three reads of ``bounds`` stay as written, because the
+       condition around each one excludes the only index past the end.
+       The equivalence step no longer takes an unknown value of the RTL
+       as any value.
+     - ``make equiv-crd_slice`` and ``make equiv-crd_top`` on the
+       synthesized netlists, ``make equiv-bad-crd_slice``, and both benches
+   * - DR-20
+     - The reset synchronizer's test bypass
+       (``scan_mode ? async_rst_n : synced_rst_n``) was merged by
+       synthesis into the reset logic behind it. With ``scan_mode`` at 0
+       the raw ``core_rst_n`` still reached registers through gates that
+       case analysis could not block, and the crossing check could take
+       that path only on a written reason.
+     - moderate
+     - The bypass is one kit AND-OR cell (``AO22x2``) in
+       ``crd_reset_sync``, which synthesis keeps. With ``scan_mode`` at 0
+       each raw reset reaches only its synchronizer's first stage and
+       that cell, and both resets are listed as plain reset crossings.
+       The slice has no synchronizer and takes its reset already
+       synchronized from the top.
+     - the synthesized top, in which ``core_rst_n`` and ``ring_rst_n``
+       each drive one bypass cell and one first stage, top bench
+       ``reset_sweep``, ``reset_min`` and ``ring_reset``, the four-state
+       reset check of the top, and sign-off's crossings check of the next
+       routed top
+   * - DR-21
+     - ``WINDOW_LOW`` was read only once the traffic had drained, so a low
+       that leaves the rule while container slices are decoded went
+       unseen. It does: when a second header reaches a slice before the
+       slice has taken the first, the window keeps only the first start,
+       and once idle the slice counts with the start of the header already
+       taken. In ``top_workload`` the low falls from 427 to 0 while slice
+       0 waits with a header of start word 1,920.
+     - moderate
+     - The top bench reads ``WINDOW_LOW`` during the traffic of eight runs
+       and bounds each value by the rule of the interface manual, section
+       Reference window. The window now keeps the starts of a slice's
+       waiting headers in arrival order, up to the seven that it counts,
+       and an idle slice counts with the oldest of them
+       (``crd_refwin``).
+     - top bench ``workload``, ``window`` and six other runs. The
+       ``workload``, ``window_span``, ``corrupt`` and ``damage`` runs fail
+       on the frozen RTL and pass on the fixed one.
+   * - DR-22
+     - Only two dropped beats, sent while their streams owed nothing,
+       were checked exactly. For the other eleven any credit of the stream
+       counted, so a credit held until the next credit grant of its series
+       passed whenever another beat of the stream was credited in time.
+     - moderate
+     - No beat of a dropped beat's stream is sent for 100 cycles after
+       it, and the credits of the stream in that time must be at least one
+       and at most the owed ones and one, and exactly one where none was
+       owed.
+     - top bench ``corrupt`` and ``damage``, and copies of the RTL that
+       credit a dropped beat never, twice or at the next grant of its
+       series
+   * - DR-23
+     - Four mutants survive at each level. At the top they are bit 16 of
+       slice 1's ``CRC`` counter in its upper half's increment, ring node
+       1's ``state == WAIT`` with bit 2 ignored, the clock of slice 3's
+       packer ring entry 13 inverted, and slice 0 always in the upper half
+       of bank 1's round robin.
+     - moderate
+     - The round-robin mutant is caught by a case in which bank 1 grants
+       a read to every slice in one round. The ring node and clock gate
+       mutants change no output, which Frogfish-CRD verification coverage
+       shows in section Survivors. The counter mutant needs 65,536 events
+       in one counter and survives.
+     - top bench ``contention`` (``top_round_robin``), sign-off's mutant
+       check
+   * - DR-23, slice
+     - At the slice the four are bit 3 of the carried upper half of the
+       span end stuck at 1 in the rebuilder, bit 0 of slot 27's start
+       stuck at 1 in lane 1's compare, the context load of FP in lane 1
+       taken in every cycle in which the unpacker is on FP, and the mark
+       write of ``flag_dropped`` at offset 4 of the BF stream inverted.
+     - moderate
+     - The bench bounds ``ref_low_word`` by the span in every run, and a
+       read beyond a span whose end lies just above a multiple of 65,536
+       bases catches the span end mutant. MQ decodes that land on the
+       even start of slot 27 catch the compare mutant. The other two
+       change no output, which Frogfish-CRD verification coverage shows in
+       section Survivors. QS compressed sizes cut in ``slice_spacing``
+       catch a mutant of lane 0's series code bound that came with DR-19.
+     - slice bench ``reset_min`` (``slice_damage``), ``wide`` and
+       ``spacing``, sign-off's mutant check (28 of 30)

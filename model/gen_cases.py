@@ -216,6 +216,28 @@ def slice_layout():
     return case
 
 
+def mapping_qualities_on_slot(container_slice, slot):
+    # mapping qualities drawn from 64 values with weights of 1 to 3, redrawn until an MQ decode lands exactly on
+    # the start of the slot and that start is even
+    weighted = [value for value in range(64) for _ in range(1 + value % 3)]
+    check(container_slice.orders.get("MQ", reads.default_order("MQ")) == rans.ORDER_0, "MQ is not order 0")
+    for attempt in range(2000):
+        rng = random.Random(1000 * container_slice.number + attempt)
+        values = [33 + rng.choice(weighted) for _ in container_slice.reads]
+        content = rans.encode(bytes(values))
+        block = rans.parse(content)
+        symbols = sorted(block.tables[0].freqs)
+        if len(symbols) <= slot:
+            continue
+        start = block.tables[0].starts[symbols[slot]]
+        if start % 2 == 0 and start in {target for _, _, target in rans.target_steps(block, content)}:
+            for read, value in zip(container_slice.reads, values):
+                read.mapping_quality = value
+            check(reads.block_contents(container_slice)[SERIES["MQ"]] == content, "MQ block differs")
+            return
+    raise SystemExit(f"gen_cases: no MQ draw of container slice {container_slice.number} meets slot {slot}")
+
+
 def slice_wide():
     case = SliceCase("slice_wide", 103, 0x2400, 32)
     count = 72
@@ -225,6 +247,9 @@ def slice_wide():
     container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 3, positions, [150] * count,
                                                           profile, substitution_positions=places))
     check(rans.parse(reads.block_contents(container_slice)[SERIES["FP"]]).wide(), "slice_wide: FP is not wide")
+
+    # an MQ decode on lane 1 lands on the even start of slot 27
+    mapping_qualities_on_slot(container_slice, 27)
     return case
 
 
@@ -281,6 +306,33 @@ def slice_crc():
     return case
 
 
+def compressed_size_cut(container_slice, name, left):
+    # the compressed size is cut past the middle of the byte stream, where the first renormalization that
+    # fails finds left bytes (0, or 1 with two needed); the block's crc stays good
+    content = reads.block_contents(container_slice)[SERIES[name]]
+    table = rans.parse(content).stream_start - 9
+
+    def cut(data, size):
+        return data[:1] + size.to_bytes(4, "little") + data[5:]
+
+    def decoded(size):
+        changed = cut(content, size)
+        return sum(1 for _ in rans.target_steps(rans.parse(changed), changed))
+
+    size = int.from_bytes(content[1:5], "little")
+    for cut_size in range(table + (size - table) // 2, size):
+        # one byte less fails at the same step only if that step found one byte and needed two
+        if (decoded(cut_size - 1) == decoded(cut_size)) == (left == 1):
+            container_slice.block_override[SERIES[name]] = lambda data, cut_size=cut_size: cut(data, cut_size)
+            return
+    raise SystemExit(f"gen_cases: no cut of {name} in container slice {container_slice.number}")
+
+
+def rare_scores(values):
+    # three common scores, and a score of its own every 41st
+    return bytes(33 + (30 + index % 3 if index % 41 else index // 41) for index in range(len(values)))
+
+
 def slice_spacing():
     case = SliceCase("slice_spacing", 107, 0x0500, 40)
     first, second = run_of_slices(case, 70, [10, 6], case.origin + 25)
@@ -288,6 +340,15 @@ def slice_spacing():
     case.drops.append((0, SERIES["QS"], stream_start // blocks.BEAT_BYTES + 8))
     case.add(first, "bound")
     case.add(second)
+
+    # QS compressed sizes cut, so that lane 0 breaches with no byte left, then with one left and two needed; the
+    # second needs an order-0 QS with scores of frequency 4, whose decodes often take two bytes
+    none_left, one_left = run_of_slices(case, 72, [6, 6], second.start + second.span)
+    one_left.series_override["QS"] = rare_scores
+    one_left.orders["QS"] = rans.ORDER_0
+    for left, container_slice in enumerate([none_left, one_left]):
+        compressed_size_cut(container_slice, "QS", left)
+        case.add(container_slice, "bound")
     return case
 
 
@@ -350,6 +411,17 @@ def raw_size_lowered(content):
     return content[:5] + (raw - 3).to_bytes(4, "little") + content[9:]
 
 
+def read_past_span(container_slice, end, position):
+    # the span ends at end, and the last read's AP delta moves it to position, past the span
+    container_slice.span = end - container_slice.start
+    positions = [container_slice.start] + [read.position for read in container_slice.reads]
+    deltas = [after - before for before, after in zip(positions, positions[1:])]
+    deltas[-1] = position - positions[-2]
+    inside = max(read.reference_end for read in container_slice.reads[:-1])
+    check(inside <= end < position, f"container slice {container_slice.number}: span end out of place")
+    container_slice.series_override["AP"] = itf8.encode_all(deltas)
+
+
 def slice_damage():
     case = SliceCase("slice_damage", 110, 0x0900, 512)
     count = 48
@@ -387,6 +459,12 @@ def slice_damage():
     spread = run_of_slices(case, 309, [8], bs_few.start + bs_few.span)[0]
     spread.series_override["QS"] = spread_scores
     case.add(spread)
+
+    # a span whose end carries into the upper half of the position, and a last read beyond it
+    past = run_of_slices(case, 310, [8], spread.start + spread.span)[0]
+    carry = ((past.start >> 16) + 1) << 16
+    read_past_span(past, carry + blocks.WORD_BASES, carry + 128 * blocks.WORD_BASES)
+    case.add(past, "bound")
     return case
 
 
@@ -424,6 +502,25 @@ def top_latency():
                                    (read.reference_end - 1) // 64 - case.window_base + 1)}
         check(banks == set(range(blocks.BANKS)), f"top_latency: slice {slice_index} misses a bank")
     return case
+
+
+def top_latency_slice(slice_index):
+    # one slice alone reads all eight banks from a loaded window, so the bank registers hold that slice's latency
+    def make():
+        case = TopCase(f"top_latency_slice{slice_index}", 211 + slice_index, 0x0010, 64)
+        case.reference_first = True
+        profile = reads.Profile(insertion=0, deletion=0, clip=0)
+        # four 40-base reads, each across a word boundary, cover eight consecutive words
+        positions = [case.origin + (8 + slice_index + 2 * k) * blocks.WORD_BASES + 44 for k in range(4)]
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 150 + slice_index, positions,
+                                                              [40] * 4, profile), None, slice_index)
+        banks = {word % blocks.BANKS for read in container_slice.reads
+                 for word in range(read.position // 64 - case.window_base,
+                                   (read.reference_end - 1) // 64 - case.window_base + 1)}
+        check(banks == set(range(blocks.BANKS)), f"{case.name}: a bank is not read")
+        return case
+    make.__name__ = f"top_latency_slice{slice_index}"
+    return make
 
 
 def top_contention():
@@ -644,10 +741,30 @@ def top_damage():
     return case
 
 
+def top_round_robin():
+    # the reference is held back until every slice waits for it. The first block frees reads of bank 1 from slices 0
+    # and 1, so that slice 1 is the last granted there, and the second frees one read of bank 1 from every slice
+    case = TopCase("top_round_robin", 209, 0x0040, 64, sizes=(32,))
+    profile = reads.Profile(substitutions=(0, 0), insertion=0, deletion=0, clip=0)
+    word = blocks.WORD_BASES
+    for slice_index, first, second in [(0, 9, 33), (1, 17, 41), (2, 13, 49), (3, 21, 57)]:
+        positions = [case.origin + spot * word + case.rng.randint(0, 20) for spot in (first, second)]
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 230 + slice_index, positions,
+                                                              [40, 40], profile), None, slice_index)
+        banks = [(read.position // word - case.window_base) % blocks.BANKS for read in container_slice.reads]
+        ends = [(read.reference_end - 1) // word - read.position // word for read in container_slice.reads]
+        check(banks == [1 if slice_index < 2 else 5, 1] and ends == [0, 0],
+              f"top_round_robin: slice {slice_index} reads other words")
+    # bank 1 grants the second reads to slices 2, 3, 0 and 1, and the slices are alike, so their records leave in
+    # that order
+    case.egress_order = (2, 3, 0, 1)
+    return case
+
+
 SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
                slice_burst, slice_lengths, slice_damage]
 TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt,
-             top_damage]
+             top_damage, top_round_robin] + [top_latency_slice(slice_index) for slice_index in range(4)]
 
 
 def verify_clean(case, records):
@@ -664,6 +781,13 @@ def verify_clean(case, records):
             check(got == expected_records(container_slice, window, carried),
                   f"{case.name}: container slice {container_slice.number} differs from the generator")
     check(all(taken[index] == len(records[index]) for index in records), f"{case.name}: records left over")
+
+
+def egress_order_param(case):
+    # bit 16: the reference held until the slices wait for it; bits 15:0 the slices in the order in which their
+    # second read records leave, first in bits 3:0
+    order = getattr(case, "egress_order", None)
+    return 0 if order is None else 0x10000 | sum(slice_index << (4 * k) for k, slice_index in enumerate(order))
 
 
 # SLICE_LANES of the RTL package
@@ -686,7 +810,8 @@ def write_all(names, out, lanes, quiet=False):
                            for index in records}
         check(len(set(reads_per_slice.values())) == 1, f"{case.name}: slices differ in read records")
         params = [case.window_base, sum(1 << index for index in records), 0, 0, 0,
-                  next(iter(reads_per_slice.values())), FLAG_TOP_CASE if case.top else FLAG_SLICE_CASE, 0]
+                  next(iter(reads_per_slice.values())), FLAG_TOP_CASE if case.top else FLAG_SLICE_CASE,
+                  egress_order_param(case)]
         params += [reads_per_slice.get(index, 0) for index in range(4)]
         params += [sum(len(record.beats()) for record in records.get(index, [])) for index in range(4)]
         vectors.write_case(os.path.join(out, case.name), command, params, beats, records, words, bad_pages)

@@ -64,7 +64,7 @@ layout() {
   if step slice-views make abstract THREADS="$threads" && step crd_top-gds make gds-crd_top THREADS="$threads"; then
     step bumps make bumps-check
     layout_checks crd_top &
-    step flat-timing make ref-latency THREADS="$threads"
+    step flat-timing make flat-timing THREADS="$threads"
   else
     echo "FAIL crd_top-checks not run, no top layout" >> "$results"
   fi
@@ -87,6 +87,13 @@ verification() {
 layout &
 verification &
 wait
+
+# the reference read in flat timing and in the bench's latency run, once both are there
+if grep -q "^pass flat-timing" "$results" && grep -q "^pass crd_top-bench" "$results"; then
+  step ref-latency make ref-latency REF_LATENCY_BENCH="$out/bench_crd_top/bench/run.test=latency,case=top_latency.log"
+else
+  echo "FAIL ref-latency not run, no flat timing or no top bench" >> "$results"
+fi
 
 cat "$results"
 passed=$(grep -c '^pass' "$results")

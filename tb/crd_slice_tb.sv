@@ -285,6 +285,9 @@ module crd_slice_tb;
   longint ref_requests;
   int low_word_prev;
   bit low_valid_prev;
+  int span_end_word [$];
+  int slices_opened;
+  bit span_passed;
 
   // record port state
   int rec_next;
@@ -461,6 +464,21 @@ module crd_slice_tb;
         series_size[series]++;
       end
     end
+
+    // word of each span end, as the first header beat gives it
+    span_end_word.delete();
+    for (int index = 0; index < beat_count; index++) begin
+      if (beat_series(index) == 0 && beat_flags(index)[0]) begin
+        longint end_word;
+        if (beat_flags(index)[3]) begin
+          abort($sformatf("case %s drops the first beat of a header, so its span is unknown", case_name));
+          return;
+        end
+        end_word = (longint'(beats[index][95:64]) + longint'(beats[index][127:96])) / 64 - longint'(params[0][23:0]);
+        span_end_word.push_back(end_word < 0 ? 0 : int'(end_word));
+      end
+    end
+
     $display("case %s: %0d beats, %0d record beats, %0d reference words, %0d read records",
              case_name, beat_count, record_count, word_count, expect_read_records);
   endtask
@@ -524,6 +542,7 @@ module crd_slice_tb;
     ref_credits = 4;
     ref_credit_driven = 1'b0;
     low_valid_prev = 1'b0;
+    slices_opened = 0;
     rec_next = 0;
     rec_at_header = 1'b1;
     rec_beats_left = 0;
@@ -648,6 +667,19 @@ module crd_slice_tb;
     if (ref_low_valid && low_valid_prev) begin
       assert (int'(ref_low_word) >= low_word_prev)
       else fail($sformatf("ref_low_word fell from %0d to %0d while valid", low_word_prev, ref_low_word));
+    end
+    if (ref_low_valid && !low_valid_prev) begin
+      slices_opened++;
+      span_passed = 1'b0;
+    end
+
+    // no word past the span end can still be requested
+    if (ref_low_valid && !span_passed && slices_opened >= 1 && slices_opened <= span_end_word.size()) begin
+      if (int'(ref_low_word) > span_end_word[slices_opened - 1]) begin
+        span_passed = 1'b1;
+        fail($sformatf("ref_low_word %0d passes word %0d, the span end of container slice %0d",
+                       ref_low_word, span_end_word[slices_opened - 1], slices_opened - 1));
+      end
     end
     low_valid_prev = ref_low_valid;
     low_word_prev = int'(ref_low_word);
@@ -996,6 +1028,9 @@ module crd_slice_tb;
       if (credits[series] != initial_credits[series]) begin
         fail($sformatf("series %0d holds %0d of its %0d credits at the end", series, credits[series], initial_credits[series]));
       end
+    end
+    if (slices_opened != span_end_word.size()) begin
+      fail($sformatf("ref_low_valid rose %0d times for %0d headers", slices_opened, span_end_word.size()));
     end
     if (ref_words.size() != 0 || ref_credits != 4) begin
       fail($sformatf("reference port not idle: %0d responses due, %0d request credits", ref_words.size(), ref_credits));

@@ -17,9 +17,15 @@ module crd_top_tb;
   localparam int UNCONTENDED_LATENCY = 7;
   localparam int CONTENDED_LATENCY_LIMIT = UNCONTENDED_LATENCY + 4 * 4 - 1;
 
-  // the credit of a dropped beat waits for at most 13 other series at the slice and 63 other streams at the
-  // return port, and the rest is pipeline
+  // credit of a dropped beat, the interface manual's bound
   localparam int DROP_CREDIT_LIMIT = 100;
+
+  // cycles from a header's first beat at the ingress port to WINDOW_LOW, allowed for the top's pipeline
+  localparam int LOW_LAG = 16;
+
+  // a held reference block starts only after this many cycles with no data beat sent, no record beat taken and
+  // no reference block ended, by which every slice of the case waits at the head of its queue
+  localparam int REFERENCE_QUIET = 4000;
 
   // ring registers
   localparam int REG_ID = 8'h00;
@@ -202,6 +208,8 @@ module crd_top_tb;
   int word_count;
   int enable_mask;
   int window_base;
+  bit reference_held;
+  int egress_order;
 
   // run options
   string send_mode;
@@ -215,7 +223,8 @@ module crd_top_tb;
   int first_access_delay;
   int reserved_beats;
   bit every_counter;
-  bit poll_window;
+  bit poll_window_high;
+  int low_changes_wanted;
   bit reference_first;
   bit trace;
   longint max_cycles;
@@ -381,6 +390,8 @@ module crd_top_tb;
     beat_count = int'(params[2]);
     record_count = int'(params[3]);
     word_count = int'(params[4]);
+    reference_held = params[7][16];
+    egress_order = int'(params[7][15:0]);
     if (params[6] === 32'hffff_ffff || params[6][1] !== 1'b1) begin
       abort($sformatf("case %s is not a top case (flags %h)", case_name, params[6]));
       return;
@@ -574,7 +585,8 @@ module crd_top_tb;
     sweep_core_steps = 28;
     trace = $test$plusargs("trace");
     every_counter = !$test$plusargs("few_counters");
-    poll_window = $test$plusargs("poll_window");
+    poll_window_high = $test$plusargs("poll_window");
+    low_changes_wanted = test_name == "workload" || test_name == "window" ? 2 : 0;
     reference_first = $test$plusargs("reference_first");
     reserved_beats = 0;
     void'($value$plusargs("reserved=%d", reserved_beats));
@@ -605,15 +617,26 @@ module crd_top_tb;
   longint last_reserved;
   int dma_round_robin;
   int beats_sent;
-  int drop_streams [$];
-  longint drop_cycles [$];
-  int drops_credited;
+  longint window_cycle [STREAMS];
+  int window_owed [STREAMS];
+  int window_credits [STREAMS];
+  longint window_first [STREAMS];
+  bit window_marked [STREAMS];
+  int windows_open;
+  int drops_sent;
+  int drops_checked;
+  int drops_exact;
+  int drops_idle_sent;
   longint drop_credit_worst;
-  int idle_stream;
-  longint idle_cycle;
-  int idle_credits;
-  longint idle_credit_cycle;
-  int idle_checked;
+
+  // container slice headers sent, for the window low
+  localparam int MAX_CONTAINERS = 256;
+  int sent_count [SLICES];
+  int sent_start [SLICES][MAX_CONTAINERS];
+  int sent_end [SLICES][MAX_CONTAINERS];
+  longint header_sent_cycle [$];
+  int header_sent_start [$];
+  longint last_activity;
   int reference_block_beats;
   int reference_words_closed;
   longint reference_closed_cycle;
@@ -668,12 +691,20 @@ module crd_top_tb;
     end
     pending_drop = -1;
     pending_reserved = -1;
-    drop_streams.delete();
-    drop_cycles.delete();
-    drops_credited = 0;
+    for (int stream = 0; stream < stream_count; stream++) begin
+      window_cycle[stream] = -1;
+    end
+    windows_open = 0;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      sent_count[slice] = 0;
+    end
+    header_sent_cycle.delete();
+    header_sent_start.delete();
+    drops_sent = 0;
+    drops_checked = 0;
+    drops_exact = 0;
+    drops_idle_sent = 0;
     drop_credit_worst = 0;
-    idle_stream = -1;
-    idle_checked = 0;
     reserved_sent = 0;
     last_reserved = 0;
     dma_round_robin = 0;
@@ -681,6 +712,7 @@ module crd_top_tb;
     reference_block_beats = 0;
     reference_words_closed = 0;
     reference_closed_cycle = -1;
+    last_activity = cycle;
   endtask
 
   task automatic receiver_restart();
@@ -702,9 +734,12 @@ module crd_top_tb;
     end
     pending_drop = -1;
     pending_reserved = -1;
-    drop_streams.delete();
-    drop_cycles.delete();
-    idle_stream = -1;
+    // a credit that was due as the link fell is lost, so its window is not judged
+    drops_sent -= windows_open;
+    for (int stream = 0; stream < stream_count; stream++) begin
+      window_cycle[stream] = -1;
+    end
+    windows_open = 0;
   endtask
 
   // link start, credits
@@ -734,25 +769,14 @@ module crd_top_tb;
   task automatic dma_credits();
     int stream;
 
-    // exactly one credit for a dropped beat that was sent with no other credit of its stream due
-    if (idle_stream >= 0 && cycle - idle_cycle > DROP_CREDIT_LIMIT) begin
-      if (idle_credits == 0) begin
-        fail($sformatf("no credit of stream %0d within %0d cycles of the beat dropped at core cycle %0d",
-                       idle_stream, DROP_CREDIT_LIMIT, idle_cycle));
-      end else if (idle_credits == 1) begin
-        $display("beat dropped on stream %0d at core cycle %0d with no other credit due: one credit after %0d cycles",
-                 idle_stream, idle_cycle, idle_credit_cycle - idle_cycle);
+    // no beat of the stream is sent while its window is open, so only the credits that the stream owed at the
+    // drop and the one of the dropped beat can come
+    if (windows_open > 0) begin
+      for (int index = 0; index < stream_count; index++) begin
+        if (window_cycle[index] >= 0 && cycle - window_cycle[index] > DROP_CREDIT_LIMIT) begin
+          close_window(index);
+        end
       end
-      idle_checked++;
-      idle_stream = -1;
-    end
-
-    // a credit of its stream in time for every dropped beat
-    if (drop_cycles.size() > 0 && cycle - drop_cycles[0] > DROP_CREDIT_LIMIT) begin
-      fail($sformatf("credit of the beat dropped on stream %0d at core cycle %0d not returned within %0d cycles",
-                     drop_streams[0], drop_cycles[0], DROP_CREDIT_LIMIT));
-      void'(drop_streams.pop_front());
-      void'(drop_cycles.pop_front());
     end
 
     if (!ing_credit_valid) begin
@@ -767,12 +791,10 @@ module crd_top_tb;
       fail($sformatf("credit for stream %0d before ing_link_ack was seen", stream));
       return;
     end
-    if (stream == idle_stream) begin
-      idle_credits++;
-      idle_credit_cycle = cycle;
-      if (idle_credits > 1) begin
-        fail($sformatf("credit %0d of stream %0d at core cycle %0d for the one beat dropped at core cycle %0d",
-                       idle_credits, stream, cycle, idle_cycle));
+    if (window_cycle[stream] >= 0) begin
+      window_credits[stream]++;
+      if (window_credits[stream] == 1) begin
+        window_first[stream] = cycle;
       end
     end
     if (credits[stream] >= initial_credits[stream]) begin
@@ -781,27 +803,52 @@ module crd_top_tb;
     end
     credits[stream]++;
     last_progress = cycle;
-    if (stream == idle_stream) begin
-      return;
+  endtask
+
+  task automatic close_window(input int stream);
+    int owed;
+    int got;
+    owed = window_owed[stream];
+    got = window_credits[stream];
+    if (got == 0) begin
+      fail($sformatf("no credit of stream %0d within %0d cycles of the beat dropped at core cycle %0d",
+                     stream, DROP_CREDIT_LIMIT, window_cycle[stream]));
+    end else if (got > owed + 1) begin
+      fail($sformatf("%0d credits of stream %0d within %0d cycles of the beat dropped at core cycle %0d, which owed %0d",
+                     got, stream, DROP_CREDIT_LIMIT, window_cycle[stream], owed + 1));
+    end else if (window_first[stream] - window_cycle[stream] > drop_credit_worst) begin
+      drop_credit_worst = window_first[stream] - window_cycle[stream];
     end
-    for (int index = 0; index < drop_streams.size(); index++) begin
-      if (drop_streams[index] == stream) begin
-        if (cycle - drop_cycles[index] > drop_credit_worst) begin
-          drop_credit_worst = cycle - drop_cycles[index];
-        end
-        drops_credited++;
-        drop_streams.delete(index);
-        drop_cycles.delete(index);
-        break;
+    if (owed == 0) begin
+      drops_exact++;
+      $display("beat dropped on stream %0d at core cycle %0d, no other credit owed: %0d credit, after %0d cycles",
+               stream, window_cycle[stream], got, window_first[stream] - window_cycle[stream]);
+    end else begin
+      $display("beat dropped on stream %0d at core cycle %0d, %0d other credits owed: %0d credits, the first after %0d cycles",
+               stream, window_cycle[stream], owed, got, window_first[stream] - window_cycle[stream]);
+      if (window_marked[stream]) begin
+        fail($sformatf("beat dropped on stream %0d at core cycle %0d was to be sent with no other credit owed",
+                       stream, window_cycle[stream]));
       end
     end
+    drops_checked++;
+    window_cycle[stream] = -1;
+    windows_open--;
   endtask
+
+  // window word of a genome position, a position below the window base counting as word 0
+  function automatic int window_word(input logic [31:0] position);
+    if (int'(position[31:6]) < window_base) begin
+      return 0;
+    end
+    return int'(position[31:6]) - window_base;
+  endfunction
 
   function automatic bit head_sendable(input int stream, input bit want_drop);
     int index;
     int slice;
     index = stream_cursor[stream];
-    if (index < 0 || stream == idle_stream) begin
+    if (index < 0 || window_cycle[stream] >= 0) begin
       return 1'b0;
     end
     if (beat_flags(index)[3] != want_drop) begin
@@ -812,6 +859,10 @@ module crd_top_tb;
     end
     if (credits[stream] == 0) begin
       return 1'b0;
+    end
+    if (stream == REFERENCE_STREAM && reference_held && reference_block_beats == 0) begin
+      return !want_drop && beats_sent + stream_size[REFERENCE_STREAM] - stream_sent[REFERENCE_STREAM] == beat_count
+             && cycle - last_activity >= REFERENCE_QUIET;
     end
     if (stream == REFERENCE_STREAM) begin
       return !want_drop;
@@ -826,9 +877,9 @@ module crd_top_tb;
     end
     slice = stream / 16;
 
-    // a drop on an idle stream waits until every earlier beat of the stream is credited, one drop at a time
+    // a marked drop waits until every earlier beat of its stream is credited
     if (want_drop && beat_flags(index)[4]) begin
-      return idle_stream < 0 && credits[stream] == initial_credits[stream];
+      return credits[stream] == initial_credits[stream];
     end
     if (want_drop) begin
       return 1'b1;
@@ -841,25 +892,35 @@ module crd_top_tb;
     index = stream_cursor[stream];
     stream_cursor[stream] = next_in_stream[index];
     stream_sent[stream]++;
+    if (beat_flags(index)[3] && !stream_reserved(stream) && stream != REFERENCE_STREAM) begin
+      window_cycle[stream] = cycle;
+      window_owed[stream] = initial_credits[stream] - credits[stream];
+      window_credits[stream] = 0;
+      window_marked[stream] = beat_flags(index)[4];
+      windows_open++;
+      drops_sent++;
+      drops_idle_sent += int'(beat_flags(index)[4]);
+    end
     if (!stream_reserved(stream)) begin
       credits[stream]--;
     end
-    if (beat_flags(index)[3] && beat_flags(index)[4]) begin
-      idle_stream = stream;
-      idle_cycle = cycle;
-      idle_credits = 0;
-    end else if (beat_flags(index)[3]) begin
-      drop_streams.push_back(stream);
-      drop_cycles.push_back(cycle);
-    end
     if (stream % 16 == 0 && stream != REFERENCE_STREAM) begin
       header_position++;
+      if (beat_flags(index)[0] && sent_count[stream / 16] < MAX_CONTAINERS) begin
+        sent_start[stream / 16][sent_count[stream / 16]] = window_word(beats[index][95:64]);
+        sent_end[stream / 16][sent_count[stream / 16]] = window_word(beats[index][95:64] + beats[index][127:96]);
+        sent_count[stream / 16]++;
+        header_sent_cycle.push_back(cycle);
+        header_sent_start.push_back(window_word(beats[index][95:64]));
+      end
     end
     if (stream != REFERENCE_STREAM) begin
       slice_last_beat[stream / 16] = cycle;
+      last_activity = cycle;
     end else begin
       reference_block_beats++;
       if (beats[index][145]) begin
+        last_activity = cycle;
         reference_words_closed += (reference_block_beats - 1) / 2;
         reference_block_beats = 0;
         if (reference_words_closed == word_count) begin
@@ -1108,6 +1169,7 @@ module crd_top_tb;
     end
     if (egr_valid && egr_ready) begin
       last_progress = cycle;
+      last_activity = cycle;
       receive_beat();
     end
   endtask
@@ -1154,6 +1216,9 @@ module crd_top_tb;
         dma_link();
         dma_credits();
         egress_sample();
+      end
+      if (low_probe) begin
+        low_probe_update();
       end
       dma_drive();
       drive_ready();
@@ -1446,13 +1511,15 @@ module crd_top_tb;
         fail($sformatf("stream %0d holds %0d of its %0d credits at the end", stream, credits[stream], initial_credits[stream]));
       end
     end
-    if (drops_credited > 0) begin
-      $display("%0d dropped beats, a credit of the stream within %0d cycles of each", drops_credited,
-               drop_credit_worst);
+    if (drops_checked != drops_sent) begin
+      fail($sformatf("credits of %0d of %0d dropped beats not judged", drops_sent - drops_checked, drops_sent));
     end
-    if (idle_checked != expect_idle) begin
-      fail($sformatf("%0d of %0d dropped beats were sent with no other credit of their stream due",
-                     idle_checked, expect_idle));
+    if (drops_sent > 0) begin
+      $display("%0d dropped beats, %0d with no other credit of the stream owed, the first credit within %0d cycles",
+               drops_checked, drops_exact, drop_credit_worst);
+    end
+    if (drops_idle_sent != expect_idle) begin
+      fail($sformatf("%0d of %0d marked dropped beats were sent", drops_idle_sent, expect_idle));
     end
     if (!counters) begin
       return;
@@ -1587,6 +1654,56 @@ module crd_top_tb;
     ring_expect(0, REG_LATENCY, 32'h0000_00ff, "REF_LATENCY_BANK0 after a clearing write");
   endtask
 
+  // latency of each bank and slice, with one slice enabled at a time after a core reset. The bench may not reach
+  // inside the design, so the bank registers stand in for a monitor at the slice ports. The window is loaded
+  // before the first read, so no read waits and every pair must read exactly the uncontended latency.
+  task automatic run_latency_pairs();
+    logic [31:0] value;
+    int least [8][SLICES];
+    int greatest [8][SLICES];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      dma_go = 1'b0;
+      core_reset_pulse(core_reset_cycles);
+      case_name = $sformatf("top_latency_slice%0d", slice);
+      load_case();
+      if (finished) begin
+        return;
+      end
+      if (enable_mask != 1 << slice) begin
+        abort($sformatf("case %s enables slices %b, not slice %0d alone", case_name, enable_mask[3:0], slice));
+        return;
+      end
+      reference_first = 1'b1;
+      wait_links();
+      ring_write(0, REG_WINDOW_BASE, 32'(window_base));
+      ring_write(0, REG_CTRL, 32'(enable_mask));
+      start_traffic();
+      wait_traffic(max_cycles);
+      if (finished) begin
+        return;
+      end
+      final_checks(1'b0);
+      for (int bank = 0; bank < 8; bank++) begin
+        ring_read(0, REG_LATENCY + bank, value);
+        least[bank][slice] = int'(value[7:0]);
+        greatest[bank][slice] = int'(value[15:8]);
+      end
+    end
+
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        $display("bank %0d slice %0d reference latency: least %0d, greatest %0d cycles", bank, slice,
+                 least[bank][slice], greatest[bank][slice]);
+        if (least[bank][slice] == 255) begin
+          fail($sformatf("bank %0d was never read by slice %0d", bank, slice));
+        end else if (least[bank][slice] != UNCONTENDED_LATENCY || greatest[bank][slice] != UNCONTENDED_LATENCY) begin
+          fail($sformatf("bank %0d slice %0d latency from %0d to %0d cycles, not %0d without contention", bank, slice,
+                         least[bank][slice], greatest[bank][slice], UNCONTENDED_LATENCY));
+        end
+      end
+    end
+  endtask
+
   // greatest latency of every bank within what the round robin allows
   task automatic check_contention();
     logic [31:0] value;
@@ -1631,37 +1748,128 @@ module crd_top_tb;
     join
   endtask
 
+  // window low, bounded by what the ports show. A slice is busy on a container slice whose trailer has not been
+  // received, with a low word from its start to its span end, or idle with a waiting or the newest header start.
+  int low_probe_lowest;
+  int low_probe_highest;
+  bit low_probe;
+
+  function automatic int newest_header_start(input longint latest);
+    for (int index = header_sent_start.size() - 1; index >= 0; index--) begin
+      if (header_sent_cycle[index] <= latest) begin
+        return header_sent_start[index];
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic low_bounds(output int lowest, output int highest);
+    int newest;
+    int newest_seen;
+    newest = newest_header_start(cycle);
+    newest_seen = newest_header_start(cycle - LOW_LAG);
+    lowest = 32'h7fff_ffff;
+    highest = 32'h7fff_ffff;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      int done;
+      int least;
+      int most;
+      if (!enable_mask[slice]) begin
+        continue;
+      end
+      done = rx_container[slice];
+      least = newest_seen;
+      most = newest;
+      if (done < sent_count[slice] && sent_start[slice][done] < least) begin
+        least = sent_start[slice][done];
+      end
+      for (int container = done; container < sent_count[slice]; container++) begin
+        if (sent_end[slice][container] > most) begin
+          most = sent_end[slice][container];
+        end
+      end
+      if (least < lowest) begin
+        lowest = least;
+      end
+      if (most < highest) begin
+        highest = most;
+      end
+    end
+  endtask
+
+  task automatic low_probe_update();
+    int lowest;
+    int highest;
+    low_bounds(lowest, highest);
+    if (lowest < low_probe_lowest) begin
+      low_probe_lowest = lowest;
+    end
+    if (highest > low_probe_highest) begin
+      low_probe_highest = highest;
+    end
+  endtask
+
   // high may only take the end of a reference block whose crc beat has been sent
   bit traffic_done;
 
-  task automatic poll_window_high();
+  task automatic poll_window(input bit with_high);
     logic [31:0] value;
     int polls;
     int changes;
     int previous;
+    int low_polls;
+    int low_changes;
+    int low_previous;
     polls = 0;
     changes = 0;
     previous = 0;
+    low_polls = 0;
+    low_changes = 0;
+    low_previous = 0;
     while (!traffic_done && !finished) begin
-      ring_read(0, REG_WINDOW_HIGH, value);
+      if (with_high) begin
+        ring_read(0, REG_WINDOW_HIGH, value);
+        if ($isunknown(value)) begin
+          return;
+        end
+        polls++;
+        if (!high_allowed.exists(int'(value))) begin
+          fail($sformatf("WINDOW_HIGH reads %0d, not the end of a reference block", value));
+        end else if (int'(value) > reference_words_closed) begin
+          fail($sformatf("WINDOW_HIGH reads %0d with the crc beats of only %0d words sent", value,
+                         reference_words_closed));
+        end else if (int'(value) < previous) begin
+          fail($sformatf("WINDOW_HIGH fell from %0d to %0d", previous, value));
+        end
+        changes += int'(int'(value) != previous);
+        previous = int'(value);
+      end
+
+      // the register is sampled somewhere between the frame's start and its return
+      low_probe_lowest = 32'h7fff_ffff;
+      low_probe_highest = 0;
+      low_probe = 1'b1;
+      ring_read(0, REG_WINDOW_LOW, value);
+      low_probe = 1'b0;
       if ($isunknown(value)) begin
         return;
       end
-      polls++;
-      if (!high_allowed.exists(int'(value))) begin
-        fail($sformatf("WINDOW_HIGH reads %0d, not the end of a reference block", value));
-      end else if (int'(value) > reference_words_closed) begin
-        fail($sformatf("WINDOW_HIGH reads %0d with the crc beats of only %0d words sent", value,
-                       reference_words_closed));
-      end else if (int'(value) < previous) begin
-        fail($sformatf("WINDOW_HIGH fell from %0d to %0d", previous, value));
+      low_polls++;
+      if (int'(value) < low_probe_lowest || int'(value) > low_probe_highest) begin
+        fail($sformatf("WINDOW_LOW reads %0d, outside %0d to %0d", value, low_probe_lowest, low_probe_highest));
       end
-      changes += int'(int'(value) != previous);
-      previous = int'(value);
+      low_changes += int'(int'(value) != low_previous);
+      low_previous = int'(value);
     end
-    $display("WINDOW_HIGH read %0d times during the traffic, %0d changes seen", polls, changes);
-    if (changes < 2) begin
-      fail($sformatf("WINDOW_HIGH changed %0d times over %0d reads during the traffic", changes, polls));
+    if (with_high) begin
+      $display("WINDOW_HIGH read %0d times during the traffic, %0d changes seen", polls, changes);
+      if (changes < 2) begin
+        fail($sformatf("WINDOW_HIGH changed %0d times over %0d reads during the traffic", changes, polls));
+      end
+    end
+    $display("WINDOW_LOW read %0d times during the traffic, %0d changes seen", low_polls, low_changes);
+    if (low_changes < low_changes_wanted) begin
+      fail($sformatf("WINDOW_LOW changed %0d times over %0d reads during the traffic", low_changes, low_polls));
     end
   endtask
 
@@ -1673,18 +1881,14 @@ module crd_top_tb;
     configure();
     wait_links();
     start_traffic();
-    if (poll_window) begin
-      traffic_done = 1'b0;
-      fork
-        begin
-          wait_traffic(max_cycles);
-          traffic_done = 1'b1;
-        end
-        poll_window_high();
-      join
-    end else begin
-      wait_traffic(max_cycles);
-    end
+    traffic_done = 1'b0;
+    fork
+      begin
+        wait_traffic(max_cycles);
+        traffic_done = 1'b1;
+      end
+      poll_window(poll_window_high);
+    join
     if (finished) begin
       return;
     end
@@ -1716,6 +1920,7 @@ module crd_top_tb;
       return;
     end
     print_latency();
+    run_latency_pairs();
   endtask
 
   task automatic run_contention();
@@ -1724,6 +1929,63 @@ module crd_top_tb;
       return;
     end
     check_contention();
+    run_round_robin();
+  endtask
+
+  // after a core reset, the case in which one bank grants a read to each slice in one round
+  task automatic run_round_robin();
+    dma_go = 1'b0;
+    core_reset_pulse(core_reset_cycles);
+    case_name = "top_round_robin";
+    load_case();
+    if (finished) begin
+      return;
+    end
+    if (!reference_held || egress_order == 0) begin
+      abort($sformatf("case %s holds no reference and no egress order", case_name));
+      return;
+    end
+    send_mode = "fast";
+    ready_mode = "always";
+    reference_first = 1'b0;
+    wait_links();
+    configure();
+    start_traffic();
+    wait_traffic(max_cycles);
+    if (finished) begin
+      return;
+    end
+    final_checks(1'b1);
+    check_egress_order();
+  endtask
+
+  // each slice's second read record, in the order in which they left
+  task automatic check_egress_order();
+    int order [SLICES];
+    int left [SLICES];
+    for (int slice = 0; slice < slice_count; slice++) begin
+      if (header_count[slice] < 2) begin
+        fail($sformatf("slice %0d sent %0d read records, not two", slice, header_count[slice]));
+        return;
+      end
+      left[slice] = slice;
+    end
+    for (int place = 0; place < slice_count; place++) begin
+      for (int other = place + 1; other < slice_count; other++) begin
+        if (header_cycle[left[other]][1] < header_cycle[left[place]][1]) begin
+          int swap;
+          swap = left[place];
+          left[place] = left[other];
+          left[other] = swap;
+        end
+      end
+      order[place] = (egress_order >> (4 * place)) & 15;
+    end
+    $display("second read records left from slices %0d %0d %0d %0d, expected %0d %0d %0d %0d", left[0], left[1],
+             left[2], left[3], order[0], order[1], order[2], order[3]);
+    if (left != order) begin
+      fail("second read records left out of the bank's round-robin order");
+    end
   endtask
 
   // core reset alone in mid-record on the egress
@@ -2076,6 +2338,7 @@ module crd_top_tb;
     ready_level = 1'b0;
     discarded_beats = 0;
     link_falls = 0;
+    low_probe = 1'b0;
     last_progress = 0;
     read_options();
     compute_credits();
