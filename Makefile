@@ -156,7 +156,8 @@ signoff/crd_top_bumps.toml: FORCE
 
 # The top's static drop with each slice's current spread along its supply pins, fed at the committed
 # bump points, with the instance power of the top's sign-off run, each bank's array at the 3.0 mW of
-# the specification, and each slice at its own sign-off power. It stands in for sign-off's ir check, which puts a slice's current at the middle of each pin.
+# the specification, and each slice at its own sign-off power. Sign-off's ir check puts a slice's
+# current at the middle of each pin, so the two readings bound the drop from both sides.
 DROP_DIR = $(BUILD)/static_drop
 DROP_POWER = $(BUILD)/signoff/crd_top/power/instances.tsv
 DROP_SLICE_W = $(shell python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/crd_slice/report.json"))["figures"]["power_mw"] / 1000)' 2>/dev/null)

@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # column of bumps sits on a bundle of three 2 um M9 straps of its rail (2 um is the widest M9 the deck
 # allows) at a 4.2 um pitch, 10.4 um in all, under the bumps' 16 um pads; pdngen keeps only straps of
 # that width more than 2 um apart. Between two bundles stand a single strap of each rail, so that each
-# rail has a strap every 18 um or less: the slices' M6 pins are thin, and 43 um of pin beyond the
+# rail has a strap every 20 um or less: the slices' M6 pins are thin, and 43 um of pin beyond the
 # last strap of a rail dropped 13 mV. Offsets count from the core's west edge to a strap's centre,
 # and the first VSS bundle's middle strap stands 24.2 um from it.
 set bundle_centre 24.2
@@ -41,11 +41,61 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # one strap of each rail in the middle of the channel, whose free width between the slices' halos is
 # under 8 um
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.2 -pitch 8.4 -offset $m8_offset
+
+# M9 straps of the repeating pattern, as rail and centre
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set core_right [expr {double([[$block getCoreArea] xMax]) / $dbu}]
+set pattern {}
 dict for {net places} $straps {
   foreach place $places {
-    set offset [expr {fmod($bundle_centre + $place + 50.0, 50.0)}]
-    add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 50 -offset $offset
+    set x [expr {$core_left + fmod($bundle_centre + $place + 50.0, 50.0)}]
+    for {} {$x < $core_right} {set x [expr {$x + 50.0}]} {
+      lappend pattern [list $net $x]
+    }
   }
+}
+
+# The IR analysis puts a slice's whole current into the middle of each of its M6 pin straps, and the
+# middles of all four slices lie on two vertical lines. Five straps at a 4.2 um pitch stand centred on
+# each line, the rails in turn, with the rail whose bump column lies farther from the line in the
+# middle, and they replace every strap of the pattern that comes closer than 4.2 um to one of them.
+set runs {}
+set lines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "crd_slice"} {
+    set pin [[$inst findITerm VDD] getBBox]
+    dict set lines [format %.3f [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]] {}
+  }
+}
+foreach line [dict keys $lines] {
+  foreach net {VSS VDD} first [list $bundle_centre [expr {$bundle_centre + 25.0}]] {
+    set column [expr {$core_left + $first + 50.0 * round(($line - $core_left - $first) / 50.0)}]
+    dict set distance $net [expr {abs($line - $column)}]
+  }
+  set centre_net [expr {[dict get $distance VDD] > [dict get $distance VSS] ? "VDD" : "VSS"}]
+  set other_net [expr {$centre_net eq "VDD" ? "VSS" : "VDD"}]
+  foreach step {-2 -1 0 1 2} {
+    lappend runs [list [expr {$step % 2 ? $other_net : $centre_net}] [expr {$line + 4.2 * $step}]]
+  }
+}
+set kept {}
+foreach strap $pattern {
+  set clear 1
+  foreach run $runs {
+    if {abs([lindex $strap 1] - [lindex $run 1]) < 4.19} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    lappend kept $strap
+  }
+}
+# the pattern's last VDD strap reaches past the core's east edge, as it did in the repeating stripe
+foreach strap [concat $kept $runs] {
+  lassign $strap net x
+  set outside [expr {$x + 1.0 > $core_right ? "-allow_out_of_core" : ""}]
+  add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 50 -offset [expr {$x - $core_left}] \
+    -number_of_straps 1 {*}$outside
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
