@@ -189,13 +189,18 @@ grid-trial:
 OWN_CHECKS := utilization channel-width clock-slew-crd_slice clock-slew-crd_top scan-flush-crd_slice \
 	scan-flush-crd_top xcheck-crd_slice xcheck-crd_top flat-timing flat-timing-bad ref-latency static-drop \
 	static-drop-bad equiv-crd_slice equiv-crd_top
+# (SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 signoff: gds-crd_slice gds-crd_top
 	$(MAKE) --no-print-directory bumps-check
 	status=0; \
-	signoff run signoff/crd_slice.toml || status=1; \
-	signoff run signoff/crd_top.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/crd_slice.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/crd_top.toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || status=1; done; \
-	for level in $(LEVELS); do python3 scripts/vt_share.py $$level 6_final || status=1; done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory report-$$level STAGE=6_final THREADS=$(THREADS) > /dev/null || status=1; \
+	  python3 scripts/vt_share.py $$level 6_final || status=1; \
+	done; \
 	exit $$status
 
 clean:

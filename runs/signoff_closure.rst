@@ -1,0 +1,114 @@
+Sign-off of the whole subsystem
+===============================
+
+``make signoff THREADS=4`` ran in a clean clone of the main branch, with an empty build folder, one
+step after the other and nothing else on the machine beside the two whole sign-off runs. It built
+both levels from synthesis to GDS, the top's hold-trim ECO stage included, ran ``signoff run`` on
+the slice and then on the top, and then every project check.
+
+Run closure-a
+-------------
+
+Commit 0e789a2: the RTL with review findings DR-19 to DR-21 fixed, the benches of DR-21 to DR-23,
+and the top grid of ``runs/top_ir_third.rst``. The run took 127 minutes: both layouts 10 minutes,
+the slice's sign-off 51, the top's 56 and the project checks 10. Both final DEF files are byte for
+byte those of the main checkout's build of the same inputs.
+
+::
+
+   SIGNOFF PASS crd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL crd_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+     fail cell_area_um2: 9484.2, recorded as 8975.5 (within 180)
+     fail excepted_endpoints: 4251, recorded as 8793 (within 0.02)
+     fail synth_cells: 48993, recorded as 46216 (within 924)
+     fail timed_endpoints: 63888, recorded as 61152 (within 1.22e+03)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice
+     - top
+   * - setup, func SS (ps)
+     - +25.0, lane 0's multiply stage
+     - +11.6, ``ing_data[100]`` to ``u_ingress.edge_beat[109]``
+   * - hold, func FF (ps)
+     - +7.4
+     - +7.3
+   * - port registers from the mean, SS (ps, limit 45.5)
+     - 13.0
+     - 16.8
+   * - clock-pin slew at TT (ps, limit 60)
+     - 39.6
+     - 39.4
+   * - static drop, VDD and VSS (limit 0.5% and 2.5%)
+     - 0.36%, 0.37%
+     - 1.72%, 1.96%
+   * - power on the workload run, TT
+     - 77.16 mW
+     - 386.1 mW
+   * - line and branch coverage
+     - 96.6%, 94.0%
+     - 97.4%, 95.1%
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - DRC on the deck's windows
+     - 0 judged markers (74,958 in rules that stock blocks break)
+     - 0 judged markers (306,398 likewise)
+   * - RTL against the routed netlist
+     - 32,309 of 32,381 next states proved, the rest in 64 random runs
+     - 13,886 of 13,931 proved, the rest in 64 random runs
+   * - synthesized cells
+     - 116,998 (117,006 with macros)
+     - 48,993 (49,005)
+
+The top's ``record`` item failed because the recorded figures in ``runs/signoff.csv`` were those of
+layout place-repair, and the RTL fixes moved four of them by more than 2%. The reference window now
+keeps eight header starts for each slice, which took the top from 46,191 synthesized cells (with
+DR-19 and DR-20 alone) to 48,993, and the endpoints
+under an exception fell from 8,793 to 4,251, as the reset bound no longer reaches registers through
+logic merged with the test bypass. The slice's figures stayed within 2%.
+
+Project checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - utilization of the slice
+     - 62.87% (62% to 64), pass
+   * - channels between slices
+     - 11.688 um (at most 12), pass
+   * - clock-tree slew, slow corner
+     - 59.1 ps slice, 61.9 ps top (limit 75), pass
+   * - scan flush
+     - 16 chains of each level, flushed in 2,280 cycles (slice) and 9,223 (top), pass
+   * - four-state reset check
+     - pass at both levels
+   * - flat timing
+     - FAIL: setup -26.1 ps at SS, ``ing_data[98]`` to ``u_ingress.edge_beat[107]``
+   * - flat timing on constraints with an 800 ps period
+     - fails, as it must (15 misses)
+   * - reference latency
+     - not judged, because flat timing failed
+   * - static drop with the slices' current spread along their pins
+     - 0.81% VDD, 0.85% VSS (limit 2.5%), pass; the one-bump copy fails at 639%, as it must
+   * - equivalence of the routed netlists
+     - slice in 52 s, top in 13 s, pass
+   * - SLVT share
+     - FAIL: the stage report it reads was not made. Made afterwards: 2.9% and 4.4% (limit 28%)
+
+Flat timing
+   The input path that fails meets setup in sign-off by +11.6 ps. In flat timing the port budgets
+   count from the mean clock arrival over all 143,062 registers, 541.3 ps at the slow corner and
+   329.8 ps at the fast one, against 513.0 ps and 310.4 ps over the top's own 13,506. The slices'
+   registers lie 31 ps after the top's at the slow corner. On layout place-repair they lay within
+   4 ps. The slice's own mean clock arrival rose from 280.6 to 299.8 ps at the slow corner in its
+   sign-off, while the tree of the top still balances the slices' clock pins by the clock tree path
+   of their timing view.
+
+SLVT share
+   ``make signoff`` read the stage report of each level without making it. The target now makes
+   the report first.
