@@ -97,8 +97,8 @@ report_corners before
 set failing [failing_paths $setup_target]
 set missed [llength [failing_paths 0]]
 puts "eco: $missed input paths miss setup at the slow corner, [llength $failing] end within $setup_target ps"
-if {$missed == 0} {
-  puts "eco: no input path misses setup at the slow corner, layout left unchanged"
+if {[llength $failing] == 0} {
+  puts "eco: no input path ends within the target at the slow corner, layout left unchanged"
   puts "eco: done"
   exit
 }
@@ -210,13 +210,12 @@ if {[llength $touched]} {
     incr rewired
   }
   puts "eco: $rewired nets to reroute"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-  global_connect
-} else {
-  global_route -end_incremental
 }
+# a swapped flavour's pin shapes can differ, so detailed routing runs after swaps alone too
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+global_connect
 
 # timing on the new extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
