@@ -85,3 +85,7 @@ place-repair,crd_slice,c809ed9,final,129104,25.6,0,8.3,,0,31356,62.72,3.5,,
 place-repair,crd_top,c809ed9,synth,46402,,,,,,152871,,,,
 place-repair,crd_top,c809ed9,place,55054,23.1,0,11.7,,,239384,83,2.3,,
 place-repair,crd_top,c809ed9,final,55551,9.5,0,1.5,,0,239456,83,3.8,,
+closure-a,crd_slice,0e789a2,synth,117006,,,,,,,,,,
+closure-a,crd_slice,0e789a2,final,129593,16.8,0,9.1,,0,31427,62.87,2.9,,
+closure-a,crd_top,0e789a2,synth,49005,,,,,,,,,,
+closure-a,crd_top,0e789a2,final,59218,2.6,0,7.6,,0,240012,83,4.4,,
