@@ -112,3 +112,53 @@ Flat timing
 SLVT share
    ``make signoff`` read the stage report of each level without making it. The target now makes
    the report first.
+
+Top clock tree and hold trim
+----------------------------
+
+The tree of the top was built again from the placed top of closure-a with four latencies, routed
+with three threads, trimmed by the ECO stage, and timed flat. A latency on the top's registers
+builds later leaves for them. One on the slices' clock pins builds earlier ones for the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency asked for
+     - flow setup and hold after the trim (ps)
+     - flat means, all minus top's, SS and FF (ps)
+     - flat timing
+   * - none (closure-a)
+     - +2.6, +7.6
+     - +28.3, +19.4
+     - -26.1 ps setup on an input path
+   * - top's registers +20 ps
+     - +5.6, +8.5
+     - -16.8, -11.1
+     - pass, setup +16.8
+   * - top's registers +28 ps
+     - -4.4, +1.5
+     - -19.7, -8.7
+     - pass
+   * - top's registers +36 ps
+     - -10.6, +9.8
+     - -3.9, -1.4
+     - -8.9 ps setup on ``ing_link_ack``
+   * - slices' clock pins -28 ps
+     - +1.9, +7.8
+     - -3.1, -0.3
+     - pass, setup +2.2
+
+Only the latency at the slices' clock pins puts the slices' registers on the top's mean at both
+corners. Its input paths then met setup by 1.9 ps in the flow, and the ECO stage left them as they
+were, because it acted only when an input path missed. It now takes every input path that ends
+within its target of 10 ps, and detailed routing runs after swaps alone too, since a swapped
+flavour's pins were not routed again before (the extraction refused the first such layout with 32
+faults). On the same routed layout the trim swapped 17 hold buffers to faster flavours:
+
+::
+
+   eco before: setup slow 1.9 fast 143.1, 0 ends miss at slow, hold slow 21.6 fast 7.8 (ps)
+   eco after: setup slow 10.2 fast 143.1, 0 ends miss at slow, hold slow 21.6 fast 7.8 (ps)
+
+Flat timing of that layout met setup by 10.6 ps at the slow corner and hold by 6.8 ps at the fast
+one, with the two means 3.1 ps apart at SS and 0.3 ps at FF. Commit 4b96d1e makes both changes.
