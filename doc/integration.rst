@@ -6,9 +6,8 @@ one macro for each of the four subsystems. It contains four copies of the harden
 ``crd_slice``, eight 256x256 reference banks and the top's own logic. Ports, formats and registers
 are given in Frogfish-CRD interface, and the structure behind them in Frogfish-CRD specification.
 
-The views of this release come from commit **[release commit: to be entered after the release
-run]** and run **[release run: to be entered after the release run]**. Figures below name the run
-that made them.
+The views are built by ``make handoff`` from the layouts that ``make signoff`` signed off. Figures
+below name the run that made them (record "Sign-off of the whole subsystem").
 
 Clocks
 ------
@@ -173,9 +172,9 @@ The block has 16 scan chains. Chain ``k`` runs from ``scan_in[k]`` through the t
 chain ``k`` of ``u_slice0`` to ``u_slice3``, to ``scan_out[k]``. A lockup latch
 (``DLLx1_ASAP7_75t_L``, open while its clock is low) sits at every hop from the top into a slice and
 between slices, and where a chain changes clock. Chain 0 carries the 433 ring flip-flops in the
-middle of its core segment and so has two more latches.
+middle of its core segment and so has two more latches. The totals count flip-flops only.
 
-.. list-table:: Chain lengths (stitch report and scan flush of layout place-repair)
+.. list-table:: Chain lengths (stitch report and scan flush of run closure-a, commit 0e789a2)
    :header-rows: 1
 
    * - chains
@@ -185,29 +184,35 @@ middle of its core segment and so has two more latches.
      - lockup latches
      - ``scan_out`` against ``scan_in``
    * - 0
-     - 827
+     - 870
      - 2,023
-     - 8,919
+     - 8,962
      - 6
-     - inverted
+     - true
    * - 5, 10
-     - 828
+     - 871
      - 2,023
-     - 8,920
+     - 8,963
      - 4
-     - true
-   * - 1 to 4, 6 to 9, 11 to 15
-     - 828
+     - inverted
+   * - 3, 6, 9, 12
+     - 870
      - 2,024
-     - 8,924
+     - 8,966
      - 4
      - true
+   * - 1, 2, 4, 7, 8, 11, 13 to 15
+     - 871
+     - 2,024
+     - 8,967
+     - 4
+     - inverted
 
 The scan flip-flops have only an inverted output, so the data inverts at every flip-flop and a
 pattern tool must read the stitched netlist. ``scan_en`` is the shift enable, also of every clock
 gate. ``scan_mode`` must be 1 during shift and capture. Both are 0 in the functional mode. The
 project's scan flush of the routed netlists (``make scan-flush-crd_top``) shifted every chain in
-9,180 cycles on layout place-repair.
+9,223 cycles on run closure-a.
 
 Power and bumps
 ---------------
@@ -221,23 +226,30 @@ Each rail has 108 bumps in 12 columns and 9 rows at a 50 um pitch, and the two r
    * - rail
      - first column, from the core's west edge
      - first row, above the core's south edge
-     - current (sign-off power of layout place-repair)
+     - current (sign-off power of run closure-a)
    * - VDD
      - 49.236 um
      - 25 um
-     - 550 mA, 5.1 mA a bump on average
+     - 552 mA, 5.1 mA a bump on average
    * - VSS
      - 24.236 um
      - 50 um
-     - 550 mA, 5.1 mA a bump on average
+     - 552 mA, 5.1 mA a bump on average
 
-The core edge lies 4.5 um inside the die on every side. Under each bump lie three 2 um M9 straps of
-its rail at a 4.2 um pitch, and the sign-off drop analysis feeds each rail at five points on each of
-them, as ``signoff/crd_top_bumps.toml`` lists (``make signoff/crd_top_bumps.toml`` writes it from the
-core and the routed straps, and ``make bumps-check`` compares). The currents follow from the top's
-sign-off power of 385.0 mW on the workload run, at the 0.70 V of the drop analysis. The static drop
-limits are 2.5% from the bumps to every pin of the top, the slices' pins included, and 0.5% inside a
-slice, so the chip's bump plan must keep these positions.
+The core edge lies 4.5 um inside the die on every side. The M9 straps are 2 um wide at a 4.2 um
+pitch. Three straps of its rail lie under most bumps, and two under the bumps of the one column of
+each rail that stands beside a line of the slices' pin middles, where the grid adds a run of five
+straps. The sign-off drop analysis feeds each rail at five points on every strap under a bump of
+that rail, 1,575 points a rail, as ``signoff/crd_top_bumps.toml`` lists (``make
+signoff/crd_top_bumps.toml`` writes it from the core and the routed straps, and ``make bumps-check``
+compares). The currents follow from the top's sign-off power of 386.1 mW on the workload run, at the
+0.70 V of the drop analysis.
+
+The static drop limits are 2.5% from the bumps to every pin of the top, the slices' pins included,
+and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-a
+sign-off read 1.72% on VDD and 1.96% on VSS at the top, both at a slice's pins, and 0.36% and 0.37%
+inside the slice. The project's static drop check (``make static-drop``), which spreads each slice's
+current along its pins, read 0.81% and 0.85% at the top.
 
 Outline and pins
 ----------------
@@ -271,7 +283,7 @@ control, events, clock, reset and scan. Each pin takes three M4 tracks (0.144 um
 M4 alone and the slice's side is 4,749 M4 pitches (227.952 um), so a copy that is mirrored upside
 down keeps its pins on the top's tracks, half a pitch off the upright copies.
 
-.. list-table:: Placements (DEF of layout place-repair)
+.. list-table:: Placements (DEF of run closure-a)
    :header-rows: 1
 
    * - instance
@@ -332,6 +344,9 @@ keys have changed.
        instances of ``crd_slice``
    * - ``6_final.spef``
      - the router's extraction of the level's own nets, with the kit's one set of rules
+   * - ``LEVEL_max_rc.spef``, ``LEVEL_min_rc.spef``
+     - sign-off's own extraction of the same layout, read at the slow and the fast corner, copied
+       from the sign-off run (``make signoff`` must run first)
    * - ``crd_top.lef``, ``crd_slice.lef``
      - abstract from the final database: outline, pins, and every layer in use obstructed
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
@@ -401,10 +416,11 @@ What the views leave out
      derate, so every figure through an SRAM is an estimate, and so are the SRAM power and the drop
      that follows from it. The kit's SRAMs have no layout, and their cells stand empty in the GDS.
    * Sign-off's DRC deck runs on a sample of windows: 605 of the top's 3,024 and 106 of the slice's
-     529 (run place-repair).
-   * ASAP7's extraction rules hold one set, so one SPEF serves every corner. Sign-off extracts its
-     own parasitics from the same rules and reads the top's setup at +9.2 ps (run place-repair),
-     where the hand-off SPEF gives +4.74 ps on the same layout.
+     529 (run closure-a).
+   * ASAP7's extraction rules hold one set, so each SPEF serves every corner. The timing models
+     are written from the router's SPEF. Sign-off's own extraction of the same layout gives more
+     slack. On run place-repair it read the top's setup at +9.2 ps, where the router's SPEF gave
+     +4.74 ps.
    * The top's SPEF holds its own nets only. Flat timing reads it with each slice's netlist and
      SPEF.
    * The timing models hold no power data, and they leave out path exceptions given with
@@ -416,22 +432,20 @@ What the views leave out
 Open items
 ----------
 
-* Sign-off's IR check puts each slice's whole current into the middle of each of its 84 M6 pin
-  straps and reads 2.04% on VDD and 3.28% on VSS there (run place-repair), against the top's limit of
-  2.5%. Every other pin reads at most 0.87%. The row ``crd_top:ir`` of ``signoff/pending`` lists it
-  as a fault of the sign-off tool. The project's static drop check, ``make static-drop``, spreads the
-  current along the straps as it enters the slice and stands in: 0.91% on VDD and 0.85% on VSS
-  against 2.0%.
-* Flat timing of the top with both routed netlists reads -2.7 ps of setup on one input path,
-  ``ing_data[58]`` to ``u_ingress.edge_beat[67]``, which sign-off reads at +9.2 ps. Flat timing
-  counts the port budget from the mean arrival over the slices' registers too, 12.2 ps later. No
-  check judges the flat reading of port paths.
-* The SRAMs' timing, power and drop are estimates, and the DRC deck runs on a sample of windows, as
-  above.
-* The reference RTL reads past the end of some arrays, which the equivalence proof treats as
-  don't-care, and ``WINDOW_LOW`` is not checked during traffic.
-* Sign-off compares the top with the slices' scan inputs held at 0, and takes the raw core reset's
-  reach through the merged test bypass on its written reason. The project's equivalence proof of the
-  routed top covers both.
-* The top bench checks the credit of a dropped beat exactly only for two beats dropped on streams
-  with no other credit due (Frogfish-CRD verification coverage).
+* Flat timing reads the top with both routed netlists and their SPEF, and counts the port budgets
+  from the mean clock arrival over every register, the slices' included. ``make flat-timing``
+  judges its setup and hold at the slow and fast corners in both modes. In run closure-a it read
+  -26.1 ps of setup on an ingress input path, with the slices' registers 31 ps after the top's own.
+* The SRAMs' timing, power and drop are estimates, and the DRC deck runs on a sample of windows,
+  as above.
+* Sign-off's equivalence check compares the top with the slices' ``scan_in`` held at 0, and the
+  project's equivalence proof of the routed netlists ties them to 0 as well. Both hold ``scan_en``
+  at 0, so the scan path is checked only by the scan flush.
+* On a slice netlist with one gate changed, the slice's equivalence proof runs to its time budget
+  undecided and shows no difference. The step fails there, as it must, but the proof has not been
+  seen to find a wrong gate in the slice (Equivalence of the routed netlists to the RTL).
+* Where a stream owes credits, the top bench's check of a dropped beat's credit cannot tell a late
+  credit of that beat from an owed credit of the same stream (Frogfish-CRD verification coverage).
+* One mutant of the top survives. It sticks bit 16 of an event counter's upper-half increment at 1,
+  which shows only at the counter's 65,536th event, and no bench run is long enough to reach it
+  (Frogfish-CRD verification coverage, section Survivors).
