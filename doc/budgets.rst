@@ -189,11 +189,11 @@ across both levels and is timed whole. In a flat session the port budgets of the
 mean clock arrival over every register of the clock, the slices' registers included.
 
 The tables give the worst slack of the paths through each group of slice ports, in the functional
-mode, at the slow corner for setup and at the fast corner for hold. They come from run
-``flat-timing`` on the layouts of run ``place-repair`` (record "Flat timing of the top"). Every group meets
-in every placement. The least setup slack is 39.4 ps, on the scan outputs of ``u_slice0``, where a
+mode, at the slow corner for setup and at the fast corner for hold. They come from flat timing of
+the layouts of run ``closure-b`` (record "Sign-off of the whole subsystem"). Every group meets in
+every placement. The least setup slack is 59.0 ps, on the scan outputs of ``u_slice2``, where a
 chain's last flip-flop in the slice feeds the lockup latch of the next hop. The least hold slack is
-33.4 ps, on the scan outputs of ``u_slice1``. The scan inputs have no setup path in the functional
+29.6 ps, on the block and reference request outputs of ``u_slice2``. The scan inputs have no setup path in the functional
 mode, because the hops' setup is left to the shift mode.
 
 .. include:: slice_port_slack.rst

@@ -2,7 +2,8 @@ Sign-off of the whole subsystem
 ===============================
 
 ``make signoff THREADS=4`` ran in a clean clone of the main branch, with an empty build folder, one
-step after the other and nothing else on the machine beside the two whole sign-off runs. It built
+step after the other and nothing else on the machine beside the two whole sign-off runs. Run
+closure-b signed off both levels. It built
 both levels from synthesis to GDS, the top's hold-trim ECO stage included, ran ``signoff run`` on
 the slice and then on the top, and then every project check.
 
@@ -162,3 +163,108 @@ faults). On the same routed layout the trim swapped 17 hold buffers to faster fl
 
 Flat timing of that layout met setup by 10.6 ps at the slow corner and hold by 6.8 ps at the fast
 one, with the two means 3.1 ps apart at SS and 0.3 ps at FF. Commit 4b96d1e makes both changes.
+
+Run closure-b
+-------------
+
+Commit 4b96d1e, with ``SIGNOFF_FLAGS=--record``: the flow of closure-a with the slices' clock pins
+asked 28 ps early and the hold trim above. The run took 109 minutes (layouts 7, slice 46, top 57,
+project checks 9), and ``make signoff`` exited 0. Both levels are signed off::
+
+   SIGNOFF PASS crd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS crd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The record item is not applicable in a run that records: the runs wrote their figures to
+``runs/signoff.csv``, which is committed from this run. The slice's layout is that of closure-a,
+byte for byte, and the top's routed layout before the trim is that of the trial above. The trim
+swapped 17 hold buffers, as in the trial::
+
+   eco before: setup slow 1.9 fast 143.1, 0 ends miss at slow, hold slow 21.6 fast 7.8 (ps)
+   eco after: setup slow 10.2 fast 143.1, 0 ends miss at slow, hold slow 21.6 fast 7.8 (ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice
+     - top
+   * - setup, func SS (ps)
+     - +25.0, lane 0's multiply stage
+     - +11.6
+   * - hold, func FF (ps)
+     - +7.4
+     - +5.7
+   * - port registers from the mean, SS (ps, limit 45.5)
+     - 13.0
+     - 31.1
+   * - clock-pin slew at TT (ps, limit 60)
+     - 39.6
+     - 40.7
+   * - static drop, VDD and VSS (limit 0.5% and 2.5%)
+     - 0.36%, 0.37%
+     - 1.72%, 1.96%
+   * - power on the workload run, TT
+     - 77.16 mW
+     - 386.5 mW
+   * - line and branch coverage
+     - 96.6%, 94.0%
+     - 97.4%, 95.1%
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - DRC on the deck's windows
+     - 0 judged markers
+     - 0 judged markers
+   * - placed cells
+     - 129,593
+     - 58,717
+
+Project checks, every one passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - utilization of the slice
+     - 62.87% (62% to 64%)
+   * - channels between slices
+     - 11.688 um (at most 12)
+   * - clock-tree slew, slow corner (limit 75 ps)
+     - 59.1 ps slice, 57.4 ps top
+   * - scan flush
+     - 16 chains of each level, in 2,280 cycles (slice) and 9,223 (top)
+   * - four-state reset check
+     - both levels
+   * - flat timing, worst slack of every session
+     - SS func setup +10.6 and hold +25.3, SS shift hold +20.9, FF func setup +142.9 and hold +9.1,
+       FF shift hold +6.8 ps; the 800 ps copy fails, as it must
+   * - mean clock arrival, all registers and the top's own
+     - 529.7 and 532.8 ps at SS, 319.3 and 319.6 ps at FF
+   * - reference latency
+     - all 92 stages met at both corners (worst setup +121.9 ps, worst hold +13.3 ps); 7 cycles for
+       every one of the 32 bank and slice pairs in the bench
+   * - static drop with the slices' current spread along their pins
+     - 0.84% VDD, 0.85% VSS (limit 2.5%); the one-bump copy fails at 639%, as it must
+   * - equivalence of the routed netlists to the RTL
+     - both levels
+   * - SLVT share
+     - 2.9% and 4.3% (limit 28%)
+
+Flat timing, worst path of each class at the slow corner, functional mode (ps)::
+
+   class setup input_top 10.6 from ing_data[17] to u_ingress.edge_beat[26]$_DFF_P_/D
+   class setup top_output 72.8 from u_egress.u_edge.out_data[127]$_DFFE_PP_/QN to egr_data[127]
+   class setup register_top 63.0 from u_refwin.queue_count[4]$_SDFF_PP0_/QN to u_refwin.queue_word[216]$_DFFE_PP_/D
+   class setup register_u_slice0 16.8 from u_slice0/u_rebuilder.u_builder.cursor[0]$_SDFFE_PP0P_/QN to u_slice0/u_rebuilder.u_builder.run_position[24]$_DFFE_PP_/D
+   class setup top_u_slice0 176.5 from u_egress.g_slice[0].u_port.skid_valid$_SDFFE_PP0P_/QN to u_slice0/u_packer.rec_data[56]$_DFFE_PP_/D
+   class setup u_slice2_top 59.0 from u_slice2/u_decoder.g_lane[1].u_lane.p2_row[700]$_DFF_P_/QN to scan_lockup_10_u_slice3/D
+   class hold input_top 34.2 from egr_ready to u_egress.u_edge.out_valid$_SDFFE_PP0P_/D
+   class hold register_top 25.3 from u_refwin.u_xbar.output_data[383]$_DFF_P_/QN to u_refwin.g_bank[2].u_bank.out_data[201]$_DFF_P_/SI
+
+The slices' own register paths read +16.8 ps in flat timing with the router's extraction and +25.0
+ps in the slice's sign-off with its own. The slice ports in the four placements are tabled in
+Frogfish-CRD slice budgets, section Slice ports in the four placements, and the reference read of
+every bank and slice in ``runs/flat_timing_pairs.rst`` (generated by ``scripts/ref_latency.py``).
+
+Not run here: ``signoff run --release``, and the equivalence proof of a netlist with a changed gate.
