@@ -90,4 +90,4 @@ closure-a,crd_slice,0e789a2,final,129593,16.8,0,9.1,,0,31427,62.87,2.9,,
 closure-a,crd_top,0e789a2,synth,49005,,,,,,,,,,
 closure-a,crd_top,0e789a2,final,59218,2.6,0,7.6,,0,240012,83,4.4,,
 closure-b,crd_slice,4b96d1e,final,129593,16.8,0,9.1,,0,31427,62.87,2.9,,
-closure-b,crd_top,4b96d1e,final,58717,10.2,0,7.8,,0,239874,83,4.3,,
+closure-b,crd_top,4b96d1e,final,58717,10.2,0,7.8,,0,239984,83,4.3,,
