@@ -6,8 +6,10 @@ one macro for each of the four subsystems. It contains four copies of the harden
 ``crd_slice``, eight 256x256 reference banks and the top's own logic. Ports, formats and registers
 are given in Frogfish-CRD interface, and the structure behind them in Frogfish-CRD specification.
 
-The views are built by ``make handoff`` from the layouts that ``make signoff`` signed off. Figures
-below name the run that made them (record "Sign-off of the whole subsystem").
+The views of release 1.0 come from commit 4b96d1e, laid out and signed off in run closure-b, and
+were written by ``make handoff`` in that run's checkout (record "Sign-off of the whole subsystem").
+The checkout differed from the commit only in ``runs/signoff.csv``, which the run recorded. Figures
+below name the run that made them.
 
 Clocks
 ------
@@ -38,7 +40,7 @@ The timing views count from the clock pin, with no source latency, so the chip a
 its own tree up to the pin. Port budgets count from the mean clock arrival at the block's registers,
 measured from the clock pin with every input driven by ``BUFx4_ASAP7_75t_L``:
 
-.. list-table:: Mean clock arrival at the registers (``make handoff`` on layout place-repair)
+.. list-table:: Mean clock arrival at the registers (``make handoff`` of run closure-b)
    :header-rows: 1
 
    * - clock and registers
@@ -46,17 +48,17 @@ measured from the clock pin with every input driven by ``BUFx4_ASAP7_75t_L``:
      - TT (ps)
      - FF (ps)
    * - ``core_clk``, the top's registers
-     - 509.6
-     - 384.1
-     - 311.7
+     - 532.8
+     - 397.1
+     - 319.6
    * - ``ring_clk``, the top's registers
-     - 216.7
-     - 161.2
-     - 129.8
+     - 178.0
+     - 133.3
+     - 107.5
    * - ``core_clk``, a slice's registers (slice alone)
-     - 280.6
-     - 206.1
-     - 163.9
+     - 299.8
+     - 222.5
+     - 178.5
 
 A register of the DMA or the analysis engine that is clocked earlier or later than this mean takes
 the difference out of its own part of the budget.
@@ -174,7 +176,7 @@ chain ``k`` of ``u_slice0`` to ``u_slice3``, to ``scan_out[k]``. A lockup latch
 between slices, and where a chain changes clock. Chain 0 carries the 433 ring flip-flops in the
 middle of its core segment and so has two more latches. The totals count flip-flops only.
 
-.. list-table:: Chain lengths (stitch report and scan flush of run closure-a, commit 0e789a2)
+.. list-table:: Chain lengths (stitch report and scan flush of runs closure-a and closure-b)
    :header-rows: 1
 
    * - chains
@@ -212,7 +214,7 @@ The scan flip-flops have only an inverted output, so the data inverts at every f
 pattern tool must read the stitched netlist. ``scan_en`` is the shift enable, also of every clock
 gate. ``scan_mode`` must be 1 during shift and capture. Both are 0 in the functional mode. The
 project's scan flush of the routed netlists (``make scan-flush-crd_top``) shifted every chain in
-9,223 cycles on run closure-a.
+9,223 cycles on runs closure-a and closure-b.
 
 Power and bumps
 ---------------
@@ -226,7 +228,7 @@ Each rail has 108 bumps in 12 columns and 9 rows at a 50 um pitch, and the two r
    * - rail
      - first column, from the core's west edge
      - first row, above the core's south edge
-     - current (sign-off power of run closure-a)
+     - current (sign-off power of run closure-b)
    * - VDD
      - 49.236 um
      - 25 um
@@ -242,14 +244,14 @@ each rail that stands beside a line of the slices' pin middles, where the grid a
 straps. The sign-off drop analysis feeds each rail at five points on every strap under a bump of
 that rail, 1,575 points a rail, as ``signoff/crd_top_bumps.toml`` lists (``make
 signoff/crd_top_bumps.toml`` writes it from the core and the routed straps, and ``make bumps-check``
-compares). The currents follow from the top's sign-off power of 386.1 mW on the workload run, at the
+compares). The currents follow from the top's sign-off power of 386.5 mW on the workload run, at the
 0.70 V of the drop analysis.
 
 The static drop limits are 2.5% from the bumps to every pin of the top, the slices' pins included,
-and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-a
+and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-b
 sign-off read 1.72% on VDD and 1.96% on VSS at the top, both at a slice's pins, and 0.36% and 0.37%
 inside the slice. The project's static drop check (``make static-drop``), which spreads each slice's
-current along its pins, read 0.81% and 0.85% at the top.
+current along its pins, read 0.84% and 0.85% at the top.
 
 Outline and pins
 ----------------
@@ -283,7 +285,7 @@ control, events, clock, reset and scan. Each pin takes three M4 tracks (0.144 um
 M4 alone and the slice's side is 4,749 M4 pitches (227.952 um), so a copy that is mirrored upside
 down keeps its pins on the top's tracks, half a pitch off the upright copies.
 
-.. list-table:: Placements (DEF of run closure-a)
+.. list-table:: Placements (DEF of run closure-b)
    :header-rows: 1
 
    * - instance
@@ -363,7 +365,7 @@ keys have changed.
 Each timing view is written with one corner loaded, because with several loaded the fast view
 takes the slow corner's clock-to-output, and without driver lines, because a driver on the clock
 port would be counted into every arc. The slice's views written here are byte for byte the ones that
-the top's own flow reads (``make handoff`` on layout place-repair).
+the top's own flow reads (``make handoff`` of run place-repair; not compared again on closure-b).
 
 The committed constraints take the port reference from a helper of the sign-off tool, which picks at
 each corner the register clock pin whose arrival is the mean over the registers. The standalone
@@ -373,7 +375,7 @@ are dropped, and each switch on the flow's variables keeps the branch that sign-
 session reads the netlist, its SPEF and the written constraints alone, and compares the worst setup
 and hold slack and the setup and hold slack of every port with the first session's, within 0.01 ps:
 
-.. list-table:: Standalone constraints against the committed ones (``make handoff`` on layout place-repair)
+.. list-table:: Standalone constraints against the committed ones (``make handoff`` of run closure-b)
    :header-rows: 1
 
    * - level
@@ -384,43 +386,43 @@ and hold slack and the setup and hold slack of every port with the first session
      - differing
    * - ``crd_slice``
      - func
-     - +25.56
-     - +5.22
+     - +16.84
+     - +9.06
      - 1,298
      - 0 at SS, TT and FF
    * - ``crd_slice``
      - shift
-     - +5,972.07
-     - +5.22
+     - +5,978.79
+     - +9.06
      - 1,298
      - 0 at SS, TT and FF
    * - ``crd_top``
      - func
-     - +4.74
-     - +4.14
+     - +9.63
+     - +9.67
      - 698
      - 0 at SS, TT and FF
    * - ``crd_top``
      - shift
-     - +4,129.36
-     - +4.14
+     - +4,060.10
+     - +6.77
      - 698
      - 0 at SS, TT and FF
 
 The same comparison on a copy of the functional constraints at SS with the reference pins taken out
-fails, as it must: the top reads -425.25 ps against +4.74 ps with 690 figures differing, and the
-slice -107.54 ps against +25.56 ps with 1,292.
+fails, as it must: the top reads -443.55 ps against +9.63 ps with 690 figures differing, and the
+slice -138.56 ps against +16.84 ps with 1,292.
 
 What the views leave out
    * The SRAMs have typical timing views only, which the slow and fast timing read too, with a 10%
      derate, so every figure through an SRAM is an estimate, and so are the SRAM power and the drop
      that follows from it. The kit's SRAMs have no layout, and their cells stand empty in the GDS.
    * Sign-off's DRC deck runs on a sample of windows: 605 of the top's 3,024 and 106 of the slice's
-     529 (run closure-a).
+     529 (run closure-b).
    * ASAP7's extraction rules hold one set, so each SPEF serves every corner. The timing models
      are written from the router's SPEF. Sign-off's own extraction of the same layout gives more
-     slack. On run place-repair it read the top's setup at +9.2 ps, where the router's SPEF gave
-     +4.74 ps.
+     slack. On run closure-b it read the top's setup at +11.6 ps, where the router's SPEF gives
+     +9.63 ps.
    * The top's SPEF holds its own nets only. Flat timing reads it with each slice's netlist and
      SPEF.
    * The timing models hold no power data, and they leave out path exceptions given with
@@ -434,8 +436,10 @@ Open items
 
 * Flat timing reads the top with both routed netlists and their SPEF, and counts the port budgets
   from the mean clock arrival over every register, the slices' included. ``make flat-timing``
-  judges its setup and hold at the slow and fast corners in both modes. In run closure-a it read
-  -26.1 ps of setup on an ingress input path, with the slices' registers 31 ps after the top's own.
+  judges its setup and hold at the slow and fast corners in both modes. On run closure-b it met
+  setup by 10.6 ps and hold by 6.8 ps, with the mean over all registers 3.1 ps before the top's own
+  at SS and 0.3 ps at FF. The slices' clock pins are asked 28 ps early, a figure measured on run
+  closure-a, so a changed slice needs it measured again.
 * The SRAMs' timing, power and drop are estimates, and the DRC deck runs on a sample of windows,
   as above.
 * Sign-off's equivalence check compares the top with the slices' ``scan_in`` held at 0, and the
