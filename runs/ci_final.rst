@@ -76,3 +76,13 @@ On a fresh clone of commit 92b718a, with only ``PATH`` and an empty ``HOME`` in 
 ``.ci/run`` gave 38 passed and 0 failed in about 16 minutes, alone on the machine. Both final DEF
 files were byte for byte those of the main checkout's build. The top's sign-off bench run, with the
 exact credit check, took 732 s. The commits after it change only documents and run records.
+
+Fresh clone of the release
+--------------------------
+
+On a fresh clone of commit 7ae407d (the design and flow of release 1.0, commit 4b96d1e, with the
+records of run closure-b), with only ``PATH`` and an empty ``HOME`` in the environment, ``.ci/run``
+gave 39 passed and 0 failed in about 22 minutes. The new step ``ref-latency`` reads the flat
+timing and the top bench's latency run once both are there. Both final DEF files were byte for byte
+those of run closure-b. The top's sign-off bench run (design, bench, coverage and mutants) took
+970 s, with the slice's sign-off release run beside it on the machine.
