@@ -279,3 +279,19 @@ failed, as they must::
    handoff sdc: crd_top func slow: setup -443.55 ps against 9.63, hold -460.42 ps against 25.28, 698 figures, 690 differ: FAIL
 
 Not run here: the equivalence proof of a netlist with a changed gate.
+
+Release runs
+------------
+
+``signoff run --release -j 4`` ran on the closure-b layouts in the same checkout, the slice's and
+the top's side by side, beside a CI run on a fresh clone. The top's run was killed by the kernel for
+want of memory (14 GB resident, with the slice's run and CI beside it) after its equiv item, and
+again in a second try beside the slice's run alone. It was not run alone, because that takes about
+an hour. The slice's run gave:
+
+::
+
+   SIGNOFF PASS crd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 77 minutes beside the other runs. Its record item passed (15 of 15 figures within 2% of
+``runs/signoff.csv``), and nothing is open at the slice. The top's release run is open.
