@@ -25,3 +25,15 @@ equiv-bad-%: FORCE
 	$(call equiv_run,$*,$(EQUIV_DIR)/bad/$*_one_gate.v,$(EQUIV_DIR)/bad) > $(EQUIV_DIR)/bad/$*.log || true
 	cat $(EQUIV_DIR)/bad/$*.log
 	grep -q "^equiv $*: exit 1 after" $(EQUIV_DIR)/bad/$*.log
+
+# a shallow bad input as well: the buffer that drives an output port becomes an inverter, so the
+# registers still pair and only the port differs; again only exit 1 of the checker passes
+EQUIV_BAD_PORT_crd_slice := evt_crc
+EQUIV_BAD_PORT_crd_top := ing_credit_valid
+equiv-bad-port-%: FORCE
+	mkdir -p $(EQUIV_DIR)/bad_port
+	python3 tools/equiv_bad.py --port $(call equiv_netlist,$*) '$(EQUIV_BAD_PORT_$*)' $(EQUIV_DIR)/bad_port/$*_one_gate.v
+	! cmp -s $(EQUIV_DIR)/bad_port/$*_one_gate.v $(call equiv_netlist,$*)
+	$(call equiv_run,$*,$(EQUIV_DIR)/bad_port/$*_one_gate.v,$(EQUIV_DIR)/bad_port) > $(EQUIV_DIR)/bad_port/$*.log || true
+	cat $(EQUIV_DIR)/bad_port/$*.log
+	grep -q "^equiv $*: exit 1 after" $(EQUIV_DIR)/bad_port/$*.log
