@@ -119,7 +119,7 @@ Top
 The top of outline-g, with the clock tree of the balance record, placed at +20.0 ps and routed at
 -11.8 ps in the ``core_clk`` group on the ingress inputs (``ing_data[118]`` to
 ``u_ingress.edge_beat[127]``) and -8.0 ps on ``u_refwin.queue_word``. The hold-trim ECO stage
-(``runs/top_eco.rst``) removed 8 hold cells and swapped 7 to LVT on those inputs, which then met by
+(*Hold trim on the routed top*) removed 8 hold cells and swapped 7 to LVT on those inputs, which then met by
 +10.5 to +27.1 ps. Hold was +10.0 ps. Utilization is 83%, with the slices and banks as macros.
 
 The flow's worst path, -31.7 ps on 259 ends, ran from ``core_rst_n`` into the ring counters and the

@@ -9,7 +9,7 @@ Slice
 -----
 
 ``signoff run signoff/crd_slice.toml --record`` took 53 minutes, 15 of them beside the CI run of
-``runs/ci_final.rst``, and gave the verdict::
+*CI on the final outline*, and gave the verdict::
 
    SIGNOFF PASS crd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -41,7 +41,7 @@ Top
 ---
 
 The first whole run of the top (outline-g with the ECO) failed structure, crossings, equiv and
-slack, and a second (outline-h) failed structure, crossings and slack; ``runs/outline_63.rst`` gives
+slack, and a second (outline-h) failed structure, crossings and slack; *Slice outline at 63%, synthesis aim and supply grid* gives
 each finding and its fix. A third run, on outline-i, was stopped by the machine's memory after
 seven minutes while a CI run went on beside it. The fourth run, ``signoff run signoff/crd_top.toml
 --record`` on outline-i, ran alone. It passed lock, size, placement, structure, design, grid, bench,

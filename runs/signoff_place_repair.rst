@@ -1,7 +1,7 @@
 Whole sign-off after the slice's placement repair
 =================================================
 
-Both levels of run ``place-repair`` (``runs/slice_place_repair.rst``, flow of commit 2dba386) were
+Both levels of run ``place-repair`` (*Slice setup repair at placement*, flow of commit 2dba386) were
 run whole from the main checkout's build folder, one level at a time, the slice first, with nothing
 but the project's own checks beside them. Neither run used ``--record``; the record check compares
 each run's figures with ``runs/signoff.csv`` within 2%.
@@ -30,7 +30,7 @@ Slice
      - 96.2% of lines and 93.8% of branches
    * - mutants
      - 26 of 30 and 20 of 20 in control logic, the same four survivors as before
-       (``doc/coverage.rst``)
+       (*Frogfish-CRD verification coverage*)
    * - drc
      - 258 rules on 106 of the die's 529 windows; 74,395 markers in 13 rules that stock blocks break
        too, which the deck does not judge
@@ -130,6 +130,6 @@ Commit c04b8d5 changed the top bench and its ``top_corrupt`` case after the whol
 layout. On the same layouts ``signoff run signoff/crd_top.toml --only design,bench,gatesim,coverage``
 passed all four (bench 16 of 16 items, gate-level simulation 24 of 24, coverage 97.5% of lines and
 95.2% of branches), and ``--only design,bench,mutants`` caught 26 of 30 and 20 of 20 in control logic,
-with the same four survivors (``doc/coverage.rst``). The other checks were not run again. The
+with the same four survivors (*Frogfish-CRD verification coverage*). The other checks were not run again. The
 change touches only the bench and the ``top_corrupt`` case, and the workload case, whose activity the
 power check reads, is unchanged.

@@ -1,7 +1,7 @@
 Whole sign-off of the top on the bundle grid
 ============================================
 
-The top of run ``grid-a`` (``runs/top_grid.rst``), with the bench of commit 8b7233a, was run whole
+The top of run ``grid-a`` (*Top power grid on bump bundles*), with the bench of commit 8b7233a, was run whole
 by ``signoff run signoff/crd_top.toml --record`` in a clean checkout of that commit, with the build
 folder of the main checkout. The run took 55 minutes with nothing else on the machine and ended::
 
@@ -9,7 +9,7 @@ folder of the main checkout. The run took 55 minutes with nothing else on the ma
 
 The lock check had nothing to compare in that checkout. ``signoff run --only lock`` in the main
 checkout passed at both levels (2 of 2 items each). The slice was not run again: its layout and
-its sign-off (``runs/signoff_final.rst``, ``SIGNOFF PASS``) are unchanged.
+its sign-off (*Whole sign-off of the final layouts*, ``SIGNOFF PASS``) are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The ir check reads only the pins of the slices over the top's 2.0%::
            fail drop/VSS: 3.2751 % (at most 2), 22.9 mV at u_slice3 (506.349, 119.211)
 
 Every other pin of the run stays under 0.64% on VDD and 0.68% on VSS. The check feeds each slice's
-whole current into the middle node of each of its pin straps (``runs/top_grid.rst``), and the row
+whole current into the middle node of each of its pin straps (*Top power grid on bump bundles*), and the row
 ``crd_top:ir`` in ``signoff/pending`` says so. The project's own checks on this layout, run after
 it:
 

@@ -2,7 +2,7 @@ Slice setup repair at placement
 ===============================
 
 The slice of run ``outline-g`` placed at -67.1 ps (TNS -353 ps, 25 ends) at the slow corner, against
-the placement target of about -45 ps (``runs/slice_place_slew.rst``). Placement repaired only slew,
+the placement target of about -45 ps (*Slice placement under a data slew limit*). Placement repaired only slew,
 capacitance and fanout against the library's limits, and the timing repair came after the clock
 tree, so weak drivers on long nets stood at placement: on the worst path an ``AO22x1`` drove
 13.7 fF with a 216 ps slew. A data slew limit on every net reached the target only with 4.8% to
@@ -57,4 +57,4 @@ and routes at +9.5 ps setup and +1.5 ps hold in the flow. Its hold-trim stage fo
 missing setup and left the layout unchanged. Sign-off's slack check on that layout
 (``signoff run --only slack``) read +9.2 ps setup and +6.3 ps hold.
 
-Sign-off of both layouts is recorded in ``runs/signoff_place_repair.rst``.
+Sign-off of both layouts is recorded in *Whole sign-off after the slice's placement repair*.

@@ -53,4 +53,4 @@ adopted, the outline stays, and the placed figure stays open in the README. A sl
 the limit would also need its whole sign-off and the top's again, which was not run.
 
 A setup repair at placement, which changes only the failing paths, later reached the target with
-less cell area, and the slice uses it (``runs/slice_place_repair.rst``).
+less cell area, and the slice uses it (*Slice setup repair at placement*).

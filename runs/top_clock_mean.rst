@@ -114,4 +114,4 @@ The estimate places the slices' registers about 14 ps later than flat timing doe
 slice's own reading drives its clock pin from a ``BUFx4`` and the top's tree drives it with a sharper
 edge. The tree of every LVT size was therefore taken back, and the top keeps its tree of three
 sizes and the flow's hold margin of 10 ps. Flat timing of the layouts that sign-off reads gives both
-means at both corners (``runs/flat_timing.rst``).
+means at both corners (*Flat timing of the top*).

@@ -2,7 +2,7 @@ Top static drop at the slices' pin middles
 ==========================================
 
 Sign-off's IR check of the top read 2.04% on VDD (14.3 mV at ``u_slice0``) and 3.28% on VSS
-(22.9 mV at ``u_slice3``) on the bundle grid of ``runs/top_grid.rst``, against the top's 2.5%,
+(22.9 mV at ``u_slice3``) on the bundle grid of *Top power grid on bump bundles*, against the top's 2.5%,
 while every other pin stayed under 0.87%. The check puts each slice's whole current into the middle
 node of each of its 84 M6 pin straps, about 2.6 mA a strap, at x 118.503 um on the west slices and
 506.349 um on the east ones. From there the current runs along the 0.288 um strap (1.32 Ohm/um) to
