@@ -8,8 +8,9 @@ are given in Frogfish-CRD interface, and the structure behind them in Frogfish-C
 
 The views of release 1.0 come from commit 4b96d1e, laid out and signed off in run closure-b, and
 were written by ``make handoff`` in that run's checkout (record "Sign-off of the whole subsystem").
-The checkout differed from the commit only in ``runs/signoff.csv``, which the run recorded. Figures
-below name the run that made them.
+The checkout differed from the commit only in ``runs/signoff.csv``, which the run recorded.
+``signoff run --release`` on the same layouts gave ``SIGNOFF PASS`` at both levels (same record,
+section Release runs). Figures below name the run that made them.
 
 Clocks
 ------

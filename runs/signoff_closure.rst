@@ -295,4 +295,21 @@ an hour. The slice's run gave:
    SIGNOFF PASS crd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 It took 77 minutes beside the other runs. Its record item passed (15 of 15 figures within 2% of
-``runs/signoff.csv``), and nothing is open at the slice. The top's release run is open.
+``runs/signoff.csv``), and nothing is open at the slice.
+
+The top's run was then made alone, in the same checkout of commit 4b96d1e with its closure-b
+layouts and the recorded ``runs/signoff.csv``, with ``-j 4`` and nothing else on the machine but two
+short equivalence runs in its first ten minutes. It gave:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 4999 s
+   PASS  drc          3 of 3 items passed, 8128 s
+           note: the deck ran on 605 of the die's 3024 windows; --seed draws others
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS crd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It took 136 minutes, 83 of them up to the mutants item and 52 more in DRC, with about 12 GB
+resident. Its figures were those of the recorded run (setup +11.6 ps, hold +5.7 ps, 386.45 mW),
+and its mutant survivors the three of the sign-off run. Both levels' release runs have now given
+``SIGNOFF PASS``; what they leave open is the list in the README's Open section.
