@@ -86,3 +86,9 @@ gave 39 passed and 0 failed in about 22 minutes. The new step ``ref-latency`` re
 timing and the top bench's latency run once both are there. Both final DEF files were byte for byte
 those of run closure-b. The top's sign-off bench run (design, bench, coverage and mutants) took
 970 s, with the slice's sign-off release run beside it on the machine.
+
+The next fresh clone, of commit 3b1b64b (release 1.0 with the records of both release runs, the
+output-port bad input of the equivalence step and the documents' citations by title), ran alone on
+the machine with only ``PATH`` and an empty ``HOME``. ``.ci/run`` gave 39 passed and 0 failed in
+about 14 minutes: the slice's flow to GDS took 294 s, the top's 260 s, the top's sign-off bench run
+732 s and flat timing 176 s. Both final DEF files were again byte for byte those of run closure-b.
