@@ -37,3 +37,10 @@ equiv-bad-port-%: FORCE
 	$(call equiv_run,$*,$(EQUIV_DIR)/bad_port/$*_one_gate.v,$(EQUIV_DIR)/bad_port) > $(EQUIV_DIR)/bad_port/$*.log || true
 	cat $(EQUIV_DIR)/bad_port/$*.log
 	grep -q "^equiv $*: exit 1 after" $(EQUIV_DIR)/bad_port/$*.log
+
+# the slice again, with the AND2 before a register that drives an output port through one inverter
+# and its buffer: a changed gate in register logic that the step decides within its budget
+EQUIV_BAD_OUTPUT_REGISTER := u_block_input.blk_credit_valid$$$$_SDFF_PP0_
+equiv-bad-output-reg-crd_slice: FORCE
+	$(MAKE) --no-print-directory equiv-bad-crd_slice EQUIV_DIR=$(EQUIV_DIR)/output_reg \
+	  'EQUIV_BAD_REGISTER_crd_slice=$(EQUIV_BAD_OUTPUT_REGISTER)'
