@@ -449,7 +449,7 @@ Open items
 * On a slice netlist with one gate of its register logic changed, the slice's equivalence proof
   runs to its time budget undecided and shows no difference. The step fails there, as it must, but
   the proof has been seen to find a wrong gate in the slice only where the gate drives an output
-  port (Equivalence of the routed netlists to the RTL).
+  port or the register before one (Equivalence of the routed netlists to the RTL).
 * Where a stream owes credits, the top bench's check of a dropped beat's credit cannot tell a late
   credit of that beat from an owed credit of the same stream (Frogfish-CRD verification coverage).
 * One mutant of the top survives. It sticks bit 16 of an event counter's upper-half increment at 1,
