@@ -355,7 +355,10 @@ keys have changed.
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing models at SS, TT and FF, each written in a session of its own with only that corner's
        libraries loaded, from the final database and its SPEF, and from the functional constraints
-       without their driver lines, with the test controls free as in the layout flow
+       without their driver lines, with the test controls free as in the layout flow. In the
+       slice's views of run closure-b the clock-to-output delays at the smallest slew and load
+       span 389 to 630 ps at SS and 221 to 363 ps at FF (416 arcs each), so the fast view
+       carries the fast corner's delays
    * - ``LEVEL_MODE_CORNER.sdc``
      - constraints of each mode (``func``, ``shift``) at each corner (``slow``, ``typ``, ``fast``),
        standing alone with no file of the sign-off tool sourced
