@@ -92,3 +92,7 @@ output-port bad input of the equivalence step and the documents' citations by ti
 the machine with only ``PATH`` and an empty ``HOME``. ``.ci/run`` gave 39 passed and 0 failed in
 about 14 minutes: the slice's flow to GDS took 294 s, the top's 260 s, the top's sign-off bench run
 732 s and flat timing 176 s. Both final DEF files were again byte for byte those of run closure-b.
+
+A fresh clone of commit 00b2468 (the two further bad-input targets of the equivalence step and the
+integration notes' view figures) ran the same way, alone on the machine: 39 passed and 0 failed in
+about 13 minutes, with both final DEF files again byte for byte those of run closure-b.
