@@ -35,3 +35,7 @@ max = 160
 [[goal]]
 figure = "die_area_um2"
 max = 51963
+
+[[goal]]
+figure = "power_mw"
+max = 62.0

@@ -62,3 +62,7 @@ max = 160
 [[goal]]
 figure = "bench_ref_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "power_mw"
+max = 310.0
