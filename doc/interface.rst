@@ -7,6 +7,10 @@ is little-endian, and byte ``k`` of a 128-bit beat is ``data[8k+7:8k]``.
 All core ports are sampled on the rising edge of ``core_clk``, and all
 ring ports on the rising edge of ``ring_clk``.
 
+A data, word or series field that goes with a valid is defined only in a
+cycle in which that valid is 1. In other cycles it can hold any value,
+including an unknown one after reset, and a receiver must not sample it.
+
 Top level ports
 ---------------
 

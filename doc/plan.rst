@@ -349,6 +349,60 @@ levels, and no chain ends on a synchronizer's first stage. Clock gates are
 ICG cells behind a wrapper, with the test enable on ``scan_en``. In shift
 mode both clocks run at 100 MHz from their own ports.
 
+Clock gating
+------------
+
+Registers that hold their value for most cycles are clocked through a
+clock gate, so that they draw no clock power while they hold, and their
+feedback multiplexers go away. Every gate is an ICG cell behind the
+``crd_clock_gate`` wrapper, with its test enable on ``scan_en``, so that
+every gated flip-flop shifts in scan mode. Gates are placed in the RTL at
+the level where the load condition already exists: a series, a stream, a
+table row, a FIFO entry, a window, or the valid of a pipeline stage. No
+enable logic is added that serves only the gating.
+
+The rules are:
+
+* A group of registers that loads under one condition gets one gate for
+  the group. A group narrower than four flip-flops stays on the free clock,
+  because the gate and its enable cost more area than the feedback
+  multiplexers they remove.
+* The data registers of a pipeline stage are gated by the valid that
+  qualifies them, where no reader uses the data and no port shows it while
+  that valid is low.
+* Valid bits, state machines, and counters that change in every cycle of
+  traffic stay on the free clock, and so do the reset synchronizers and
+  the clock-domain synchronizers.
+* A register whose only load condition is an input port of its level stays
+  on the free clock: the ingress edge registers at the top, and the block
+  input's beat registers and the reference fetch's response register in the
+  slice. The port budgets count from the flip-flops' clock, and a gate's
+  clock arrives earlier. A gate enable that comes from a slice output at the
+  top, or from the slice's reset input, is a register output in the other
+  level, and its gate check is timed at both levels and in flat timing.
+* A gate enable in the core domain that decodes ring registers is qualified
+  by the synchronized request of the ring's handshake, a core register, so
+  it is low in every cycle in which the ring fields can change.
+* A gated register with a synchronous reset has the reset in its gate's
+  enable, so that it resets while its load condition is low.
+* A gate's enable is a register output or a short decode of one, because
+  the enable is latched at the gate, earlier in the tree than the
+  flip-flops. On the lane's four-cycle state recurrence the gates open on
+  the add stage's series select, which comes from the add stage's
+  registers, and the recurrence results (the new state, the bytes taken and
+  the breach) stay multiplexer selects inside the gated groups.
+* Each SRAM's clock pin is gated by its access (read or write enable), and
+  each port of a register file by its own enable, because a macro's clock
+  pin draws its full internal energy on every edge.
+* In the ring clock domain the gates run on ``ring_clk``, with the same
+  test enable.
+
+At least 85% of each level's flip-flops are behind a clock gate, counted
+on the synthesized and on the final netlist. At the top the count covers
+the top's own flip-flops, since the slices are hardened blocks there. The
+groups of each unit are listed in Frogfish-CRD clock gating, with their
+enables and widths, and the free groups with their reasons.
+
 Cell counts
 -----------
 
