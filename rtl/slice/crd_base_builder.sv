@@ -86,10 +86,19 @@ module crd_base_builder (
   assign command_pop = (command_valid && !run_active && (command_op == OP_START || issue_lit || issue_end))
                        || (issue_run && run_left == step);
 
+  // a step takes a command or a reference word; it contains every issue and
+  // load of a run but leaves out the tag compare behind word_match
+  logic command_start;
+  logic builder_step;
+  logic step_clock;
+  logic start_clock;
+
+  assign command_start = command_valid && !run_active && command_op == OP_START;
+  assign builder_step = (command_valid && !run_active) || (run_active && word_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_active <= 1'b0;
-      cursor <= 9'd0;
       write_buffer <= 1'b0;
       low_update <= 1'b0;
       read_bad <= 1'b0;
@@ -99,24 +108,35 @@ module crd_base_builder (
       end else if (issue_run && word_bad) begin
         read_bad <= 1'b1;
       end
-      low_update <= command_valid && !run_active && command_op == OP_START;
+      low_update <= command_start;
       if (load_run) begin
         run_active <= 1'b1;
       end else if (issue_run && run_left == step) begin
         run_active <= 1'b0;
       end
       if (issue_end) begin
-        cursor <= 9'd0;
         write_buffer <= !write_buffer;
-      end else if (issue_run) begin
-        cursor <= cursor + step;
-      end else if (issue_lit) begin
-        cursor <= cursor + 9'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  crd_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (builder_step || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
+    if (!rst_n) begin
+      cursor <= 9'd0;
+    end else if (issue_end) begin
+      cursor <= 9'd0;
+    end else if (issue_run) begin
+      cursor <= cursor + step;
+    end else if (issue_lit) begin
+      cursor <= cursor + 9'd1;
+    end
     if (load_run) begin
       run_sub <= (command_op == OP_SUB);
       run_position <= command_position;
@@ -126,9 +146,17 @@ module crd_base_builder (
       run_position <= run_position + 32'(step);
       run_left <= run_left - step;
     end
-    if (command_valid && !run_active && command_op == OP_START) begin
-      low_position <= command_position;
-    end
+  end
+
+  crd_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (command_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    low_position <= command_position;
   end
 
   // stage 1: sixteen bases around the run position
@@ -154,7 +182,8 @@ module crd_base_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage data is read only behind its valid, so it loads on a step
+  always_ff @(posedge step_clock) begin
     stage1_kind <= issue_end ? KIND_END : (issue_lit ? KIND_LIT : (run_sub ? KIND_SUB : KIND_COPY));
     stage1_chunk <= word_padded[32 * run_position[5:3] +: 64];
     stage1_shift <= run_position[2:0];
@@ -216,7 +245,16 @@ module crd_base_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage2_clock;
+
+  crd_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
     stage2_kind <= stage1_kind;
     case (stage1_kind)
       KIND_SUB: stage2_bases <= {28'd0, substitute(aligned[3:0], stage1_code, subst)};
@@ -253,8 +291,17 @@ module crd_base_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage2_valid && stage2_kind != KIND_END) begin
+  logic stage3_clock;
+
+  crd_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clock)
+  );
+
+  always_ff @(posedge stage3_clock) begin
+    if (stage2_kind != KIND_END) begin
       group <= (group & ~merge_mask) | ((stage2_bases << (4 * stage2_place)) & merge_mask);
     end
     stage3_entry <= stage2_entry;

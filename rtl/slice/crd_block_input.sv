@@ -3,6 +3,7 @@ module crd_block_input #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             blk_valid,
   input  logic [127:0]     blk_data,
@@ -113,29 +114,70 @@ module crd_block_input #(
     end
   end
 
+  logic write_issue;
+  assign write_issue = beat_accept || second_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issued_words <= '0;
       second_pending <= 1'b0;
       fifo_write_valid <= 1'b0;
     end else begin
       second_pending <= beat_accept;
-      fifo_write_valid <= beat_accept || second_pending;
-      for (int series = 0; series < STREAMS; series++) begin
-        if ((beat_accept || second_pending) && write_series == 4'(series)) begin
-          issued_words[series] <= issued_words[series] + 7'd1;
-        end
-      end
+      fifo_write_valid <= write_issue;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_accept) begin
-      second_data <= beat_data[127:64];
-      second_series <= beat_series;
-      second_eob <= beat_eob;
-      second_crc_bad <= beat_crc_bad;
+  for (genvar series = 0; series < STREAMS; series++) begin : g_issued
+    logic       issued_clock;
+    logic [6:0] words;
+
+    crd_clock_gate u_issued_gate (
+      .clk         (clk),
+      .enable      ((write_issue && (write_series == 4'(series))) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (issued_clock)
+    );
+
+    always_ff @(posedge issued_clock) begin
+      if (!rst_n) begin
+        words <= 7'd0;
+      end else begin
+        words <= words + 7'd1;
+      end
     end
+
+    assign issued_words[series] = words;
+  end
+
+  // second half of an accepted beat
+  logic second_clock;
+
+  crd_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (beat_accept),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    second_data <= beat_data[127:64];
+    second_series <= beat_series;
+    second_eob <= beat_eob;
+    second_crc_bad <= beat_crc_bad;
+  end
+
+  // the write fields load only with a write, because every reader
+  // qualifies them with fifo_write_valid
+  logic write_clock;
+
+  crd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_issue),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     fifo_write_lane <= SERIES_LANE[write_series];
     fifo_write_address <= SERIES_BASE[write_series] | (issued_now & SERIES_MASK[write_series]);
     fifo_write_series <= write_series;
@@ -145,16 +187,26 @@ module crd_block_input #(
   end
 
   // written words become visible one cycle after the write
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stream_write_words <= '0;
-    end else begin
-      for (int series = 0; series < STREAMS; series++) begin
-        if (fifo_write_valid && fifo_write_series == 4'(series)) begin
-          stream_write_words[series] <= stream_write_words[series] + 8'd1;
-        end
+  for (genvar series = 0; series < STREAMS; series++) begin : g_written
+    logic       written_clock;
+    logic [7:0] words;
+
+    crd_clock_gate u_written_gate (
+      .clk         (clk),
+      .enable      ((fifo_write_valid && (fifo_write_series == 4'(series))) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (written_clock)
+    );
+
+    always_ff @(posedge written_clock) begin
+      if (!rst_n) begin
+        words <= 8'd0;
+      end else begin
+        words <= words + 8'd1;
       end
     end
+
+    assign stream_write_words[series] = words;
   end
 
   // marks of a dropped beat
@@ -175,9 +227,30 @@ module crd_block_input #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // mark fields load with their valid, which qualifies every read
+  logic drop_clock;
+  logic mark_clock;
+
+  crd_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (beat_drop),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clock)
+  );
+
+  crd_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (drop_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clock)
+  );
+
+  always_ff @(posedge drop_clock) begin
     drop_series <= beat_series;
     drop_eob <= beat_eob;
+  end
+
+  always_ff @(posedge mark_clock) begin
     mark_series <= drop_series;
     mark_last <= drop_eob;
   end
@@ -211,26 +284,62 @@ module crd_block_input #(
     end
   end
 
-  // a dropped beat owes its credit too, so it counts as one beat not yet credited
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credited_beats <= '0;
-      last_grant <= 4'(STREAMS - 1);
       blk_credit_valid <= 1'b0;
-      blk_credit_series <= 4'd0;
     end else begin
       blk_credit_valid <= grant_valid;
-      for (int series = 0; series < STREAMS; series++) begin
-        if (grant_valid && grant_series == 4'(series) && !(beat_drop && beat_series == 4'(series))) begin
-          credited_beats[series] <= credited_beats[series] + 7'd1;
-        end else if (beat_drop && beat_series == 4'(series) && !(grant_valid && grant_series == 4'(series))) begin
-          credited_beats[series] <= credited_beats[series] - 7'd1;
-        end
+    end
+  end
+
+  // a dropped beat owes its credit too, so it counts as one beat not yet
+  // credited; a counter is clocked while its credit is pending, which holds
+  // under every grant and is not as deep as the arbiter
+  for (genvar series = 0; series < STREAMS; series++) begin : g_credited
+    logic       credited_clock;
+    logic       granted;
+    logic       dropped;
+    logic [6:0] beats;
+
+    assign granted = grant_valid && (grant_series == 4'(series));
+    assign dropped = beat_drop && (beat_series == 4'(series));
+
+    crd_clock_gate u_credited_gate (
+      .clk         (clk),
+      .enable      (credit_pending[series] || dropped || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (credited_clock)
+    );
+
+    always_ff @(posedge credited_clock) begin
+      if (!rst_n) begin
+        beats <= 7'd0;
+      end else if (granted && !dropped) begin
+        beats <= beats + 7'd1;
+      end else if (dropped && !granted) begin
+        beats <= beats - 7'd1;
       end
-      if (grant_valid) begin
-        last_grant <= grant_series;
-        blk_credit_series <= grant_series;
-      end
+    end
+
+    assign credited_beats[series] = beats;
+  end
+
+  logic grant_clock;
+
+  crd_clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (grant_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clock)
+  );
+
+  always_ff @(posedge grant_clock) begin
+    if (!rst_n) begin
+      last_grant <= 4'(STREAMS - 1);
+      blk_credit_series <= 4'd0;
+    end else begin
+      last_grant <= grant_series;
+      blk_credit_series <= grant_series;
     end
   end
 

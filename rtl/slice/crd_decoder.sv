@@ -100,6 +100,7 @@ module crd_decoder #(
   ) u_unpacker (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .enable               (enable),
     .window_base          (window_base),
     .slice_done           (slice_done),
@@ -167,13 +168,35 @@ module crd_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the lanes read a write or a mark only under its valid, and both valids
+  // leave the block input from registers
+  logic write_clock;
+  logic mark_clock;
+
+  crd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (fifo_write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  crd_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (mark_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     write_lane <= fifo_write_lane;
     write_address <= fifo_write_address;
     write_data <= fifo_write_data;
     write_series <= fifo_write_series;
     write_last <= fifo_write_last;
     write_crc_bad <= fifo_write_crc_bad;
+  end
+
+  always_ff @(posedge mark_clock) begin
     marked_series <= mark_series;
     marked_last <= mark_last;
     marked_dropped <= mark_dropped;

@@ -1,6 +1,7 @@
 module crd_itf8 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        take,
   input  logic [7:0]  byte_data,
@@ -58,13 +59,20 @@ module crd_itf8 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && count == 3'd0) begin
+  logic take_clock;
+
+  crd_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (take_clock)
+  );
+
+  always_ff @(posedge take_clock) begin
+    if (count == 3'd0) begin
       length <= first_length;
     end
-    if (take) begin
-      partial <= value;
-    end
+    partial <= value;
   end
 
 endmodule

@@ -109,6 +109,7 @@ module crd_lane #(
       ) u_stream (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .word_write    (fifo_write_valid && (fifo_write_series == 4'(s))),
         .word_address  (fifo_write_address),
         .word_last     (fifo_write_last),
@@ -172,6 +173,7 @@ module crd_lane #(
   logic [13:0][13:0] fetch_ahead;
   logic              fetch_any;
   logic [6:0]        fetch_read_address;
+  logic              fetch_order_clock;
 
   assign fetch_any = |fetch_request;
 
@@ -183,7 +185,15 @@ module crd_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // any request is granted, so the order moves in exactly the cycles with a request
+  crd_clock_gate u_fetch_order_gate (
+    .clk         (clk),
+    .enable      (fetch_any || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_order_clock)
+  );
+
+  always_ff @(posedge fetch_order_clock) begin
     if (!rst_n) begin
       fetch_ahead <= AHEAD[0];
     end else begin
@@ -197,6 +207,7 @@ module crd_lane #(
 
   crd_fifo_ram u_fifo (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (fifo_write_valid),
     .write_address (fifo_write_address),
     .write_data    (fifo_write_data),
@@ -315,12 +326,14 @@ module crd_lane #(
     if (decoded(s)) begin : g_on
       localparam int DEPTH = (s == 13) ? 16 : 8;
 
+      logic       context_load;
       logic       mine_issue;
       logic       mine_p3;
       logic       mine_p5;
       logic       push;
       logic       complete;
 
+      assign context_load = context_write && (context_series == 4'(s));
       assign mine_issue = issue_grant[s];
       assign mine_p3 = p3_valid && (p3_series == 4'(s));
       assign mine_p5 = p5_live && (p5_series == 4'(s));
@@ -352,13 +365,9 @@ module crd_lane #(
       assign renormalize_pop[s] = mine_p5 ? byte_need : 2'd0;
 
       always_ff @(posedge clk) begin
-        if (context_write && (context_series == 4'(s))) begin
-          more <= (context_raw_size != 32'd0);
+        if (context_load) begin
           room <= 5'(DEPTH);
         end else begin
-          if (mine_issue) begin
-            more <= (symbols_left != 32'd1);
-          end
           room <= room + 5'(pop) - 5'(mine_issue);
         end
         bytes_ok <= (supply_next[s] >= {2'd0, in_flight_next, 1'b0} + 6'd2);
@@ -392,7 +401,7 @@ module crd_lane #(
         if (!rst_n || next_block) begin
           loaded_flag <= 1'b0;
           failed_flag <= 1'b0;
-        end else if (context_write && (context_series == 4'(s))) begin
+        end else if (context_load) begin
           loaded_flag <= 1'b1;
           failed_flag <= context_failed;
         end else if (mine_p5 && breach) begin
@@ -400,26 +409,54 @@ module crd_lane #(
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (context_write && (context_series == 4'(s))) begin
-          order1_flag <= context_order1;
-          wide_flag <= context_wide;
-          base <= context_row_base;
-          bound_values <= context_bounds;
+      // context
+      logic context_clock;
+
+      crd_clock_gate u_context_gate (
+        .clk         (clk),
+        .enable      (context_load),
+        .test_enable (scan_en),
+        .gated_clk   (context_clock)
+      );
+
+      always_ff @(posedge context_clock) begin
+        order1_flag <= context_order1;
+        wide_flag <= context_wide;
+        base <= context_row_base;
+        bound_values <= context_bounds;
+      end
+
+      // symbols to issue; the grant is the last term of the issue, so the
+      // gate opens on the series being eligible, which holds every grant
+      logic symbols_clock;
+
+      crd_clock_gate u_symbols_gate (
+        .clk         (clk),
+        .enable      (context_load || eligible[s]),
+        .test_enable (scan_en),
+        .gated_clk   (symbols_clock)
+      );
+
+      always_ff @(posedge symbols_clock) begin
+        if (context_load) begin
+          more <= (context_raw_size != 32'd0);
           symbols_left <= context_raw_size;
           state_index <= 2'd0;
+        end else if (mine_issue) begin
+          more <= (symbols_left != 32'd1);
+          symbols_left <= symbols_left - 32'd1;
+          state_index <= state_index + 2'd1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (context_load) begin
           // a wide series waits for its registered rows before the first issue
           wait_count <= context_wide ? 2'd2 : 2'd0;
-        end else begin
-          if (mine_issue) begin
-            symbols_left <= symbols_left - 32'd1;
-            state_index <= state_index + 2'd1;
-          end
-          if (mine_issue && wide_flag) begin
-            wait_count <= 2'd3;
-          end else if (wait_count != 2'd0) begin
-            wait_count <= wait_count - 2'd1;
-          end
+        end else if (mine_issue && wide_flag) begin
+          wait_count <= 2'd3;
+        end else if (wait_count != 2'd0) begin
+          wait_count <= wait_count - 2'd1;
         end
       end
 
@@ -433,36 +470,71 @@ module crd_lane #(
       assign left_less_one = bytes_left - 32'd1;
       assign left_less_two = bytes_left - 32'd2;
 
-      always_ff @(posedge clk) begin
-        if (context_write && (context_series == 4'(s))) begin
+      // byte_need is the late end of the add stage, so the gate opens on the
+      // add stage holding this series and byte_need selects inside
+      logic left_clock;
+
+      crd_clock_gate u_left_gate (
+        .clk         (clk),
+        .enable      (context_load || mine_p5),
+        .test_enable (scan_en),
+        .gated_clk   (left_clock)
+      );
+
+      always_ff @(posedge left_clock) begin
+        if (context_load) begin
           bytes_left <= context_stream_bytes;
           none_flag <= (context_stream_bytes == 32'd0);
           one_flag <= (context_stream_bytes == 32'd1);
-        end else if (mine_p5 && (byte_need == 2'd1)) begin
+        end else if (byte_need == 2'd1) begin
           bytes_left <= left_less_one;
           none_flag <= (bytes_left == 32'd1);
           one_flag <= (bytes_left == 32'd2);
-        end else if (mine_p5 && (byte_need == 2'd2)) begin
+        end else if (byte_need == 2'd2) begin
           bytes_left <= left_less_two;
           none_flag <= (bytes_left == 32'd2);
           one_flag <= (bytes_left == 32'd3);
         end
       end
 
+      // the enable of a state is taken from the add stage's registers; only
+      // the new state itself comes from the sum
       for (genvar k = 0; k < 4; k++) begin : g_state
-        always_ff @(posedge clk) begin
-          if (context_write && (context_series == 4'(s))) begin
-            state_values[k] <= context_states[k];
+        logic state_clock;
+
+        crd_clock_gate u_state_gate (
+          .clk         (clk),
+          .enable      (context_load || (mine_p5 && (p5_state == 2'(k)))),
+          .test_enable (scan_en),
+          .gated_clk   (state_clock)
+        );
+
+        always_ff @(posedge state_clock) begin
+          state_values[k] <= context_load ? context_states[k] : renormalized;
+        end
+      end
+
+      // slots of the order 1 states and the picked symbol, both from the select stage
+      logic [7:0] picked;
+      logic [7:0] pick_next;
+      logic       select_clock;
+
+      crd_clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (context_load || mine_p3),
+        .test_enable (scan_en),
+        .gated_clk   (select_clock)
+      );
+
+      always_ff @(posedge select_clock) begin
+        for (int k = 0; k < 4; k++) begin
+          if (context_load) begin
             slot_values[k] <= 6'd0;
-          end else begin
-            if (mine_p5 && (p5_state == 2'(k))) begin
-              state_values[k] <= renormalized;
-            end
-            if (mine_p3 && (p3_state == 2'(k)) && order1_flag) begin
-              slot_values[k] <= p3_slot;
-            end
+          end else if ((p3_state == 2'(k)) && order1_flag) begin
+            slot_values[k] <= p3_slot;
           end
         end
+        picked <= pick_next;
       end
 
       // wide row of every state, registered; a wide series issues at most
@@ -546,9 +618,6 @@ module crd_lane #(
       assign wide_wait[s] = wait_count;
 
       // symbol of the selected slot, picked a stage ahead of the series
-      logic [7:0] picked;
-      logic [7:0] pick_next;
-
       always_comb begin
         pick_next = 8'd0;
         for (int k = 0; k < 64; k++) begin
@@ -556,23 +625,21 @@ module crd_lane #(
         end
       end
 
-      always_ff @(posedge clk) begin
-        picked <= pick_next;
-      end
-
       assign symbol_pick[s] = picked;
 
       crd_lane_symbol_buffer #(
         .DEPTH (DEPTH)
       ) u_buffer (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .clear     (next_block),
-        .push      (push),
-        .push_data (p5_symbol),
-        .pop       (pop),
-        .valid     (buffer_valid[s]),
-        .data      (buffer_data[s])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .clear       (next_block),
+        .push_select (mine_p5),
+        .push        (push),
+        .push_data   (p5_symbol),
+        .pop         (pop),
+        .valid       (buffer_valid[s]),
+        .data        (buffer_data[s])
       );
 
 
@@ -608,6 +675,7 @@ module crd_lane #(
   logic [13:0][13:0] issue_ahead;
   logic [5:0]        issue_row;
   logic [1:0]        issue_wide_row;
+  logic              issue_order_clock;
 
   assign issue_valid = |eligible;
 
@@ -625,7 +693,14 @@ module crd_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  crd_clock_gate u_issue_order_gate (
+    .clk         (clk),
+    .enable      (issue_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_order_clock)
+  );
+
+  always_ff @(posedge issue_order_clock) begin
     if (!rst_n) begin
       issue_ahead <= AHEAD[0];
     end else begin
@@ -643,6 +718,7 @@ module crd_lane #(
 
   crd_table_ram u_table (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (issue_valid || table_read),
     .write_enable (table_write),
     .row          ((table_write || table_read) ? table_row : issue_row),
@@ -650,7 +726,7 @@ module crd_lane #(
     .read_data    (table_read_data)
   );
 
-  // the row register loads only behind a table read
+  // the row register and the read stage load only behind a table read
   crd_clock_gate u_row_gate (
     .clk         (clk),
     .enable      (p1_valid || p1_readback),
@@ -694,13 +770,24 @@ module crd_lane #(
   assign p1_x = (p5_live && (p5_series == p1_series) && (p5_state == p1_state))
               ? renormalized : states[bounded(p1_series)][p1_state];
 
-  always_ff @(posedge clk) begin
+  // stage data is read only under its stage's valid, so each stage loads
+  // behind the valid of the stage before
+  logic read_stage_clock;
+
+  crd_clock_gate u_read_stage_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_stage_clock)
+  );
+
+  always_ff @(posedge read_stage_clock) begin
     p1_series <= issue_series;
     p1_state <= issue_state;
     p1_wide_row <= issue_wide_row;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clock) begin
     p2_series <= p1_series;
     p2_state <= p1_state;
     p2_wide_row <= p1_wide_row;
@@ -739,13 +826,31 @@ module crd_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic field_clock;
+  logic readback_clock;
+
+  crd_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (readback_force),
+    .test_enable (scan_en),
+    .gated_clk   (field_clock)
+  );
+
+  crd_clock_gate u_readback_gate (
+    .clk         (clk),
+    .enable      (forced),
+    .test_enable (scan_en),
+    .gated_clk   (readback_clock)
+  );
+
+  always_ff @(posedge field_clock) begin
     for (int k = 0; k < 64; k++) begin
       forced_field[k] <= (readback_field == 6'(k));
     end
-    if (forced) begin
-      readback_data <= forced_data;
-    end
+  end
+
+  always_ff @(posedge readback_clock) begin
+    readback_data <= forced_data;
   end
 
   // compare stage; the one-hot slot goes on with a copy of the row, which
@@ -769,9 +874,6 @@ module crd_lane #(
   always_ff @(posedge copy_clock) begin
     p3_row <= p2_row;
     p3_used <= p2_used;
-  end
-
-  always_ff @(posedge clk) begin
     p3_series <= p2_series;
     p3_state <= p2_state;
     p3_wide_row <= p2_wide_row;
@@ -813,7 +915,16 @@ module crd_lane #(
   end
 
   // frequency stage, with the offset of x within its slot
-  always_ff @(posedge clk) begin
+  logic frequency_clock;
+
+  crd_clock_gate u_frequency_gate (
+    .clk         (clk),
+    .enable      (p3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (frequency_clock)
+  );
+
+  always_ff @(posedge frequency_clock) begin
     p4_series <= p3_series;
     p4_state <= p3_state;
     p4_frequency <= p3_end - {1'b0, p3_start};
@@ -827,7 +938,16 @@ module crd_lane #(
 
   // multiply stage; the product is kept in two halves, and the low half
   // takes the offset x & 0xfff - start as well, so the add stage has a short sum
-  always_ff @(posedge clk) begin
+  logic multiply_clock;
+
+  crd_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (p4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clock)
+  );
+
+  always_ff @(posedge multiply_clock) begin
     p5_series <= p4_series;
     p5_state <= p4_state;
     p5_product_high <= p4_frequency * p4_x[31:22];

@@ -4,6 +4,7 @@ module crd_lane_stream #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         word_write,
   input  logic [6:0]   word_address,
   input  logic         word_last,
@@ -76,8 +77,17 @@ module crd_lane_stream #(
   assign fetch_request = !at_end && !fetch_pending && fetchable_seen && (drain || (word_count != 3'd4));
   assign fetch_address = 7'(REGION_BASE) + 7'(read_offset);
 
-  // word flags
-  always_ff @(posedge clk) begin
+  // word flags; an entry is three bits, so the flags share one gate
+  logic flag_clock;
+
+  crd_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (word_write || (mark_valid && mark_last)),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clock)
+  );
+
+  always_ff @(posedge flag_clock) begin
     if (word_write) begin
       flag_last[write_offset] <= word_last;
       flag_crc_bad[write_offset] <= word_last && word_crc_bad;
@@ -99,13 +109,32 @@ module crd_lane_stream #(
     end
   end
 
-  // read position and block end
-  always_ff @(posedge clk) begin
+  // read position, clocked on the request, which holds every grant and is
+  // not as deep as the arbiter
+  logic read_clock;
+
+  crd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (fetch_request || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (!rst_n) begin
       read_words <= 8'd0;
+      pending_last <= 1'b0;
+    end else if (!next_block && fetch_grant) begin
+      read_words <= read_words + 8'd1;
+      pending_last <= current_last;
+    end
+  end
+
+  // block end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       at_end <= 1'b0;
       fetch_pending <= 1'b0;
-      pending_last <= 1'b0;
       block_done <= 1'b0;
       block_crc_bad <= 1'b0;
       block_dropped <= 1'b0;
@@ -117,14 +146,10 @@ module crd_lane_stream #(
       block_dropped <= 1'b0;
     end else begin
       fetch_pending <= fetch_grant;
-      if (fetch_grant) begin
-        read_words <= read_words + 8'd1;
-        pending_last <= current_last;
-        if (current_last) begin
-          at_end <= 1'b1;
-          block_crc_bad <= flag_crc_bad[read_offset];
-          block_dropped <= flag_dropped[read_offset];
-        end
+      if (fetch_grant && current_last) begin
+        at_end <= 1'b1;
+        block_crc_bad <= flag_crc_bad[read_offset];
+        block_dropped <= flag_dropped[read_offset];
       end
       if (drain && at_end && !fetch_pending) begin
         block_done <= 1'b1;
@@ -163,15 +188,23 @@ module crd_lane_stream #(
     end
   end
 
-  // the word is written through a decoded index, because a variable
-  // part-select target reaches gate-level simulation as a partly
-  // out-of-range select, which Verilator reads as zero
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < 4; word++) begin
-      if (fetch_pending && (tail == 2'(word))) begin
-        ring[8*word +: 8] <= fetch_data;
-      end
+  // one gate per ring word, opened at the tail
+  for (genvar word = 0; word < 4; word++) begin : g_ring
+    logic        word_clock;
+    logic [63:0] word_data;
+
+    crd_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (fetch_pending && (tail == 2'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word_data <= fetch_data;
     end
+
+    assign ring[8*word +: 8] = word_data;
   end
 
   assign first_byte = ring[head];

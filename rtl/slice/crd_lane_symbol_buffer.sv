@@ -3,7 +3,9 @@ module crd_lane_symbol_buffer #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     clear,
+  input  logic                     push_select,
   input  logic                     push,
   input  logic [7:0]               push_data,
   input  logic                     pop,
@@ -18,10 +20,26 @@ module crd_lane_symbol_buffer #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // push comes late from the add stage, so an entry's gate opens on the
+  // earlier select of its series and push stays as the load condition
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic       entry_clock;
+    logic [7:0] entry_data;
+
+    crd_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push_select && (write_pointer == POINTER_BITS'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (push) begin
+        entry_data <= push_data;
+      end
     end
+
+    assign entries[entry] = entry_data;
   end
 
   always_ff @(posedge clk) begin

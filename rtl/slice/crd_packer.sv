@@ -72,14 +72,16 @@ module crd_packer (
   logic         pending_pop;
 
   crd_small_fifo #(.WIDTH(129), .DEPTH(2)) u_pending_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (pending_push),
-    .push_data (pending_push_data),
-    .full      (pending_full),
-    .pop_valid (pending_valid),
-    .pop_data  (pending_data),
-    .pop       (pending_pop)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (pending_push),
+    .push_window (pending_push),
+    .push_data   (pending_push_data),
+    .full        (pending_full),
+    .pop_valid   (pending_valid),
+    .pop_data    (pending_data),
+    .pop         (pending_pop)
   );
 
   // quality collection in record order
@@ -135,12 +137,18 @@ module crd_packer (
 
   assign info_ready = pass_other || quality_bad || (take && take_last);
 
+  // a collection step holds every start, take and failure of a record, ahead
+  // of the length compare and the room checks
+  logic collect_step;
+  logic collect_clock;
+
+  assign collect_step = start_read || (collecting && quality_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       collecting <= 1'b0;
       converting <= 1'b0;
       breach <= 1'b0;
-      ring_write <= 6'd0;
     end else begin
       breach <= 1'b0;
       if (start_read) begin
@@ -157,16 +165,28 @@ module crd_packer (
       end else if (pass_other && kind == KIND_TRAILER) begin
         converting <= 1'b0;
       end
-      // the entries of a record that failed are taken back
-      if (quality_bad) begin
-        ring_write <= ring_start;
-      end else if (ring_push) begin
-        ring_write <= ring_write + 6'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  crd_clock_gate u_collect_gate (
+    .clk         (clk),
+    .enable      (collect_step || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (collect_clock)
+  );
+
+  // the entries of a record that failed are taken back
+  always_ff @(posedge collect_clock) begin
+    if (!rst_n) begin
+      ring_write <= 6'd0;
+    end else if (quality_bad) begin
+      ring_write <= ring_start;
+    end else if (ring_push) begin
+      ring_write <= ring_write + 6'd1;
+    end
+  end
+
+  always_ff @(posedge collect_clock) begin
     if (start_read) begin
       collected <= 9'd0;
       filled <= 3'd0;
@@ -248,7 +268,6 @@ module crd_packer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       emitting <= 1'b0;
-      ring_read <= 6'd0;
       page_sent <= 1'b0;
     end else begin
       page_sent <= header_go && out_kind == KIND_READ && read_page_bad;
@@ -257,13 +276,28 @@ module crd_packer (
       end else if (beat_go && final_beat) begin
         emitting <= 1'b0;
       end
-      if (beat_go) begin
-        ring_read <= ring_read + 6'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // every header and beat is a push
+  logic push_clock;
+
+  crd_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (push_clock)
+  );
+
+  always_ff @(posedge push_clock) begin
+    if (!rst_n) begin
+      ring_read <= 6'd0;
+    end else if (beat_go) begin
+      ring_read <= ring_read + 6'd1;
+    end
+  end
+
+  always_ff @(posedge push_clock) begin
     if (header_go) begin
       beat <= 5'd0;
       emit_length <= pending_data[104:96];
@@ -299,12 +333,18 @@ module crd_packer (
     end
   end
 
+  // the output register loads on the ready port, so it stays on the free
+  // clock; the skid register loads only on a push, with the ready as its select
   always_ff @(posedge clk) begin
     if (out_load) begin
       rec_data <= skid_valid ? skid_data : push_data;
       rec_last <= skid_valid ? skid_last : push_last;
       out_read <= skid_valid ? skid_read : push_read;
-    end else if (push) begin
+    end
+  end
+
+  always_ff @(posedge push_clock) begin
+    if (push && !out_load) begin
       skid_data <= push_data;
       skid_last <= push_last;
       skid_read <= push_read;

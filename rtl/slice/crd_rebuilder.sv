@@ -125,19 +125,28 @@ module crd_rebuilder (
   assign ap_high_carry = {1'b0, ap_relative[31:16]} + {8'd0, ap_delta[24:16]} + 17'd1;
   assign ap_sum = {ap_low[16] ? ap_high_carry : ap_high, ap_low[15:0]};
 
-  // read position, free running behind ap_relative
-  // ap_relative changes in the cycle after ST_AP, and ST_MQ and ST_FN take
-  // at least one cycle each, so read_position has settled by ST_START
+  // read position behind ap_relative, clocked only in ST_FN
+  // ap_relative changes at the end of the first cycle in ST_MQ, and every
+  // record that reaches ST_START or ST_CLOSE, the only readers, passes at
+  // least one cycle in ST_FN after that
   logic [31:0] read_position;
   logic [16:0] read_low;
   logic [15:0] read_high;
   logic [15:0] read_high_carry;
+  logic        read_clock;
 
   assign read_low = {1'b0, ref_start[15:0]} + {1'b0, ap_relative[15:0]};
   assign read_high = ref_start[31:16] + ap_relative[31:16];
   assign read_high_carry = ref_start[31:16] + ap_relative[31:16] + 16'd1;
 
-  always_ff @(posedge clk) begin
+  crd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (state == ST_FN),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_position <= {read_low[16] ? read_high_carry : read_high, read_low[15:0]};
   end
 
@@ -181,6 +190,7 @@ module crd_rebuilder (
   crd_itf8 u_itf8 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (!itf8_state),
     .take      (itf8_take),
     .byte_data (symbol_byte),
@@ -190,6 +200,7 @@ module crd_rebuilder (
 
   // queues to the builder, the fetch and the packer
   logic        command_push;
+  logic        command_window;
   logic [2:0]  command_op;
   logic [31:0] command_position;
   logic [8:0]  command_argument;
@@ -199,6 +210,7 @@ module crd_rebuilder (
   logic        command_pop;
 
   logic        range_push;
+  logic        range_window;
   logic [25:0] range_first;
   logic [25:0] range_last;
   logic        range_full;
@@ -210,37 +222,50 @@ module crd_rebuilder (
   logic [129:0] info_entry;
   logic         info_full;
 
-  crd_small_fifo #(.WIDTH(44), .DEPTH(8)) u_command_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (command_push),
-    .push_data ({command_op, command_position, command_argument}),
-    .full      (command_full),
-    .pop_valid (command_valid),
-    .pop_data  (command_head),
-    .pop       (command_pop)
+  // the run pushes come at the end of the span arithmetic, so the entry
+  // gates open on the states that can push
+  assign command_window = (state == ST_START) || (state == ST_FP_CHECK) || (state == ST_TAIL) || (state == ST_BS)
+                          || (state == ST_INSERT) || (state == ST_CLIP) || (state == ST_CLOSE)
+                          || (state == ST_CLOSE_ERROR);
+  assign range_window = (state == ST_FP_CHECK) || (state == ST_TAIL) || (state == ST_BS);
+
+  crd_small_fifo #(.WIDTH(44), .DEPTH(8), .LATE_PUSH(1'b1)) u_command_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (command_push),
+    .push_window (command_window),
+    .push_data   ({command_op, command_position, command_argument}),
+    .full        (command_full),
+    .pop_valid   (command_valid),
+    .pop_data    (command_head),
+    .pop         (command_pop)
   );
 
-  crd_small_fifo #(.WIDTH(52), .DEPTH(4)) u_range_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (range_push),
-    .push_data ({range_first, range_last}),
-    .full      (range_full),
-    .pop_valid (range_valid),
-    .pop_data  (range_head),
-    .pop       (range_valid && range_ready)
+  crd_small_fifo #(.WIDTH(52), .DEPTH(4), .LATE_PUSH(1'b1)) u_range_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (range_push),
+    .push_window (range_window),
+    .push_data   ({range_first, range_last}),
+    .full        (range_full),
+    .pop_valid   (range_valid),
+    .pop_data    (range_head),
+    .pop         (range_valid && range_ready)
   );
 
   crd_small_fifo #(.WIDTH(130), .DEPTH(2)) u_info_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (info_push),
-    .push_data (info_entry),
-    .full      (info_full),
-    .pop_valid (info_valid),
-    .pop_data  (info_data),
-    .pop       (info_valid && info_ready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (info_push),
+    .push_window (info_push),
+    .push_data   (info_entry),
+    .full        (info_full),
+    .pop_valid   (info_valid),
+    .pop_data    (info_data),
+    .pop         (info_valid && info_ready)
   );
 
   // reference words and bases
@@ -317,16 +342,47 @@ module crd_rebuilder (
   assign span_high = ref_start[31:16] + ref_span[31:16];
   assign span_high_carry = ref_start[31:16] + ref_span[31:16] + 16'd1;
 
-  // window base, static while enabled, copied here next to its subtraction
-  logic [23:0] low_base;
+  // the span end is formed once per slice, in ST_OPEN, right behind the
+  // load of ref_start and ref_span
+  logic span_clock;
 
-  always_ff @(posedge clk) begin
-    low_base <= window_base;
+  crd_clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (state == ST_OPEN),
+    .test_enable (scan_en),
+    .gated_clk   (span_clock)
+  );
+
+  always_ff @(posedge span_clock) begin
+    span_end <= {span_low[16] ? span_high_carry : span_high, span_low[15:0]};
   end
 
-  always_ff @(posedge clk) begin
-    span_end <= {span_low[16] ? span_high_carry : span_high, span_low[15:0]};
+  // window base, static while enabled, copied here next to its subtraction
+  // both stages load only behind their valid, which is all that reads them
+  logic [23:0] low_base;
+  logic        clamp_clock;
+  logic        low_stage_clock;
+
+  crd_clock_gate u_clamp_gate (
+    .clk         (clk),
+    .enable      (low_update),
+    .test_enable (scan_en),
+    .gated_clk   (clamp_clock)
+  );
+
+  always_ff @(posedge clamp_clock) begin
+    low_base <= window_base;
     low_clamped <= (low_position > span_end) ? span_end : low_position;
+  end
+
+  crd_clock_gate u_low_stage_gate (
+    .clk         (clk),
+    .enable      (low_clamped_valid),
+    .test_enable (scan_en),
+    .gated_clk   (low_stage_clock)
+  );
+
+  always_ff @(posedge low_stage_clock) begin
     low_stage_word <= low_clamped[29:6] - low_base;
   end
 
@@ -480,6 +536,14 @@ module crd_rebuilder (
     end
   end
 
+  // a bad symbol in a series state sends the parser to ST_BREACH, so the
+  // gated fields below take a byte only without an error
+  logic symbol_taken;
+  logic slice_load;
+
+  assign symbol_taken = symbol_present && !symbol_bad;
+  assign slice_load = (state == ST_IDLE) && slice_start;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= ST_IDLE;
@@ -489,29 +553,16 @@ module crd_rebuilder (
       own_status <= 8'd0;
       slice_done <= 1'b0;
       ref_low_valid <= 1'b0;
-      ref_low_word <= 24'd0;
     end else begin
       slice_done <= 1'b0;
       ap_add <= 1'b0;
 
-      // the delta is added a cycle after ST_AP, away from the symbol path,
-      // and the sum saturates on its carry
-      if (ap_add) begin
-        ap_relative <= ap_sum[32] ? 32'hffff_ffff : ap_sum[31:0];
-      end
-
       if (packer_breach) begin
         own_status[STATUS_BOUND] <= 1'b1;
-        if (!error_mode) begin
-          error_mode <= 1'b1;
-          error_status <= BOUND_STATUS;
-        end
+        error_mode <= 1'b1;
       end
       if (packer_page_sent) begin
         own_status[STATUS_REFERENCE] <= 1'b1;
-      end
-      if (low_stage_valid && low_stage_word > ref_low_word) begin
-        ref_low_word <= low_stage_word;
       end
 
       // a symbol that never comes after an abort closes the record
@@ -525,15 +576,11 @@ module crd_rebuilder (
             if (slice_start) begin
               state <= ST_OPEN;
               error_mode <= slice_abort;
-              error_status <= slice_status & STATUS_ABORT_MASK;
               own_status <= 8'd0;
-              record_index <= 32'd0;
-              ap_relative <= 32'd0;
             end
           end
           ST_OPEN: begin
             ref_low_valid <= 1'b1;
-            ref_low_word <= (ref_start[31:6] < {2'b00, window_base}) ? 24'd0 : ref_start[29:6] - window_base;
             state <= ST_RECORD;
           end
           ST_RECORD: begin
@@ -547,19 +594,16 @@ module crd_rebuilder (
           end
           ST_BF: begin
             if (itf8_complete) begin
-              bf <= itf8_value[15:0];
               state <= ST_CF;
             end
           end
           ST_CF: begin
             if (itf8_complete) begin
-              cf <= itf8_value[7:0];
               state <= ST_RL;
             end
           end
           ST_RL: begin
             if (itf8_complete) begin
-              rl <= itf8_value[8:0];
               state <= (itf8_value == 32'd0 || itf8_value > MAX_READ_LENGTH) ? ST_BREACH : ST_AP;
             end
           end
@@ -568,7 +612,6 @@ module crd_rebuilder (
               if (itf8_value > 32'h0100_0000) begin
                 state <= ST_BREACH;
               end else begin
-                ap_delta <= itf8_value[24:0];
                 ap_add <= 1'b1;
                 state <= ST_MQ;
               end
@@ -576,36 +619,27 @@ module crd_rebuilder (
           end
           ST_MQ: begin
             if (itf8_complete) begin
-              mq <= itf8_value[7:0];
               state <= ST_FN;
             end
           end
           ST_FN: begin
             if (itf8_complete) begin
-              features_left <= itf8_value[8:0];
               state <= (itf8_value > MAX_READ_LENGTH) ? ST_BREACH : ST_START;
             end
           end
           ST_START: begin
             if (room_command) begin
-              cursor <= 10'd1;
-              feature_position <= 10'd0;
-              ref_relative <= {1'b0, ap_relative};
-              ref_position <= read_position;
               state <= feature_state;
-              features_left <= features_after;
             end
           end
           ST_FC: begin
             if (symbol_present) begin
-              feature_code <= symbol_byte;
               state <= (symbol_byte == "X" || symbol_byte == "I" || symbol_byte == "D" || symbol_byte == "S")
                        ? ST_FP : ST_BREACH;
             end
           end
           ST_FP: begin
             if (itf8_complete) begin
-              feature_position <= feature_position + itf8_value[9:0];
               state <= (itf8_value > MAX_READ_LENGTH) ? ST_BREACH : ST_FP_CHECK;
             end
           end
@@ -614,11 +648,6 @@ module crd_rebuilder (
             if (position_bad || (run_needed && run_over)) begin
               state <= ST_BREACH;
             end else if (!run_needed || room_reference) begin
-              if (run_needed) begin
-                ref_relative <= run_end;
-                ref_position <= ref_position + 32'(run_count);
-                cursor <= feature_position;
-              end
               case (feature_code)
                 "X": state <= ST_BS;
                 "D": state <= ST_DL;
@@ -632,11 +661,7 @@ module crd_rebuilder (
               if (symbol_byte >= 8'd4 || !reference_left) begin
                 state <= ST_BREACH;
               end else if (room_reference) begin
-                ref_relative <= ref_relative + 33'd1;
-                ref_position <= ref_position + 32'd1;
-                cursor <= cursor + 10'd1;
                 state <= feature_state;
-                features_left <= features_after;
               end
             end
           end
@@ -648,32 +673,21 @@ module crd_rebuilder (
                   state <= ST_BREACH;
                 end else begin
                   state <= feature_state;
-                  features_left <= features_after;
                 end
               end else if (cursor > {1'b0, rl}) begin
                 state <= ST_BREACH;
-              end else if (room_command) begin
-                cursor <= cursor + 10'd1;
               end
             end
           end
           ST_DL: begin
             if (itf8_complete) begin
-              ref_relative <= ref_relative + 33'(itf8_value[8:0]);
-              ref_position <= ref_position + 32'(itf8_value[8:0]);
               state <= (itf8_value > MAX_READ_LENGTH) ? ST_BREACH : feature_state;
-              features_left <= features_after;
             end
           end
           ST_TAIL: begin
             if (run_needed && run_over) begin
               state <= ST_BREACH;
             end else if (!run_needed || room_reference) begin
-              if (run_needed) begin
-                ref_relative <= run_end;
-                ref_position <= ref_position + 32'(run_count);
-                cursor <= {1'b0, rl} + 10'd1;
-              end
               state <= ST_CLOSE;
             end
           end
@@ -681,7 +695,6 @@ module crd_rebuilder (
             if (reference_overrun) begin
               state <= ST_BREACH;
             end else if (room_command && !info_full) begin
-              record_index <= record_index + 32'd1;
               state <= ST_RECORD;
             end
           end
@@ -689,27 +702,21 @@ module crd_rebuilder (
             if (!error_mode) begin
               breach_pending <= 1'b1;
               error_mode <= 1'b1;
-              error_status <= BOUND_STATUS;
             end
             state <= ST_CLOSE_ERROR;
           end
           ST_ABORTED: begin
-            if (!error_mode) begin
-              error_mode <= 1'b1;
-              error_status <= slice_status & STATUS_ABORT_MASK;
-            end
+            error_mode <= 1'b1;
             state <= ST_CLOSE_ERROR;
           end
           ST_CLOSE_ERROR: begin
             if (room_command && !info_full) begin
               breach_pending <= 1'b0;
-              record_index <= record_index + 32'd1;
               state <= ST_RECORD;
             end
           end
           ST_ERROR_RECORD: begin
             if (!info_full) begin
-              record_index <= record_index + 32'd1;
               state <= ST_RECORD;
             end
           end
@@ -726,13 +733,266 @@ module crd_rebuilder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == ST_IDLE && slice_start) begin
-      number <= slice_number;
-      record_total <= slice_records;
-      ref_start <= slice_ref_start;
-      ref_span <= {1'b0, slice_ref_span};
-      subst <= slice_subst;
+  // container slice
+  logic slice_clock;
+
+  crd_clock_gate u_slice_gate (
+    .clk         (clk),
+    .enable      (slice_load),
+    .test_enable (scan_en),
+    .gated_clk   (slice_clock)
+  );
+
+  always_ff @(posedge slice_clock) begin
+    number <= slice_number;
+    record_total <= slice_records;
+    ref_start <= slice_ref_start;
+    ref_span <= {1'b0, slice_ref_span};
+    subst <= slice_subst;
+  end
+
+  // error status, first cause of the slice
+  logic status_clock;
+
+  crd_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (slice_load || packer_breach || state == ST_BREACH || state == ST_ABORTED),
+    .test_enable (scan_en),
+    .gated_clk   (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    if (rst_n) begin
+      if (packer_breach && !error_mode) begin
+        error_status <= BOUND_STATUS;
+      end
+      if (slice_load) begin
+        error_status <= slice_status & STATUS_ABORT_MASK;
+      end else if (state == ST_BREACH && !error_mode) begin
+        error_status <= BOUND_STATUS;
+      end else if (state == ST_ABORTED && !error_mode) begin
+        error_status <= slice_status & STATUS_ABORT_MASK;
+      end
+    end
+  end
+
+  // record count
+  logic index_clock;
+
+  crd_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (slice_load || state == ST_CLOSE || state == ST_CLOSE_ERROR || state == ST_ERROR_RECORD),
+    .test_enable (scan_en),
+    .gated_clk   (index_clock)
+  );
+
+  always_ff @(posedge index_clock) begin
+    if (rst_n) begin
+      if (slice_load) begin
+        record_index <= 32'd0;
+      end else if ((state == ST_CLOSE && !reference_overrun && room_command && !info_full)
+                   || (state == ST_CLOSE_ERROR && room_command && !info_full)
+                   || (state == ST_ERROR_RECORD && !info_full)) begin
+        record_index <= record_index + 32'd1;
+      end
+    end
+  end
+
+  // alignment position, cleared per slice and added a cycle after ST_AP
+  // the sum saturates on its carry
+  logic position_clock;
+
+  crd_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (ap_add || slice_load),
+    .test_enable (scan_en),
+    .gated_clk   (position_clock)
+  );
+
+  always_ff @(posedge position_clock) begin
+    if (rst_n) begin
+      if (slice_load) begin
+        ap_relative <= 32'd0;
+      end else if (ap_add) begin
+        ap_relative <= ap_sum[32] ? 32'hffff_ffff : ap_sum[31:0];
+      end
+    end
+  end
+
+  // low word of the reference still needed
+  logic low_clock;
+
+  crd_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_stage_valid || state == ST_OPEN || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (low_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    if (!rst_n) begin
+      ref_low_word <= 24'd0;
+    end else if (state == ST_OPEN) begin
+      ref_low_word <= (ref_start[31:6] < {2'b00, window_base}) ? 24'd0 : ref_start[29:6] - window_base;
+    end else if (low_stage_valid && low_stage_word > ref_low_word) begin
+      ref_low_word <= low_stage_word;
+    end
+  end
+
+  // record header fields, each clocked only in the state of its series
+  logic bf_clock;
+  logic cf_clock;
+  logic rl_clock;
+  logic ap_clock;
+  logic mq_clock;
+
+  crd_clock_gate u_bf_gate (.clk (clk), .enable (state == ST_BF), .test_enable (scan_en), .gated_clk (bf_clock));
+  crd_clock_gate u_cf_gate (.clk (clk), .enable (state == ST_CF), .test_enable (scan_en), .gated_clk (cf_clock));
+  crd_clock_gate u_rl_gate (.clk (clk), .enable (state == ST_RL), .test_enable (scan_en), .gated_clk (rl_clock));
+  crd_clock_gate u_ap_gate (.clk (clk), .enable (state == ST_AP), .test_enable (scan_en), .gated_clk (ap_clock));
+  crd_clock_gate u_mq_gate (.clk (clk), .enable (state == ST_MQ), .test_enable (scan_en), .gated_clk (mq_clock));
+
+  always_ff @(posedge bf_clock) begin
+    if (rst_n && itf8_complete) begin
+      bf <= itf8_value[15:0];
+    end
+  end
+
+  always_ff @(posedge cf_clock) begin
+    if (rst_n && itf8_complete) begin
+      cf <= itf8_value[7:0];
+    end
+  end
+
+  always_ff @(posedge rl_clock) begin
+    if (rst_n && itf8_complete) begin
+      rl <= itf8_value[8:0];
+    end
+  end
+
+  always_ff @(posedge ap_clock) begin
+    if (rst_n && itf8_complete && itf8_value <= 32'h0100_0000) begin
+      ap_delta <= itf8_value[24:0];
+    end
+  end
+
+  always_ff @(posedge mq_clock) begin
+    if (rst_n && itf8_complete) begin
+      mq <= itf8_value[7:0];
+    end
+  end
+
+  // features, clocked in the states that count or read them
+  logic feature_clock;
+
+  crd_clock_gate u_feature_gate (
+    .clk         (clk),
+    .enable      ((state == ST_FN) || (state == ST_START) || (state == ST_FC) || (state == ST_FP) || (state == ST_BS)
+                  || (state == ST_INSERT) || (state == ST_CLIP) || (state == ST_DL)),
+    .test_enable (scan_en),
+    .gated_clk   (feature_clock)
+  );
+
+  always_ff @(posedge feature_clock) begin
+    if (rst_n) begin
+      case (state)
+        ST_FN: begin
+          if (itf8_complete) begin
+            features_left <= itf8_value[8:0];
+          end
+        end
+        ST_START: begin
+          if (room_command) begin
+            feature_position <= 10'd0;
+            features_left <= features_after;
+          end
+        end
+        ST_FC: begin
+          if (symbol_taken) begin
+            feature_code <= symbol_byte;
+          end
+        end
+        ST_FP: begin
+          if (itf8_complete) begin
+            feature_position <= feature_position + itf8_value[9:0];
+          end
+        end
+        ST_BS: begin
+          if (symbol_taken && symbol_byte < 8'd4 && reference_left && room_reference) begin
+            features_left <= features_after;
+          end
+        end
+        ST_INSERT, ST_CLIP: begin
+          if (symbol_taken && symbol_byte == 8'd0
+              && !(state == ST_CLIP && !clip_at_start && cursor != {1'b0, rl} + 10'd1)) begin
+            features_left <= features_after;
+          end
+        end
+        ST_DL: begin
+          if (itf8_complete) begin
+            features_left <= features_after;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // reference walk of the read, clocked in the states that move it
+  logic walk_clock;
+
+  crd_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      ((state == ST_START) || (state == ST_FP_CHECK) || (state == ST_BS) || (state == ST_INSERT)
+                  || (state == ST_CLIP) || (state == ST_DL) || (state == ST_TAIL)),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
+    if (rst_n) begin
+      case (state)
+        ST_START: begin
+          if (room_command) begin
+            cursor <= 10'd1;
+            ref_relative <= {1'b0, ap_relative};
+            ref_position <= read_position;
+          end
+        end
+        ST_FP_CHECK: begin
+          if (!position_bad && run_needed && !run_over && room_reference) begin
+            ref_relative <= run_end;
+            ref_position <= ref_position + 32'(run_count);
+            cursor <= feature_position;
+          end
+        end
+        ST_BS: begin
+          if (symbol_taken && symbol_byte < 8'd4 && reference_left && room_reference) begin
+            ref_relative <= ref_relative + 33'd1;
+            ref_position <= ref_position + 32'd1;
+            cursor <= cursor + 10'd1;
+          end
+        end
+        ST_INSERT, ST_CLIP: begin
+          if (symbol_taken && symbol_byte != 8'd0 && cursor <= {1'b0, rl} && room_command) begin
+            cursor <= cursor + 10'd1;
+          end
+        end
+        ST_DL: begin
+          if (itf8_complete) begin
+            ref_relative <= ref_relative + 33'(itf8_value[8:0]);
+            ref_position <= ref_position + 32'(itf8_value[8:0]);
+          end
+        end
+        ST_TAIL: begin
+          if (run_needed && !run_over && room_reference) begin
+            ref_relative <= run_end;
+            ref_position <= ref_position + 32'(run_count);
+            cursor <= {1'b0, rl} + 10'd1;
+          end
+        end
+        default: ;
+      endcase
     end
   end
 

@@ -120,30 +120,61 @@ module crd_ref_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    // the word within the window steps with the walk, away from the request
-    if (!walk_active && range_valid) begin
+  // the word within the window steps with the walk, away from the request
+  logic walk_load;
+  logic walk_clock;
+  logic request_clock;
+
+  assign walk_load = !walk_active && range_valid;
+
+  crd_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load || walk_step),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
+    if (walk_load) begin
       walk_word <= range_first;
       walk_offset <= range_first[23:0] - window_base;
       walk_last <= range_last;
-    end else if (walk_step) begin
+    end else begin
       walk_word <= walk_word + 26'd1;
       walk_offset <= walk_offset + 24'd1;
     end
-    if (request) begin
-      last_requested <= walk_word;
-      ref_req_word <= walk_offset;
-      slot_tag[allocate_pointer] <= walk_word;
-    end
-    if (response_valid) begin
-      slot_bad[fill_pointer] <= response_bad;
-    end
   end
 
-  // word slots, each clocked only when its response arrives
+  crd_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    last_requested <= walk_word;
+    ref_req_word <= walk_offset;
+  end
+
+  // word slots, the tag clocked on the request and the word on its response
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic         tag_clk;
+    logic [25:0]  tag;
     logic         slot_clk;
     logic [255:0] data;
+    logic         bad;
+
+    crd_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (request && allocate_pointer == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= walk_word;
+    end
 
     crd_clock_gate u_gate (
       .clk         (clk),
@@ -154,9 +185,12 @@ module crd_ref_fetch (
 
     always_ff @(posedge slot_clk) begin
       data <= response_data;
+      bad <= response_bad;
     end
 
+    assign slot_tag[slot] = tag;
     assign slot_data[slot] = data;
+    assign slot_bad[slot] = bad;
   end
 
   assign word_valid = slot_arrived[head_pointer];

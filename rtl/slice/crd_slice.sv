@@ -85,6 +85,7 @@ module crd_slice #(
   crd_block_input #(.LANES(LANES)) u_block_input (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .blk_valid          (blk_valid),
     .blk_data           (blk_data),
     .blk_series         (blk_series),

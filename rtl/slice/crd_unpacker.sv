@@ -3,6 +3,7 @@ module crd_unpacker #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              enable,
   input  logic [23:0]       window_base,
   input  logic              slice_done,
@@ -177,6 +178,7 @@ module crd_unpacker #(
   logic       input_valid;
   logic       input_exhausted;
   logic       input_fresh;
+  logic       byte_ready;
 
   always_ff @(posedge clk) begin
     input_byte <= stream_byte;
@@ -202,9 +204,10 @@ module crd_unpacker #(
   end
 
   assign wants_byte = body || (state == S_HEADER) || (state == S_SERIES);
+  assign byte_ready = input_fresh && input_valid;
 
   // a table that reaches past the compressed size reads as a short block
-  assign take = wants_byte && input_fresh && input_valid && !(body && (consumed == compressed_size));
+  assign take = wants_byte && byte_ready && !(body && (consumed == compressed_size));
   assign starved = wants_byte && input_fresh && !take && ((body && (consumed == compressed_size)) || input_exhausted);
   assign stream_pop = take;
   assign stream_skip = (state == S_WINDOW);
@@ -394,7 +397,6 @@ module crd_unpacker #(
       state <= S_IDLE;
       series <= 4'd0;
       count <= 7'd0;
-      rows_used <= '0;
     end else begin
       if (starved && (state != S_HEADER)) begin
         state <= S_ERROR;
@@ -403,7 +405,6 @@ module crd_unpacker #(
           S_IDLE: begin
             series <= 4'd0;
             count <= 7'd0;
-            rows_used <= '0;
             if (enable) begin
               state <= S_HEADER;
             end
@@ -633,7 +634,6 @@ module crd_unpacker #(
           end
 
           S_CONTEXT_LOAD: begin
-            rows_used[stream_lane] <= row_base + series_rows;
             count <= 7'd0;
             if (series == 4'd13) begin
               state <= S_START;
@@ -665,6 +665,24 @@ module crd_unpacker #(
     end
   end
 
+  // rows taken on each lane
+  logic rows_clock;
+
+  crd_clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      ((state == S_IDLE) || (state == S_CONTEXT_LOAD) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rows_clock)
+  );
+
+  always_ff @(posedge rows_clock) begin
+    if (!rst_n || (state == S_IDLE)) begin
+      rows_used <= '0;
+    end else begin
+      rows_used[stream_lane] <= row_base + series_rows;
+    end
+  end
+
   // error kind
   // S_ERROR is read only through error_kind, which holds once there, so the kind is set every cycle
   // from the state alone and the byte compares stay off its path
@@ -686,35 +704,103 @@ module crd_unpacker #(
     end
   end
 
-  // header and series header bytes
-  always_ff @(posedge clk) begin
-    if (state == S_IDLE) begin
-      header_bytes <= '0;
-    end else if ((state == S_HEADER) && take && (count < 7'd21)) begin
-      header_bytes[count[4:0]] <= input_byte;
+  // header bytes
+  // a header byte is taken whenever one is ready, so its slot decodes the load exactly
+  for (genvar k = 0; k < 21; k++) begin : g_header
+    logic       header_clock;
+    logic [7:0] value;
+
+    crd_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      ((state == S_IDLE) || ((state == S_HEADER) && byte_ready && (count == 7'(k)))),
+      .test_enable (scan_en),
+      .gated_clk   (header_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+      value <= (state == S_IDLE) ? 8'd0 : input_byte;
     end
+
+    assign header_bytes[k] = value;
   end
 
-  always_ff @(posedge clk) begin
-    if ((state == S_SERIES) && take) begin
-      if (count == 7'd0) begin
-        order_code <= input_byte;
-      end else if (count < 7'd5) begin
-        compressed_size <= {input_byte, compressed_size[31:8]};
-      end else begin
-        raw_size <= {input_byte, raw_size[31:8]};
-      end
-    end
-    if (state == S_SERIES) begin
-      order1 <= (order_code == crd_pkg::ORDER_1_INTERLEAVED);
-      row_base <= rows_used[bounded(stream_lane)];
-    end
-    if ((state == S_STATES) && take) begin
+  // series header bytes
+  logic order_clock;
+  logic size_clock;
+  logic raw_clock;
+  logic series_clock;
+
+  crd_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      ((state == S_SERIES) && byte_ready && (count == 7'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (order_clock)
+  );
+
+  crd_clock_gate u_size_gate (
+    .clk         (clk),
+    .enable      ((state == S_SERIES) && byte_ready && (count != 7'd0) && (count < 7'd5)),
+    .test_enable (scan_en),
+    .gated_clk   (size_clock)
+  );
+
+  crd_clock_gate u_raw_gate (
+    .clk         (clk),
+    .enable      ((state == S_SERIES) && byte_ready && (count >= 7'd5)),
+    .test_enable (scan_en),
+    .gated_clk   (raw_clock)
+  );
+
+  crd_clock_gate u_series_gate (
+    .clk         (clk),
+    .enable      (state == S_SERIES),
+    .test_enable (scan_en),
+    .gated_clk   (series_clock)
+  );
+
+  always_ff @(posedge order_clock) begin
+    order_code <= input_byte;
+  end
+
+  always_ff @(posedge size_clock) begin
+    compressed_size <= {input_byte, compressed_size[31:8]};
+  end
+
+  always_ff @(posedge raw_clock) begin
+    raw_size <= {input_byte, raw_size[31:8]};
+  end
+
+  always_ff @(posedge series_clock) begin
+    order1 <= (order_code == crd_pkg::ORDER_1_INTERLEAVED);
+    row_base <= rows_used[bounded(stream_lane)];
+  end
+
+  // the state bytes and the byte count are clocked on a ready byte, which
+  // leaves the compare with the compressed size out of their gates
+  logic states_clock;
+  logic consumed_clock;
+
+  crd_clock_gate u_states_gate (
+    .clk         (clk),
+    .enable      ((state == S_STATES) && byte_ready),
+    .test_enable (scan_en),
+    .gated_clk   (states_clock)
+  );
+
+  crd_clock_gate u_consumed_gate (
+    .clk         (clk),
+    .enable      ((state == S_SERIES) || (body && byte_ready)),
+    .test_enable (scan_en),
+    .gated_clk   (consumed_clock)
+  );
+
+  always_ff @(posedge states_clock) begin
+    if (take) begin
       state_bytes <= {input_byte, state_bytes[127:8]};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge consumed_clock) begin
     if (state == S_SERIES) begin
       consumed <= 32'd0;
     end else if (take && body) begin
@@ -725,175 +811,305 @@ module crd_unpacker #(
   // table parse
   always_ff @(posedge clk) begin
     if (state == S_SERIES) begin
-      symbol_count <= 7'd0;
-      context_count <= 7'd0;
-      is_context <= 64'd0;
-      context_zero <= 1'b0;
-      alphabet_overflow <= 1'b0;
       row_overflow <= 1'b0;
-      wide_row <= 2'd0;
-      fill_from <= 7'd0;
-      wide_last <= 6'd0;
-      narrow_last <= 6'd0;
-      order0_symbols <= 9'd0;
-      cumulative <= 24'd0;
-      symbol_run <= 8'd0;
-      context_run <= 8'd0;
-      bounds <= '0;
-    end else begin
-      if (row_request && row_target[6]) begin
-        row_overflow <= 1'b1;
-      end
-
-      case (state)
-        S_SYMBOL_FIRST: begin
-          if (take) begin
-            symbol <= input_byte;
-            symbol_run <= 8'd0;
-          end
-        end
-
-        S_FREQ_HIGH: begin
-          if (take) begin
-            frequency_high <= input_byte[6:0];
-            frequency <= {8'd0, input_byte[6:0]};
-          end
-        end
-
-        S_FREQ_LOW: begin
-          if (take) begin
-            frequency <= {frequency_high, input_byte};
-          end
-        end
-
-        S_APPLY: begin
-          if (!order1 && (symbol[7:6] != wide_row)) begin
-            for (int r = 1; r < 4; r++) begin
-              if ((2'(r) > wide_row) && (2'(r) <= symbol[7:6])) begin
-                bounds[r-1] <= cumulative[12:0];
-              end
-            end
-            wide_row <= symbol[7:6];
-            fill_from <= 7'd0;
-            wide_last <= 6'd0;
-          end else begin
-            cumulative <= cumulative + 24'(frequency);
-            if (!order1) begin
-              fill_from <= {1'b0, symbol[5:0]} + 7'd1;
-              if (frequency != 15'd0) begin
-                wide_last <= symbol[5:0];
-                narrow_last <= symbol_count[5:0];
-              end
-              order0_symbols <= order0_symbols + 9'd1;
-              if (symbol_count != 7'd64) begin
-                symbols[symbol_count[5:0]] <= symbol;
-                symbol_count <= symbol_count + 7'd1;
-              end
-            end else if (slot_ok) begin
-              if (!lookup_found) begin
-                symbols[symbol_count[5:0]] <= symbol;
-                symbol_count <= symbol_count + 7'd1;
-              end
-            end else begin
-              alphabet_overflow <= 1'b1;
-            end
-          end
-        end
-
-        S_NEXT: begin
-          if (symbol_run != 8'd0) begin
-            symbol_run <= symbol_run - 8'd1;
-            symbol <= symbol + 8'd1;
-          end else if (take) begin
-            symbol <= input_byte;
-          end
-        end
-
-        S_RUN: begin
-          if (take) begin
-            symbol_run <= input_byte;
-          end
-        end
-
-        S_TABLE_END: begin
-          if (order1) begin
-            context_count <= context_count + 7'd1;
-          end else begin
-            for (int r = 1; r < 4; r++) begin
-              if (2'(r) > wide_row) begin
-                bounds[r-1] <= 13'd4096;
-              end
-            end
-          end
-        end
-
-        S_CONTEXT_FIRST: begin
-          if (take) begin
-            context_byte <= input_byte;
-            context_run <= 8'd0;
-          end
-        end
-
-        S_CONTEXT_START: begin
-          cumulative <= 24'd0;
-          if ((context_count == 7'd0) && (context_byte == 8'd0)) begin
-            context_zero <= 1'b1;
-          end
-          if (slot_ok) begin
-            is_context <= is_context | new_slot;
-            if (!lookup_found) begin
-              symbols[symbol_count[5:0]] <= context_byte;
-              symbol_count <= symbol_count + 7'd1;
-            end
-          end else begin
-            alphabet_overflow <= 1'b1;
-          end
-        end
-
-        S_CONTEXT_NEXT: begin
-          if (context_run != 8'd0) begin
-            context_run <= context_run - 8'd1;
-            context_byte <= context_byte + 8'd1;
-          end else if (take) begin
-            context_byte <= input_byte;
-          end
-        end
-
-        S_CONTEXT_RUN: begin
-          if (take) begin
-            context_run <= input_byte;
-          end
-        end
-
-        S_ROWS_NEXT: begin
-          cumulative <= 24'd0;
-        end
-
-        S_ROWS_TAKE: begin
-          cumulative <= cumulative + 24'(readback_data);
-        end
-
-        default: begin
-        end
-      endcase
+    end else if (row_request && row_target[6]) begin
+      row_overflow <= 1'b1;
     end
   end
 
-  // row build register
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 64; j++) begin
-      if (state == S_CONTEXT_START) begin
-        row_fields[j] <= 12'd0;
-      end else if ((state == S_APPLY) && !order1 && (symbol[7:6] == wide_row) && (7'(j) >= fill_from)) begin
-        row_fields[j] <= cumulative[11:0];
-      end else if ((state == S_APPLY) && order1 && slot_ok && new_slot[j]) begin
-        row_fields[j] <= (frequency > 15'd4095) ? 12'd4095 : frequency[11:0];
-      end else if ((state == S_NARROW_TAKE) && (slot_index == 7'(j))) begin
-        row_fields[j] <= narrow_value;
-      end else if ((state == S_ROWS_TAKE) && (field_index == 7'(j))) begin
-        row_fields[j] <= cumulative[11:0];
+  // symbol and its run
+  logic symbol_clock;
+
+  crd_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      ((state == S_SERIES) || (state == S_SYMBOL_FIRST) || (state == S_NEXT) || (state == S_RUN)),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clock)
+  );
+
+  always_ff @(posedge symbol_clock) begin
+    case (state)
+      S_SERIES: begin
+        symbol_run <= 8'd0;
+      end
+
+      S_SYMBOL_FIRST: begin
+        if (take) begin
+          symbol <= input_byte;
+          symbol_run <= 8'd0;
+        end
+      end
+
+      S_NEXT: begin
+        if (symbol_run != 8'd0) begin
+          symbol_run <= symbol_run - 8'd1;
+          symbol <= symbol + 8'd1;
+        end else if (take) begin
+          symbol <= input_byte;
+        end
+      end
+
+      S_RUN: begin
+        if (take) begin
+          symbol_run <= input_byte;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // frequency
+  logic frequency_clock;
+
+  crd_clock_gate u_frequency_gate (
+    .clk         (clk),
+    .enable      (((state == S_FREQ_HIGH) || (state == S_FREQ_LOW)) && byte_ready),
+    .test_enable (scan_en),
+    .gated_clk   (frequency_clock)
+  );
+
+  always_ff @(posedge frequency_clock) begin
+    if (take) begin
+      if (state == S_FREQ_HIGH) begin
+        frequency_high <= input_byte[6:0];
+        frequency <= {8'd0, input_byte[6:0]};
+      end else begin
+        frequency <= {frequency_high, input_byte};
       end
     end
+  end
+
+  // context byte and its run
+  logic context_clock;
+
+  crd_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      ((state == S_SERIES) || (state == S_CONTEXT_FIRST) || (state == S_CONTEXT_NEXT) || (state == S_CONTEXT_RUN)),
+    .test_enable (scan_en),
+    .gated_clk   (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    case (state)
+      S_SERIES: begin
+        context_run <= 8'd0;
+      end
+
+      S_CONTEXT_FIRST: begin
+        if (take) begin
+          context_byte <= input_byte;
+          context_run <= 8'd0;
+        end
+      end
+
+      S_CONTEXT_NEXT: begin
+        if (context_run != 8'd0) begin
+          context_run <= context_run - 8'd1;
+          context_byte <= context_byte + 8'd1;
+        end else if (take) begin
+          context_byte <= input_byte;
+        end
+      end
+
+      S_CONTEXT_RUN: begin
+        if (take) begin
+          context_run <= input_byte;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // cumulative frequency
+  logic cumulative_clock;
+
+  crd_clock_gate u_cumulative_gate (
+    .clk         (clk),
+    .enable      ((state == S_SERIES) || (state == S_APPLY) || (state == S_CONTEXT_START)
+                  || (state == S_ROWS_NEXT) || (state == S_ROWS_TAKE)),
+    .test_enable (scan_en),
+    .gated_clk   (cumulative_clock)
+  );
+
+  always_ff @(posedge cumulative_clock) begin
+    case (state)
+      S_APPLY: begin
+        if (order1 || (symbol[7:6] == wide_row)) begin
+          cumulative <= cumulative + 24'(frequency);
+        end
+      end
+
+      S_ROWS_TAKE: begin
+        cumulative <= cumulative + 24'(readback_data);
+      end
+
+      S_SERIES, S_CONTEXT_START, S_ROWS_NEXT: begin
+        cumulative <= 24'd0;
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // symbol list and row bounds
+  logic parse_clock;
+
+  crd_clock_gate u_parse_gate (
+    .clk         (clk),
+    .enable      ((state == S_SERIES) || (state == S_APPLY) || (state == S_TABLE_END) || (state == S_CONTEXT_START)),
+    .test_enable (scan_en),
+    .gated_clk   (parse_clock)
+  );
+
+  always_ff @(posedge parse_clock) begin
+    case (state)
+      S_SERIES: begin
+        symbol_count <= 7'd0;
+        context_count <= 7'd0;
+        is_context <= 64'd0;
+        context_zero <= 1'b0;
+        alphabet_overflow <= 1'b0;
+        wide_row <= 2'd0;
+        fill_from <= 7'd0;
+        wide_last <= 6'd0;
+        narrow_last <= 6'd0;
+        order0_symbols <= 9'd0;
+        bounds <= '0;
+      end
+
+      S_APPLY: begin
+        if (!order1 && (symbol[7:6] != wide_row)) begin
+          for (int r = 1; r < 4; r++) begin
+            if ((2'(r) > wide_row) && (2'(r) <= symbol[7:6])) begin
+              bounds[r-1] <= cumulative[12:0];
+            end
+          end
+          wide_row <= symbol[7:6];
+          fill_from <= 7'd0;
+          wide_last <= 6'd0;
+        end else if (!order1) begin
+          fill_from <= {1'b0, symbol[5:0]} + 7'd1;
+          if (frequency != 15'd0) begin
+            wide_last <= symbol[5:0];
+            narrow_last <= symbol_count[5:0];
+          end
+          order0_symbols <= order0_symbols + 9'd1;
+          if (symbol_count != 7'd64) begin
+            symbol_count <= symbol_count + 7'd1;
+          end
+        end else if (slot_ok) begin
+          if (!lookup_found) begin
+            symbol_count <= symbol_count + 7'd1;
+          end
+        end else begin
+          alphabet_overflow <= 1'b1;
+        end
+      end
+
+      S_TABLE_END: begin
+        if (order1) begin
+          context_count <= context_count + 7'd1;
+        end else begin
+          for (int r = 1; r < 4; r++) begin
+            if (2'(r) > wide_row) begin
+              bounds[r-1] <= 13'd4096;
+            end
+          end
+        end
+      end
+
+      S_CONTEXT_START: begin
+        if ((context_count == 7'd0) && (context_byte == 8'd0)) begin
+          context_zero <= 1'b1;
+        end
+        if (slot_ok) begin
+          is_context <= is_context | new_slot;
+          if (!lookup_found) begin
+            symbol_count <= symbol_count + 7'd1;
+          end
+        end else begin
+          alphabet_overflow <= 1'b1;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // symbol slots
+  // a slot is clocked while the list may append to it; whether it does
+  // depends on the lookup, which is too deep for the gate
+  logic       symbol_append;
+  logic [7:0] append_byte;
+
+  always_comb begin
+    case (state)
+      S_APPLY: symbol_append = order1 ? (slot_ok && !lookup_found)
+                                      : ((symbol[7:6] == wide_row) && (symbol_count != 7'd64));
+      S_CONTEXT_START: symbol_append = slot_ok && !lookup_found;
+      default: symbol_append = 1'b0;
+    endcase
+  end
+
+  assign append_byte = (state == S_CONTEXT_START) ? context_byte : symbol;
+
+  for (genvar q = 0; q < 64; q++) begin : g_symbol
+    logic       slot_clock;
+    logic [7:0] value;
+
+    crd_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (((state == S_APPLY) || (state == S_CONTEXT_START)) && (symbol_count == 7'(q))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      if (symbol_append) begin
+        value <= append_byte;
+      end
+    end
+
+    assign symbols[q] = value;
+  end
+
+  // row build register
+  // in order 1 every row is clocked in S_APPLY, because the slot comes from the lookup
+  for (genvar j = 0; j < 64; j++) begin : g_field
+    logic        field_clock;
+    logic [11:0] value;
+
+    crd_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      ((state == S_CONTEXT_START)
+                    || ((state == S_APPLY) && (order1 || ((symbol[7:6] == wide_row) && (7'(j) >= fill_from))))
+                    || ((state == S_NARROW_TAKE) && (slot_index == 7'(j)))
+                    || ((state == S_ROWS_TAKE) && (field_index == 7'(j)))),
+      .test_enable (scan_en),
+      .gated_clk   (field_clock)
+    );
+
+    always_ff @(posedge field_clock) begin
+      if (state == S_CONTEXT_START) begin
+        value <= 12'd0;
+      end else if ((state == S_APPLY) && !order1) begin
+        value <= cumulative[11:0];
+      end else if ((state == S_APPLY) && slot_ok && new_slot[j]) begin
+        value <= (frequency > 15'd4095) ? 12'd4095 : frequency[11:0];
+      end else if (state == S_NARROW_TAKE) begin
+        value <= narrow_value;
+      end else if (state == S_ROWS_TAKE) begin
+        value <= cumulative[11:0];
+      end
+    end
+
+    assign row_fields[j] = value;
   end
 
   // rank, narrow and order-1 row passes
@@ -907,7 +1123,18 @@ module crd_unpacker #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic pass_clock;
+
+  crd_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      ((state == S_CHECK) || (state == S_RANK_LOAD) || (state == S_RANK_COUNT) || (state == S_RANK_WRITE)
+                  || (state == S_MAP) || (state == S_NARROW_LOAD) || (state == S_NARROW_TAKE)
+                  || (state == S_ROWS_NEXT) || (state == S_ROWS_TAKE) || (state == S_ROWS_WRITE)),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clock)
+  );
+
+  always_ff @(posedge pass_clock) begin
     case (state)
       S_CHECK: begin
         rank_index <= 7'd0;
@@ -931,8 +1158,6 @@ module crd_unpacker #(
       end
 
       S_RANK_WRITE: begin
-        inverse[rank[5:0]] <= rank_index[5:0];
-        final_context[rank[5:0]] <= rank_context;
         rank_index <= rank_index + 7'd1;
       end
 
@@ -979,6 +1204,28 @@ module crd_unpacker #(
       default: begin
       end
     endcase
+  end
+
+  // ranked slots
+  for (genvar q = 0; q < 64; q++) begin : g_rank
+    logic       rank_clock;
+    logic [5:0] slot;
+    logic       last_context;
+
+    crd_clock_gate u_rank_gate (
+      .clk         (clk),
+      .enable      ((state == S_RANK_WRITE) && (rank[5:0] == 6'(q))),
+      .test_enable (scan_en),
+      .gated_clk   (rank_clock)
+    );
+
+    always_ff @(posedge rank_clock) begin
+      slot <= rank_index[5:0];
+      last_context <= rank_context;
+    end
+
+    assign inverse[q] = slot;
+    assign final_context[q] = last_context;
   end
 
 endmodule
