@@ -1,6 +1,7 @@
 module crd_bank (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [3:0]      read_request,
   input  logic [3:0][7:0] read_row,
@@ -69,6 +70,7 @@ module crd_bank (
 
   crd_bank_ram u_ram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (address_read),
     .write_enable (address_write),
     .row          (address_row),
@@ -90,12 +92,16 @@ module crd_bank (
     end
     ram_slice <= address_slice;
     ram_bad <= address_bad;
-    out_slice <= ram_slice;
-    out_bad <= ram_bad;
   end
 
-  // bank read register
-  always_ff @(posedge clk) begin
+  // bank read register, loaded only with a read; the crossbar reads it under out_valid
+  logic out_clock;
+
+  crd_clock_gate u_out_gate (.clk (clk), .enable (ram_valid), .test_enable (scan_en), .gated_clk (out_clock));
+
+  always_ff @(posedge out_clock) begin
+    out_slice <= ram_slice;
+    out_bad <= ram_bad;
     out_data <= read_data;
   end
 

@@ -1,6 +1,7 @@
 module crd_credit_return (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            link_ack,
   input  logic [3:0]      slice_credit_valid,
@@ -86,7 +87,20 @@ module crd_credit_return (
     if (stream_used(stream)) begin : g_used
       localparam logic [6:0] INITIAL = 7'(initial_credits(stream));
 
-      always_ff @(posedge clk) begin
+      logic stream_clock;
+
+      // an idle stream, with nothing pending, not eligible and no increment,
+      // keeps both at zero. The arbiter's grant comes too late for the gate,
+      // so it stays in the mux.
+      crd_clock_gate u_stream_gate (
+        .clk         (clk),
+        .enable      (start || increment[stream] || eligible[stream]
+                      || pending[stream] != '0 || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stream_clock)
+      );
+
+      always_ff @(posedge stream_clock) begin
         if (!rst_n) begin
           pending[stream] <= '0;
           eligible[stream] <= 1'b0;

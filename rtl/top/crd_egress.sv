@@ -1,6 +1,7 @@
 module crd_egress (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic [3:0]        rec_valid,
   input  logic [3:0][127:0] rec_data,
@@ -23,6 +24,7 @@ module crd_egress (
     crd_skid #(.WIDTH(129)) u_port (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (rec_valid[slice]),
       .in_data   ({rec_last[slice], rec_data[slice]}),
       .in_ready  (rec_ready[slice]),
@@ -64,11 +66,15 @@ module crd_egress (
 
   assign transfer = merge_valid & merge_ready;
 
-  always_ff @(posedge clk) begin
+  logic lock_clock;
+
+  crd_clock_gate u_lock_gate (.clk (clk), .enable (transfer | ~rst_n), .test_enable (scan_en), .gated_clk (lock_clock));
+
+  always_ff @(posedge lock_clock) begin
     if (!rst_n) begin
       locked <= 1'b0;
       locked_slice <= '0;
-    end else if (transfer) begin
+    end else begin
       locked <= ~merge_beat[128];
       locked_slice <= selected;
     end
@@ -82,6 +88,7 @@ module crd_egress (
   crd_skid #(.WIDTH(129)) u_center (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (merge_valid),
     .in_data   (merge_beat),
     .in_ready  (merge_ready),
@@ -90,9 +97,11 @@ module crd_egress (
     .out_ready (center_ready)
   );
 
-  crd_skid #(.WIDTH(129)) u_edge (
+  // egr_ready comes straight from the port, so the edge output register stays on the free clock
+  crd_skid #(.WIDTH(129), .GATE_OUTPUT(1'b0)) u_edge (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (center_valid),
     .in_data   (center_beat),
     .in_ready  (center_ready),

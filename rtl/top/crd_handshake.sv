@@ -1,6 +1,7 @@
 module crd_handshake (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        write,
   input  logic [7:0]  address,
@@ -26,6 +27,9 @@ module crd_handshake (
   logic        seen;
   logic        acknowledge;
   logic [31:0] read_hold;
+  logic        request_clock;
+  logic        write_data_clock;
+  logic        read_clock;
 
   // ring side
   crd_sync #(.WIDTH(1)) u_acknowledge_sync (
@@ -34,21 +38,36 @@ module crd_handshake (
     .sync_out (ring_acknowledge)
   );
 
+  crd_clock_gate u_request_gate (
+    .clk         (ring_clk),
+    .enable      (start || !ring_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  crd_clock_gate u_write_data_gate (
+    .clk         (ring_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clock)
+  );
+
   // after a ring reset alone the core may see one more toggle, which then
   // makes a read and changes nothing
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge request_clock) begin
     if (!ring_rst_n) begin
       request <= 1'b0;
       held_write <= 1'b0;
       held_address <= '0;
-    end else if (start) begin
+    end else begin
       request <= ~request;
       held_write <= write;
       held_address <= address;
     end
-    if (start) begin
-      held_write_data <= write_data;
-    end
+  end
+
+  always_ff @(posedge write_data_clock) begin
+    held_write_data <= write_data;
   end
 
   assign complete = ring_acknowledge == request;
@@ -71,9 +90,17 @@ module crd_handshake (
       seen <= core_request;
       acknowledge <= core_request;
     end
-    if (access_valid) begin
-      read_hold <= access_read_data;
-    end
+  end
+
+  crd_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_hold <= access_read_data;
   end
 
   assign access_valid = core_rst_n & (core_request != seen);

@@ -1,6 +1,7 @@
 module crd_ingress (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              ing_valid,
   input  logic [127:0]      ing_data,
@@ -46,15 +47,17 @@ module crd_ingress (
   endfunction
 
   typedef struct packed {
-    logic         valid;
     logic [127:0] data;
     logic [5:0]   stream;
     logic         sob;
     logic         eob;
-    logic         link_ack;
   } beat_t;
 
+  logic            edge_valid;
+  logic            edge_link_ack;
   beat_t           edge_beat;
+  logic [1:0]      channel_valid;
+  logic [1:0]      channel_link_ack;
   beat_t           channel_beat [2];
   logic [1:0]      outbound_valid;
   logic [1:0][5:0] outbound_stream;
@@ -62,13 +65,13 @@ module crd_ingress (
   // west edge, nothing between port and register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      edge_beat.valid <= 1'b0;
-      edge_beat.link_ack <= 1'b0;
+      edge_valid <= 1'b0;
+      edge_link_ack <= 1'b0;
       ing_link_up <= 1'b0;
       ing_credit_valid <= 1'b0;
     end else begin
-      edge_beat.valid <= ing_valid;
-      edge_beat.link_ack <= ing_link_ack;
+      edge_valid <= ing_valid;
+      edge_link_ack <= ing_link_ack;
       ing_link_up <= 1'b1;
       ing_credit_valid <= outbound_valid[1];
     end
@@ -82,27 +85,29 @@ module crd_ingress (
   // channel to the center
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      channel_beat[0].valid <= 1'b0;
-      channel_beat[0].link_ack <= 1'b0;
-      channel_beat[1].valid <= 1'b0;
-      channel_beat[1].link_ack <= 1'b0;
+      channel_valid <= '0;
+      channel_link_ack <= '0;
     end else begin
-      channel_beat[0].valid <= edge_beat.valid;
-      channel_beat[0].link_ack <= edge_beat.link_ack;
-      channel_beat[1].valid <= channel_beat[0].valid;
-      channel_beat[1].link_ack <= channel_beat[0].link_ack;
+      channel_valid <= {channel_valid[0], edge_valid};
+      channel_link_ack <= {channel_link_ack[0], edge_link_ack};
     end
-    channel_beat[0].data <= edge_beat.data;
-    channel_beat[0].stream <= edge_beat.stream;
-    channel_beat[0].sob <= edge_beat.sob;
-    channel_beat[0].eob <= edge_beat.eob;
-    channel_beat[1].data <= channel_beat[0].data;
-    channel_beat[1].stream <= channel_beat[0].stream;
-    channel_beat[1].sob <= channel_beat[0].sob;
-    channel_beat[1].eob <= channel_beat[0].eob;
   end
 
-  assign link_ack = channel_beat[1].link_ack;
+  // a beat loads only with its valid and is never read without it
+  logic [1:0] channel_clock;
+
+  crd_clock_gate u_channel0_gate (.clk (clk), .enable (edge_valid), .test_enable (scan_en), .gated_clk (channel_clock[0]));
+  crd_clock_gate u_channel1_gate (.clk (clk), .enable (channel_valid[0]), .test_enable (scan_en), .gated_clk (channel_clock[1]));
+
+  always_ff @(posedge channel_clock[0]) begin
+    channel_beat[0] <= edge_beat;
+  end
+
+  always_ff @(posedge channel_clock[1]) begin
+    channel_beat[1] <= channel_beat[0];
+  end
+
+  assign link_ack = channel_link_ack[1];
 
   // channel back to the west edge
   always_ff @(posedge clk) begin
@@ -147,9 +152,17 @@ module crd_ingress (
       decode_valid <= 1'b0;
       drop_event <= 1'b0;
     end else begin
-      decode_valid <= channel_beat[1].valid & arriving_used;
-      drop_event <= channel_beat[1].valid & ~arriving_used;
+      decode_valid <= channel_valid[1] & arriving_used;
+      drop_event <= channel_valid[1] & ~arriving_used;
     end
+  end
+
+  // loads on every arriving beat, a dropped one included, and is read only under decode_valid
+  logic decode_clock;
+
+  crd_clock_gate u_decode_gate (.clk (clk), .enable (channel_valid[1]), .test_enable (scan_en), .gated_clk (decode_clock));
+
+  always_ff @(posedge decode_clock) begin
     decode_data <= channel_beat[1].data;
     decode_stream <= channel_beat[1].stream;
     decode_sob <= channel_beat[1].sob;
@@ -190,10 +203,12 @@ module crd_ingress (
 
   for (genvar stream = 0; stream < 64; stream++) begin : g_state
     if (stream_used(stream)) begin : g_used
-      always_ff @(posedge clk) begin
-        if (decode_valid && decode_select[stream]) begin
-          stream_state[stream] <= updated_state;
-        end
+      logic state_clock;
+
+      crd_clock_gate u_state_gate (.clk (clk), .enable (decode_valid & decode_select[stream]), .test_enable (scan_en), .gated_clk (state_clock));
+
+      always_ff @(posedge state_clock) begin
+        stream_state[stream] <= updated_state;
       end
     end else begin : g_reserved
       assign stream_state[stream] = '0;
@@ -213,6 +228,13 @@ module crd_ingress (
     end else begin
       check_valid <= decode_valid;
     end
+  end
+
+  logic check_clock;
+
+  crd_clock_gate u_check_gate (.clk (clk), .enable (decode_valid), .test_enable (scan_en), .gated_clk (check_clock));
+
+  always_ff @(posedge check_clock) begin
     check_data <= decode_data;
     check_stream <= decode_stream;
     check_sob <= decode_sob;
@@ -223,17 +245,25 @@ module crd_ingress (
   // container slice header start, for the window low
   logic [25:0] start_word;
   logic [26:0] start_offset;
+  logic        header_load;
+  logic        header_clock;
 
   assign start_word = decode_data[95:70];
   assign start_offset = {1'b0, start_word} - {3'b0, window_base};
+  assign header_load = decode_valid & decode_sob & (decode_stream[3:0] == crd_pkg::SERIES_HDR)
+                     & (decode_stream != crd_pkg::STREAM_REFERENCE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
     end else begin
-      header_valid <= decode_valid & decode_sob & (decode_stream[3:0] == crd_pkg::SERIES_HDR)
-                    & (decode_stream != crd_pkg::STREAM_REFERENCE);
+      header_valid <= header_load;
     end
+  end
+
+  crd_clock_gate u_header_gate (.clk (clk), .enable (header_load), .test_enable (scan_en), .gated_clk (header_clock));
+
+  always_ff @(posedge header_clock) begin
     header_slice <= decode_stream[5:4];
     if (start_offset[26]) begin
       header_word <= '0;
@@ -245,11 +275,14 @@ module crd_ingress (
   end
 
   // beats to the slices and the reference window, one copy at each slice port
-  logic check_bad;
-  logic check_reference;
+  logic       check_bad;
+  logic       check_reference;
+  logic [3:0] blk_load;
+  logic       ref_load;
 
   assign check_bad = check_eob & (check_state != CRC_RESIDUE);
   assign check_reference = check_stream == crd_pkg::STREAM_REFERENCE;
+  assign ref_load = check_valid & check_reference;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,19 +290,34 @@ module crd_ingress (
       ref_valid <= 1'b0;
       ref_crc_event <= 1'b0;
     end else begin
-      for (int slice = 0; slice < 4; slice++) begin
-        blk_valid[slice] <= check_valid & ~check_reference & (check_stream[5:4] == 2'(slice));
-      end
-      ref_valid <= check_valid & check_reference;
-      ref_crc_event <= check_valid & check_reference & check_bad;
+      blk_valid <= blk_load;
+      ref_valid <= ref_load;
+      ref_crc_event <= ref_load & check_bad;
     end
-    for (int slice = 0; slice < 4; slice++) begin
+  end
+
+  // the slices and the window read a beat only under its valid
+  for (genvar slice = 0; slice < 4; slice++) begin : g_blk
+    logic blk_clock;
+
+    assign blk_load[slice] = check_valid & ~check_reference & (check_stream[5:4] == 2'(slice));
+
+    crd_clock_gate u_blk_gate (.clk (clk), .enable (blk_load[slice]), .test_enable (scan_en), .gated_clk (blk_clock));
+
+    always_ff @(posedge blk_clock) begin
       blk_data[slice] <= check_data;
       blk_series[slice] <= check_stream[3:0];
       blk_sob[slice] <= check_sob;
       blk_eob[slice] <= check_eob;
       blk_crc_bad[slice] <= check_bad;
     end
+  end
+
+  logic ref_clock;
+
+  crd_clock_gate u_ref_gate (.clk (clk), .enable (ref_load), .test_enable (scan_en), .gated_clk (ref_clock));
+
+  always_ff @(posedge ref_clock) begin
     ref_data <= check_data;
     ref_sob <= check_sob;
     ref_eob <= check_eob;

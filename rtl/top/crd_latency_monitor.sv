@@ -1,6 +1,7 @@
 module crd_latency_monitor (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [3:0]      request_valid,
   input  logic [3:0][2:0] request_bank,
   input  logic [3:0]      response_valid,
@@ -24,6 +25,7 @@ module crd_latency_monitor (
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     logic [2:0] push_entry;
     logic       pop;
+    logic       sample_clock;
 
     assign pop = response_valid[slice] && (entry_count[slice] != 3'd0);
     assign push_entry = entry_count[slice] - 3'(pop);
@@ -36,19 +38,45 @@ module crd_latency_monitor (
         entry_count[slice] <= entry_count[slice] + 3'(request_valid[slice]) - 3'(pop);
         sample_valid[slice] <= pop;
       end
+    end
+
+    // the sample is read only behind sample_valid
+    crd_clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (pop),
+      .test_enable (scan_en),
+      .gated_clk   (sample_clock)
+    );
+
+    always_ff @(posedge sample_clock) begin
       sample_bank[slice] <= entry_bank[slice][0];
       sample_latency[slice] <= (entry_age[slice][0] > 8'd252) ? 8'hFF : entry_age[slice][0] + PORT_CYCLES;
+    end
 
-      for (int entry = 0; entry < 4; entry++) begin
-        logic [7:0] age;
-        logic [2:0] bank;
-        if (pop && entry < 3) begin
-          age = entry_age[slice][entry + 1];
-          bank = entry_bank[slice][entry + 1];
-        end else begin
-          age = entry_age[slice][entry];
-          bank = entry_bank[slice][entry];
-        end
+    // an entry at or above entry_count is free and is never read, so it
+    // holds instead of ageing
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      logic [7:0] age;
+      logic [2:0] bank;
+      logic       entry_clock;
+
+      if (entry < 3) begin : g_shift
+        assign age = pop ? entry_age[slice][entry + 1] : entry_age[slice][entry];
+        assign bank = pop ? entry_bank[slice][entry + 1] : entry_bank[slice][entry];
+      end else begin : g_last
+        assign age = entry_age[slice][entry];
+        assign bank = entry_bank[slice][entry];
+      end
+
+      crd_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      ((entry_count[slice] > 3'(entry))
+                      || (request_valid[slice] && entry_count[slice] == 3'(entry))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
         if (request_valid[slice] && push_entry == 3'(entry)) begin
           entry_age[slice][entry] <= '0;
           entry_bank[slice][entry] <= request_bank[slice];
@@ -64,6 +92,7 @@ module crd_latency_monitor (
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic       update;
     logic [7:0] latency;
+    logic       bank_clock;
 
     always_comb begin
       update = 1'b0;
@@ -76,14 +105,21 @@ module crd_latency_monitor (
       end
     end
 
-    always_ff @(posedge clk) begin
+    crd_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (update || clear[bank] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
       if (!rst_n) begin
         latency_least[bank] <= 8'hFF;
         latency_greatest[bank] <= 8'h00;
       end else if (clear[bank]) begin
         latency_least[bank] <= update ? latency : 8'hFF;
         latency_greatest[bank] <= update ? latency : 8'h00;
-      end else if (update) begin
+      end else begin
         if (latency < latency_least[bank]) begin
           latency_least[bank] <= latency;
         end

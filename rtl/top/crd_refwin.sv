@@ -1,6 +1,7 @@
 module crd_refwin (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               ref_valid,
   input  logic [127:0]       ref_data,
@@ -45,7 +46,16 @@ module crd_refwin (
   assign write_now = ref_valid & ~ref_eob & write_phase & ~ref_sob;
   assign last_word = write_pointer - 24'd1;
 
-  always_ff @(posedge clk) begin
+  // pointer, phase, high and page marks move only with a reference beat
+  logic pointer_clock;
+  logic first_clock;
+  logic write_clock;
+
+  crd_clock_gate u_pointer_gate (.clk (clk), .enable (ref_valid | ~rst_n), .test_enable (scan_en), .gated_clk (pointer_clock));
+  crd_clock_gate u_first_gate (.clk (clk), .enable (ref_valid & ~ref_eob & ~write_now), .test_enable (scan_en), .gated_clk (first_clock));
+  crd_clock_gate u_write_gate (.clk (clk), .enable (write_now), .test_enable (scan_en), .gated_clk (write_clock));
+
+  always_ff @(posedge pointer_clock) begin
     if (!rst_n) begin
       write_pointer <= '0;
       write_phase <= 1'b0;
@@ -70,12 +80,14 @@ module crd_refwin (
         end
       end
     end
-    if (ref_valid && !ref_eob && !write_now) begin
-      first_beat <= ref_data;
-    end
-    if (write_now) begin
-      write_data <= {ref_data, first_beat};
-    end
+  end
+
+  always_ff @(posedge first_clock) begin
+    first_beat <= ref_data;
+  end
+
+  always_ff @(posedge write_clock) begin
+    write_data <= {ref_data, first_beat};
   end
 
   // window low over the enabled slices
@@ -99,7 +111,17 @@ module crd_refwin (
       low_valid <= ref_low_valid;
       low_valid_last <= low_valid;
     end
-    low_word <= ref_low_word;
+  end
+
+  // the low word is read only under low_valid; ref_low_valid is a register output inside the slice
+  for (genvar slice = 0; slice < 4; slice++) begin : g_low
+    logic low_clock;
+
+    crd_clock_gate u_low_gate (.clk (clk), .enable (ref_low_valid[slice]), .test_enable (scan_en), .gated_clk (low_clock));
+
+    always_ff @(posedge low_clock) begin
+      low_word[slice] <= ref_low_word[slice];
+    end
   end
 
   // a header counts for its slice until the slice starts working on it
@@ -108,14 +130,19 @@ module crd_refwin (
     logic taken;
     logic [7:0][23:0] starts;
     logic [2:0] oldest;
+    logic [2:0] newest;
+    logic count_clock;
 
     assign arrived = header_valid && (header_slice == slice);
     assign taken = low_valid[slice] && !low_valid_last[slice] && (headers_waiting[slice] != 3'd0);
+    assign newest = oldest + headers_waiting[slice];
 
     // the starts of the waiting headers in arrival order; the oldest is the lowest
     assign waiting_start[slice] = starts[oldest];
 
-    always_ff @(posedge clk) begin
+    crd_clock_gate u_count_gate (.clk (clk), .enable (arrived | taken | ~rst_n), .test_enable (scan_en), .gated_clk (count_clock));
+
+    always_ff @(posedge count_clock) begin
       if (!rst_n) begin
         headers_waiting[slice] <= '0;
         oldest <= '0;
@@ -130,24 +157,51 @@ module crd_refwin (
           oldest <= oldest + 3'd1;
         end
       end
+    end
 
-      if (arrived && (taken || (headers_waiting[slice] != 3'd7))) begin
-        starts[oldest + headers_waiting[slice]] <= header_word;
+    for (genvar entry = 0; entry < 8; entry++) begin : g_start
+      logic start_clock;
+
+      crd_clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (arrived && (taken || (headers_waiting[slice] != 3'd7)) && (newest == 3'(entry))),
+        .test_enable (scan_en),
+        .gated_clk   (start_clock)
+      );
+
+      always_ff @(posedge start_clock) begin
+        starts[entry] <= header_word;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      newest_start <= '0;
       slice_counted <= '0;
     end else begin
-      if (header_valid) begin
-        newest_start <= header_word;
-      end
       slice_counted <= ctl_enable;
     end
-    for (int slice = 0; slice < 4; slice++) begin
+  end
+
+  logic newest_clock;
+
+  crd_clock_gate u_newest_gate (.clk (clk), .enable (header_valid | ~rst_n), .test_enable (scan_en), .gated_clk (newest_clock));
+
+  always_ff @(posedge newest_clock) begin
+    if (!rst_n) begin
+      newest_start <= '0;
+    end else begin
+      newest_start <= header_word;
+    end
+  end
+
+  // read only under slice_counted, which is ctl_enable one cycle later
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice_low
+    logic slice_low_clock;
+
+    crd_clock_gate u_slice_low_gate (.clk (clk), .enable (ctl_enable[slice]), .test_enable (scan_en), .gated_clk (slice_low_clock));
+
+    always_ff @(posedge slice_low_clock) begin
       if (low_valid[slice]) begin
         slice_low[slice] <= low_word[slice];
       end else if (headers_waiting[slice] != 3'd0) begin
@@ -172,10 +226,14 @@ module crd_refwin (
   end
 
   // with no slice enabled the low stays where it was
-  always_ff @(posedge clk) begin
+  logic window_low_clock;
+
+  crd_clock_gate u_window_low_gate (.clk (clk), .enable ((|pair_counted) | ~rst_n), .test_enable (scan_en), .gated_clk (window_low_clock));
+
+  always_ff @(posedge window_low_clock) begin
     if (!rst_n) begin
       window_low <= '0;
-    end else if (|pair_counted) begin
+    end else begin
       window_low <= minimum_low;
     end
   end
@@ -230,7 +288,17 @@ module crd_refwin (
     end else begin
       request_valid <= ref_req_valid;
     end
-    request_word <= ref_req_word;
+  end
+
+  // read only under request_valid, here and in the latency monitor
+  for (genvar slice = 0; slice < 4; slice++) begin : g_request
+    logic request_clock;
+
+    crd_clock_gate u_request_gate (.clk (clk), .enable (ref_req_valid[slice]), .test_enable (scan_en), .gated_clk (request_clock));
+
+    always_ff @(posedge request_clock) begin
+      request_word[slice] <= ref_req_word[slice];
+    end
   end
 
   assign top_request_valid = request_valid;
@@ -265,6 +333,14 @@ module crd_refwin (
         queue_count[slice] <= queue_count[slice] + 3'(push) - 3'(queue_pop[slice] && !queue_empty);
         ref_req_credit[slice] <= queue_pop[slice];
       end
+    end
+
+    // a push or a pop needs a head, and the pop itself comes too late for a gate
+    logic queue_clock;
+
+    crd_clock_gate u_queue_gate (.clk (clk), .enable (head_valid[slice]), .test_enable (scan_en), .gated_clk (queue_clock));
+
+    always_ff @(posedge queue_clock) begin
       for (int entry = 0; entry < 4; entry++) begin
         if (push && (push_entry == 3'(entry))) begin
           queue_word[slice][entry] <= request_word[slice];
@@ -289,6 +365,7 @@ module crd_refwin (
     crd_bank u_bank (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .read_request  (bank_request[bank]),
       .read_row      (head_row),
       .read_bad      (head_bad),
@@ -306,6 +383,7 @@ module crd_refwin (
   crd_xbar u_xbar (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .bank_valid (bank_valid),
     .bank_slice (bank_slice),
     .bank_bad   (bank_bad),

@@ -1,6 +1,7 @@
 module crd_ring (
   input  logic            ring_clk,
   input  logic            ring_rst_n,
+  input  logic            scan_en,
   input  logic            ring_in_valid,
   input  logic [15:0]     ring_in_data,
   output logic            ring_out_valid,
@@ -10,6 +11,7 @@ module crd_ring (
   input  logic            core_rst_n,
   output logic [3:0]      ctl_enable,
   output logic [23:0]     window_base,
+  output logic            config_changed,
   input  logic [23:0]     window_low,
   input  logic [23:0]     window_high,
   input  logic            ing_crc_event,
@@ -53,6 +55,7 @@ module crd_ring (
       .ring_clk          (ring_clk),
       .ring_rst_n        (ring_rst_n),
       .core_in_reset     (core_in_reset),
+      .scan_en           (scan_en),
       .in_valid          (link_valid[node]),
       .in_data           (link_data[node]),
       .out_valid         (link_valid[node + 1]),
@@ -74,23 +77,55 @@ module crd_ring (
 
   assign top_write = access_valid[0] & access_write[0];
 
-  always_ff @(posedge core_clk) begin
+  // configuration
+  logic ctl_write;
+  logic window_write;
+  logic ctl_clock;
+  logic window_clock;
+
+  assign ctl_write = top_write && access_address[0] == 8'h01;
+  assign window_write = top_write && access_address[0] == 8'h02;
+
+  crd_clock_gate u_ctl_gate (
+    .clk         (core_clk),
+    .enable      (ctl_write || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ctl_clock)
+  );
+
+  crd_clock_gate u_window_gate (
+    .clk         (core_clk),
+    .enable      (window_write || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge ctl_clock) begin
     if (!core_rst_n) begin
       ctl_enable <= '0;
-      window_base <= '0;
-    end else if (top_write) begin
-      if (access_address[0] == 8'h01) begin
-        ctl_enable <= access_write_data[0][3:0];
-      end
-      if (access_address[0] == 8'h02) begin
-        window_base <= access_write_data[0][23:0];
-      end
+    end else begin
+      ctl_enable <= access_write_data[0][3:0];
     end
+  end
+
+  always_ff @(posedge window_clock) begin
+    if (!core_rst_n) begin
+      window_base <= '0;
+    end else begin
+      window_base <= access_write_data[0][23:0];
+    end
+  end
+
+  // set in the cycle after either one may have changed, which is when the
+  // copies at the slice ports load
+  always_ff @(posedge core_clk) begin
+    config_changed <= ctl_write || window_write || !core_rst_n;
   end
 
   crd_event_counter u_ing_crc (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .event_pulse (ing_crc_event),
     .clear       (top_write && access_address[0] == 8'h10),
     .count       (ing_crc_count)
@@ -99,6 +134,7 @@ module crd_ring (
   crd_event_counter u_ing_drop (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .event_pulse (ing_drop_event),
     .clear       (top_write && access_address[0] == 8'h11),
     .count       (ing_drop_count)
@@ -145,6 +181,7 @@ module crd_ring (
       crd_event_counter u_counter (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .event_pulse (events[slice][counter]),
         .clear       (access_valid[slice + 1] && access_write[slice + 1]
                       && access_address[slice + 1] == 8'(16 + counter)),

@@ -4,6 +4,7 @@ module crd_ring_node #(
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        core_in_reset,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_data,
   output logic        out_valid,
@@ -58,10 +59,16 @@ module crd_ring_node #(
   logic [31:0] read_data;
   logic        for_me;
   logic        known;
+  logic        capture;
+  logic        issue_done;
+  logic        read_done;
 
   assign for_me = in_data[14:12] == 3'(NODE);
   assign known = register_exists(frame_address) && (!frame_write || register_writable(frame_address));
   assign start = (state == ISSUE) && known && !core_in_reset && complete;
+  assign capture = (state == IDLE) && in_valid && (flit_index == 2'd0) && for_me;
+  assign issue_done = (state == WAIT) && !core_in_reset && complete;
+  assign read_done = issue_done && !frame_write;
 
   // flit position within a frame, frames are unbroken runs of three
   always_ff @(posedge ring_clk) begin
@@ -81,7 +88,7 @@ module crd_ring_node #(
       out_valid <= 1'b0;
       case (state)
         IDLE: begin
-          if (in_valid && flit_index == 2'd0 && for_me) begin
+          if (capture) begin
             state <= TAKE;
           end else begin
             out_valid <= in_valid;
@@ -119,33 +126,80 @@ module crd_ring_node #(
     end
   end
 
-  // frame registers
-  always_ff @(posedge ring_clk) begin
-    if (state == IDLE && in_valid && flit_index == 2'd0 && for_me) begin
+  // frame header
+  if (NODE == 0) begin : g_port_header
+    // node 0 takes the header straight from the ring input port, so it
+    // stays on the free clock
+    always_ff @(posedge ring_clk) begin
+      if (capture) begin
+        frame_write <= in_data[15];
+        frame_address <= in_data[11:4];
+      end
+    end
+  end else begin : g_header
+    logic header_clock;
+
+    crd_clock_gate u_header_gate (
+      .clk         (ring_clk),
+      .enable      (capture),
+      .test_enable (scan_en),
+      .gated_clk   (header_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
       frame_write <= in_data[15];
       frame_address <= in_data[11:4];
     end
-    if (state == TAKE && flit_index == 2'd1) begin
-      frame_data[31:16] <= in_data;
-    end
-    if (state == TAKE && flit_index == 2'd2) begin
-      frame_data[15:0] <= in_data;
-    end
+  end
 
-    if (state == ISSUE) begin
-      if (!known) begin
-        frame_status <= STATUS_NO_REGISTER;
-      end else begin
-        frame_status <= STATUS_ABORTED;
-      end
-    end
-    if (state == WAIT && !core_in_reset && complete) begin
+  // frame data, from the ring or from the read
+  logic data_high_clock;
+  logic data_low_clock;
+  logic status_clock;
+
+  crd_clock_gate u_data_high_gate (
+    .clk         (ring_clk),
+    .enable      ((state == TAKE && flit_index == 2'd1) || read_done),
+    .test_enable (scan_en),
+    .gated_clk   (data_high_clock)
+  );
+
+  crd_clock_gate u_data_low_gate (
+    .clk         (ring_clk),
+    .enable      ((state == TAKE && flit_index == 2'd2) || read_done),
+    .test_enable (scan_en),
+    .gated_clk   (data_low_clock)
+  );
+
+  always_ff @(posedge data_high_clock) begin
+    frame_data[31:16] <= (state == TAKE) ? in_data : read_data[31:16];
+  end
+
+  always_ff @(posedge data_low_clock) begin
+    frame_data[15:0] <= (state == TAKE) ? in_data : read_data[15:0];
+  end
+
+  // frame status
+  crd_clock_gate u_status_gate (
+    .clk         (ring_clk),
+    .enable      ((state == ISSUE) || issue_done),
+    .test_enable (scan_en),
+    .gated_clk   (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    if (state != ISSUE) begin
       frame_status <= STATUS_DONE;
-      if (!frame_write) begin
-        frame_data <= read_data;
-      end
+    end else if (!known) begin
+      frame_status <= STATUS_NO_REGISTER;
+    end else begin
+      frame_status <= STATUS_ABORTED;
     end
+  end
 
+  // the output flit follows the input in every cycle, also while out_valid
+  // is low, and reaches the ring output port, so it stays on the free clock
+  always_ff @(posedge ring_clk) begin
     case (state)
       SEND: begin
         case (send_index)
@@ -163,6 +217,7 @@ module crd_ring_node #(
   crd_handshake u_handshake (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_rst_n),
+    .scan_en           (scan_en),
     .start             (start),
     .write             (frame_write),
     .address           (frame_address),

@@ -1,8 +1,10 @@
 module crd_skid #(
-  parameter int WIDTH = 129
+  parameter int WIDTH = 129,
+  parameter bit GATE_OUTPUT = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -34,12 +36,32 @@ module crd_skid #(
     end else if (in_valid && !skid_valid) begin
       skid_valid <= 1'b1;
     end
-    if (output_free) begin
+  end
+
+  // output register, on the free clock where out_ready is a port
+  if (GATE_OUTPUT) begin : g_output_gated
+    logic output_clock;
+
+    crd_clock_gate u_output_gate (.clk (clk), .enable (output_free), .test_enable (scan_en), .gated_clk (output_clock));
+
+    always_ff @(posedge output_clock) begin
       out_data <= next_data;
     end
-    if (!skid_valid) begin
-      skid_data <= in_data;
+  end else begin : g_output_free
+    always_ff @(posedge clk) begin
+      if (output_free) begin
+        out_data <= next_data;
+      end
     end
+  end
+
+  // skid register, read only while skid_valid is set
+  logic skid_clock;
+
+  crd_clock_gate u_skid_gate (.clk (clk), .enable (in_valid & ~skid_valid), .test_enable (scan_en), .gated_clk (skid_clock));
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= in_data;
   end
 
 endmodule

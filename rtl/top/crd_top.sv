@@ -76,6 +76,7 @@ module crd_top (
   crd_ingress u_ingress (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .ing_valid         (ing_valid),
     .ing_data          (ing_data),
     .ing_stream        (ing_stream),
@@ -128,6 +129,7 @@ module crd_top (
   crd_credit_return u_credit_return (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .link_ack            (link_ack),
     .slice_credit_valid  (slice_credit_valid),
     .slice_credit_series (slice_credit_series),
@@ -145,6 +147,7 @@ module crd_top (
   crd_refwin u_refwin (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .ref_valid         (ref_valid),
     .ref_data          (ref_data),
     .ref_sob           (ref_sob),
@@ -181,6 +184,7 @@ module crd_top (
   crd_latency_monitor u_latency_monitor (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .request_valid    (top_request_valid),
     .request_bank     (request_bank),
     .response_valid   (ref_rsp_valid),
@@ -193,6 +197,7 @@ module crd_top (
   crd_egress u_egress (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .rec_valid   (rec_valid),
     .rec_data    (rec_data),
     .rec_last    (rec_last),
@@ -205,9 +210,12 @@ module crd_top (
   );
 
   // control ring
+  logic config_changed;
+
   crd_ring u_ring (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_sync_rst_n),
+    .scan_en          (scan_en),
     .ring_in_valid    (ring_in_valid),
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),
@@ -216,6 +224,7 @@ module crd_top (
     .core_rst_n       (rst_n),
     .ctl_enable       (ctl_enable),
     .window_base      (window_base),
+    .config_changed   (config_changed),
     .window_low       (window_low),
     .window_high      (window_high),
     .ing_crc_event    (ref_crc_event),
@@ -229,8 +238,16 @@ module crd_top (
   // configuration, one copy at each slice port
   logic [3:0]       slice_enable;
   logic [3:0][23:0] slice_window_base;
+  logic             config_clock;
 
-  always_ff @(posedge core_clk) begin
+  crd_clock_gate u_config_gate (
+    .clk         (core_clk),
+    .enable      (config_changed || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
     if (!rst_n) begin
       slice_enable <= '0;
     end else begin

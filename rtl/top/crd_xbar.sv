@@ -1,6 +1,7 @@
 module crd_xbar (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic [7:0]        bank_valid,
   input  logic [7:0][1:0]   bank_slice,
@@ -44,10 +45,25 @@ module crd_xbar (
       output_valid <= select_valid;
       rsp_valid <= output_valid;
     end
-    output_bad <= select_bad;
-    output_data <= select_data;
-    rsp_bad <= output_bad;
-    rsp_data <= output_data;
+  end
+
+  // a slice reads its response only under rsp_valid
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    logic output_clock;
+    logic rsp_clock;
+
+    crd_clock_gate u_output_gate (.clk (clk), .enable (select_valid[slice]), .test_enable (scan_en), .gated_clk (output_clock));
+    crd_clock_gate u_rsp_gate (.clk (clk), .enable (output_valid[slice]), .test_enable (scan_en), .gated_clk (rsp_clock));
+
+    always_ff @(posedge output_clock) begin
+      output_bad[slice] <= select_bad[slice];
+      output_data[slice] <= select_data[slice];
+    end
+
+    always_ff @(posedge rsp_clock) begin
+      rsp_bad[slice] <= output_bad[slice];
+      rsp_data[slice] <= output_data[slice];
+    end
   end
 
 endmodule
