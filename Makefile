@@ -61,9 +61,22 @@ $(BUILD)/%/place.done: $(BUILD)/%/floorplan.done FORCE
 	$(call orfs,$*) $(call held,$*,2_floorplan.odb 2_floorplan.sdc) place && $(done)
 
 $(BUILD)/%/cts.done: $(BUILD)/%/place.done FORCE
-	@$(call fresh,$<.key flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl $(wildcard flow/$*/clock_*.tcl)); \
+	@$(call fresh,$<.key flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl $(wildcard flow/$*/clock_*.tcl) \
+	  $(wildcard $(call results,$*)/3_6_clock_slices.tcl)); \
 	rm -f $(call results,$*)/[4-6]_* && \
 	$(call orfs,$*) $(call held,$*,3_place.odb 3_place.sdc) cts && $(done)
+
+# the top's trial tree on its placement derives the latency that the slices' clock pins ask of the
+# tree stage
+$(BUILD)/crd_top/clock_trial.done: $(BUILD)/crd_top/place.done FORCE
+	@$(call fresh,$<.key flow/pre_cts.tcl flow/crd_top/clock_input_registers.tcl flow/crd_top/clock_trial.tcl \
+	  $(SLICE_VIEWS)/crd_slice_slow.lib $(SLICE_VIEWS)/crd_slice_slow_clock.txt); \
+	rm -f $(call results,crd_top)/3_6_clock_slices.tcl && \
+	$(call orfs,crd_top) RUN_SCRIPT=$(CURDIR)/flow/crd_top/clock_trial.tcl RUN_LOG_NAME_STEM=3_6_clock_trial run \
+	  > /dev/null && grep -q "^clock trial: done" $(call logs,crd_top)/3_6_clock_trial.log && \
+	grep "^clock trial" $(call logs,crd_top)/3_6_clock_trial.log && $(done)
+
+$(BUILD)/crd_top/cts.done: $(BUILD)/crd_top/clock_trial.done
 
 $(BUILD)/%/grt.done: $(BUILD)/%/cts.done FORCE
 	@$(call fresh,$<.key); \
@@ -113,11 +126,13 @@ ABSTRACT_STAGE := $(if $(filter 3_place,$(ABSTRACT_SOURCE)),place,final)
 
 $(SLICE_VIEWS)/crd_slice_slow.lib: $(BUILD)/crd_slice/$(ABSTRACT_STAGE).done FORCE
 	@$(call fresh,$<.key flow/common.mk flow/write_views.tcl constraints/crd_slice_func.sdc,$(ABSTRACT_SOURCE)); \
-	rm -f $(call results,crd_slice)/crd_slice_*.lib $(call results,crd_slice)/crd_slice.lef && \
+	rm -f $(call results,crd_slice)/crd_slice_*.lib $(call results,crd_slice)/crd_slice_*_clock.txt \
+	  $(call results,crd_slice)/crd_slice.lef && \
 	for corner in $(CORNER_VIEWS); do \
 	  $(call orfs,crd_slice) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner FLOW_VIEWS=1 \
 	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
-	  cp $(call results,crd_slice)/crd_slice_$$corner.lib $(SLICE_VIEWS)/ || exit 1; \
+	  cp $(call results,crd_slice)/crd_slice_$$corner.lib $(call results,crd_slice)/crd_slice_$${corner}_clock.txt \
+	    $(SLICE_VIEWS)/ || exit 1; \
 	done; \
 	cp $(call results,crd_slice)/crd_slice.lef $(SLICE_VIEWS)/ && $(done)
 

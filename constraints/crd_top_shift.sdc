@@ -28,6 +28,10 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 # chain's own hop from ring to core keeps its check
 set core_data_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == D"]
 set_false_path -hold -from [get_clocks ring_clk] -to $core_data_pins
+# the test enable holds every clock gate open in shift, so the enables that ring registers feed
+# capture nothing either
+set core_gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+set_false_path -hold -from [get_clocks ring_clk] -to $core_gate_enables
 
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -15,8 +15,9 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export FLOW_SCAN_FREE = 1
 export FLOW_SDC = $(SDC_FILE)
 
-# floorplan: the slice's die side, derived in the budgets document, a whole number of M4 pitches
-SLICE_SIZE = 227.952
+# floorplan: the slice's die side, derived from the synthesized netlist at 63% utilization by
+# scripts/slice_outline.py (make slice-outline compares the two), a whole number of M4 pitches
+SLICE_SIZE = 225.216
 SLICE_MARGIN = 2.16
 TOP_MARGIN = 4.5
 TOP_CHANNEL = 12

@@ -28,3 +28,17 @@ if {[info exists ::env(VIEWS_DIR)]} {
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+
+# mean clock arrival at the flip-flops from the clock pin, which the top's tree aims the slices'
+# registers at (flow/crd_top/clock_trial.tcl)
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {[llength $arrivals] == 0} {
+  error "no flip-flop clock pins"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set file [open $views/$::env(DESIGN_NAME)_${corner}_clock.txt w]
+puts $file [format "mean_clock_arrival_ps %.2f flip_flops %d" $mean [llength $arrivals]]
+close $file

@@ -16,10 +16,15 @@ foreach pin [get_fanout -from $inputs -endpoints_only] {
 set_clock_latency 20 $clock_pins
 puts "clock: [llength $clock_pins] input registers clocked 20 ps late"
 
-# The tree balances the slices' clock pins by the clock tree path of their timing view, and that put
-# the slices' registers 31 ps after the top's own at the slow corner in flat timing (run closure-a),
-# while the chip's tree balances the DMA's and the analysis engine's registers to the mean over all
-# of them. The slices' clock pins are asked for 28 ps less, which the tree builds as skew.
+# The tree balances the slices' clock pins by the insertion delay of their timing view, which is not
+# where the slice's routed tree puts its registers, and the tree lands the pins off its own aim. The
+# latency that the slices' pins ask for is derived by a trial tree on the same placement
+# (clock_trial.tcl), so that the slices' registers meet the mean arrival of the top's own.
 set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == crd_slice" *] -filter "name == core_clk"]
-set_clock_latency -28 $slice_pins
-puts "clock: [llength $slice_pins] slice clock pins 28 ps early"
+if {[info exists ::clock_trial_latency]} {
+  set slice_clock_latency $::clock_trial_latency
+} else {
+  source $::env(RESULTS_DIR)/3_6_clock_slices.tcl
+}
+set_clock_latency $slice_clock_latency $slice_pins
+puts "clock: [llength $slice_pins] slice clock pins at [format %.1f $slice_clock_latency] ps"

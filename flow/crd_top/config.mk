@@ -16,6 +16,7 @@ SLOW_MACRO_LIBS = $(SLICE_VIEWS)/crd_slice_slow.lib
 FAST_MACRO_LIBS = $(SLICE_VIEWS)/crd_slice_fast.lib
 TYP_MACRO_LIBS = $(SLICE_VIEWS)/crd_slice_typ.lib
 export ADDITIONAL_GDS = $(SLICE_BUILD)/results/asap7/crd_slice/base/6_final.gds
+export FLOW_SLICE_VIEWS = $(SLICE_VIEWS)
 
 # slices in the corners, a channel between north and south and a centre column between west and east
 TOP_WIDTH := $(shell python3 -c 'print(round(2 * $(SLICE_SIZE) + $(TOP_COLUMN) + 2 * $(TOP_MARGIN), 3))')
