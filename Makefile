@@ -203,7 +203,8 @@ grid-trial:
 # measure; every step runs, and the target fails if any failed
 OWN_CHECKS := utilization channel-width clock-slew-crd_slice clock-slew-crd_top scan-flush-crd_slice \
 	scan-flush-crd_top xcheck-crd_slice xcheck-crd_top flat-timing flat-timing-bad ref-latency static-drop \
-	static-drop-bad equiv-crd_slice equiv-crd_top
+	static-drop-bad equiv-crd_slice equiv-crd_top clock-gating-crd_slice clock-gating-crd_top clock-gating-bad \
+	slice-outline slice-outline-bad
 # (SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 signoff: gds-crd_slice gds-crd_top
@@ -345,6 +346,43 @@ clock-slew-%:
 	    RUN_LOG_NAME_STEM=$${corner}_$${mode} run > /dev/null; \
 	done; done
 	python3 scripts/clock_slew.py $* $(CLOCK_SLEW_LOGS)
+
+# flip-flops behind a clock gate, per unit, on the synthesized and the final netlist of a level
+# (make clock-gating-crd_slice); the tables go to build/clock_gating/LEVEL.rst
+CLOCK_GATING_DIR := $(BUILD)/clock_gating
+clock-gating-%: FORCE
+	mkdir -p $(CLOCK_GATING_DIR)
+	python3 scripts/clock_gating.py $* $(BUILD)/$*/synth.v $(call results,$*)/6_final.v \
+	  --rst $(CLOCK_GATING_DIR)/$*.rst
+
+# the check must fail on a slice netlist whose lane clock gates are bypassed
+CLOCK_GATING_BAD := $(CLOCK_GATING_DIR)/crd_slice_lanes_ungated.v
+clock-gating-bad:
+	mkdir -p $(CLOCK_GATING_DIR)
+	python3 scripts/clock_gating.py crd_slice $(BUILD)/crd_slice/synth.v --ungate u_decoder.g_lane \
+	  --write $(CLOCK_GATING_BAD)
+	! python3 scripts/clock_gating.py crd_slice $(CLOCK_GATING_BAD) > $(CLOCK_GATING_DIR)/bad.log 2>&1
+	cat $(CLOCK_GATING_DIR)/bad.log
+	grep -q "^clock gating crd_slice crd_slice_lanes_ungated: FAIL .* under [0-9]*%$$" $(CLOCK_GATING_DIR)/bad.log
+
+.PHONY: clock-gating-bad
+
+# the slice's die side must be the one derived from its synthesized netlist at 63% utilization, and
+# the check must fail on a copy of the flow settings with the side one M4 pitch larger
+slice-outline: $(BUILD)/crd_slice/synth.v
+	python3 scripts/slice_outline.py --netlist $(BUILD)/crd_slice/synth.v
+
+slice-outline-bad: $(BUILD)/crd_slice/synth.v
+	python3 -c 'import re, sys; text = open("flow/common.mk").read(); \
+	  side = float(re.search(r"^SLICE_SIZE = ([\d.]+)$$", text, re.M).group(1)); \
+	  print(re.sub(r"^SLICE_SIZE = .*$$", f"SLICE_SIZE = {side + 0.048:.3f}", text, flags=re.M), end="")' \
+	  > $(BUILD)/slice_outline_bad.mk
+	! python3 scripts/slice_outline.py --netlist $(BUILD)/crd_slice/synth.v --flow $(BUILD)/slice_outline_bad.mk \
+	  > $(BUILD)/slice_outline_bad.log
+	cat $(BUILD)/slice_outline_bad.log
+	grep -q "^slice outline: FAIL SLICE_SIZE" $(BUILD)/slice_outline_bad.log
+
+.PHONY: slice-outline slice-outline-bad
 
 # the committed bump feed points must be the generator's for the current core and the routed top's M9
 # straps

@@ -42,10 +42,14 @@ layout_checks() {
   step "$level-vt-share" python3 scripts/vt_share.py "$level" 6_final
   step "$level-equiv" make equiv-"$level"
   step "$level-clock-slew" make clock-slew-"$level" THREADS="$threads"
+  step "$level-clock-gating" make clock-gating-"$level"
   step "$level-scan-flush" make scan-flush-"$level"
   step "$level-scan-flush-bad" make scan-flush-bad-"$level"
   if [ "$level" = crd_slice ]; then
     step "$level-utilization" make utilization
+    step clock-gating-bad make clock-gating-bad
+    step slice-outline make slice-outline
+    step slice-outline-bad make slice-outline-bad
   else
     step "$level-channel-width" make channel-width
   fi

@@ -48,6 +48,7 @@ BETWEEN = "between units"
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 ANONYMOUS = re.compile(r"^_\d+_$")
+KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 
 
 def fail(message):
@@ -101,57 +102,74 @@ def split_nets(expression):
     return nets
 
 
+class NetlistError(Exception):
+    pass
+
+
 def read_netlist(path):
+    """Ports and instances of a one-module netlist, in the synthesis or the router layout."""
     ports = {}
     instances = []
-    current = None
-    in_header = False
-    port_line = re.compile(r"^  (input|output|inout) (?:\[(\d+):(\d+)\] )?([\w$]+);$")
-    instance_line = re.compile(r"^  ([\w$]+) (\\\S+|[\w$]+) +\($")
-    pin_line = re.compile(r"^    \.([\w$]+)\((.*)\),?$")
+    modules = 0
+    port_statement = re.compile(r"(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([\w$]+)")
+    instance_statement = re.compile(r"([\w$]+)\s+(\\\S+|[\w$]+)\s*\((.*)\)", re.S)
+    pin_connection = re.compile(r"\s*\.([\w$]+)\s*\(([^()]*)\)\s*(,|$)")
+    more = re.compile(r"\S")
     with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.rstrip("\n")
-            if current is not None:
-                if line == "  );":
-                    instances.append(current)
-                    current = None
-                    continue
-                match = pin_line.match(line)
-                if not match:
-                    fail(f"{path}:{number}: unread pin line")
-                nets = split_nets(match.group(2)) if match.group(2).strip() else []
-                if nets is None:
-                    fail(f"{path}:{number}: unread connection")
-                current[2].append((match.group(1), nets))
-                continue
-            if in_header:
-                in_header = not line.endswith(");")
-                continue
-            if line.startswith("module "):
-                in_header = not line.endswith(");")
-                continue
-            if line.startswith("/*") and line.endswith("*/") or line in ("", "endmodule"):
-                continue
-            if line.startswith("  wire "):
-                continue
-            match = port_line.match(line)
-            if match:
-                direction, high, low, name = match.groups()
-                if high is None:
-                    ports[name] = direction
-                else:
-                    for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
-                        ports[f"{name}[{bit}]"] = direction
-                continue
-            match = instance_line.match(line)
-            if match:
-                current = (match.group(1), match.group(2).lstrip("\\"), [])
-                continue
-            fail(f"{path}:{number}: unread line")
-    if current is not None:
-        fail(f"{path}: instance {current[1]} not closed")
+        text = handle.read()
+    # comments go, their line breaks stay for the line numbers
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", lambda match: "\n" * match.group(0).count("\n"), text, flags=re.S)
+    number = 1
+    for statement in text.split(";"):
+        line = number + statement[:len(statement) - len(statement.lstrip())].count("\n")
+        number += statement.count("\n")
+        statement = statement.strip()
+        if statement.startswith("endmodule"):
+            statement = statement[len("endmodule"):].strip()
+        if not statement:
+            continue
+        if re.match(r"module\b", statement):
+            modules += 1
+            if modules > 1:
+                raise NetlistError(f"{path}:{line}: more than one module")
+            continue
+        if re.match(r"wire\b", statement):
+            continue
+        match = port_statement.fullmatch(statement)
+        if match:
+            direction, high, low, name = match.groups()
+            if high is None:
+                ports[name] = direction
+            else:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            continue
+        match = instance_statement.fullmatch(statement)
+        if not match:
+            raise NetlistError(f"{path}:{line}: unread line")
+        pins = []
+        body, position = match.group(3), 0
+        while more.search(body, position):
+            connection = pin_connection.match(body, position)
+            if not connection:
+                raise NetlistError(f"{path}:{line}: unread pin line")
+            nets = split_nets(connection.group(2)) if connection.group(2).strip() else []
+            if nets is None:
+                raise NetlistError(f"{path}:{line}: unread connection")
+            pins.append((connection.group(1), nets))
+            position = connection.end()
+            if not connection.group(3) and more.search(body, position):
+                raise NetlistError(f"{path}:{line}: unread pin line")
+        instances.append((match.group(1), match.group(2).lstrip("\\"), pins))
+    if modules != 1:
+        raise NetlistError(f"{path}: no module")
     return ports, instances
+
+
+def slow_libraries():
+    return [path for vt in ("LVT", "SLVT", "RVT")
+            for group in ("SEQ", "INVBUF", "SIMPLE", "AO", "OA")
+            for path in glob.glob(f"{KIT}/asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib*")]
 
 
 def unit_of(name, units):
@@ -179,17 +197,17 @@ def main():
         fail(f"{netlist}: missing")
     libraries = arguments.lib
     if not libraries:
-        kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
-        libraries = [path for vt in ("LVT", "SLVT", "RVT")
-                     for group in ("SEQ", "INVBUF", "SIMPLE", "AO", "OA")
-                     for path in glob.glob(f"{kit}/asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib*")]
+        libraries = slow_libraries()
         if len(libraries) != 15:
-            fail(f"{kit}: {len(libraries)} slow corner libraries found, not 15")
+            fail(f"{KIT}: {len(libraries)} slow corner libraries found, not 15")
     directions = read_liberty(libraries)
     if not directions:
         fail(f"no cells in {' '.join(libraries)}")
     units = UNITS[arguments.level]
-    ports, instances = read_netlist(netlist)
+    try:
+        ports, instances = read_netlist(netlist)
+    except NetlistError as error:
+        fail(str(error))
     if not instances:
         fail(f"{netlist}: no instances")
 
