@@ -8,8 +8,10 @@ kept. The table gives each finding, its severity, the change made to the
 specification and the test or run that covers it. Findings DR-1 to DR-10
 come from the first review, DR-11 to DR-16 from the second, DR-17 from
 the review of the lane count chosen at first synthesis, DR-18 from the
-top's first whole sign-off run, and DR-19 to DR-23 from the review of the
-RTL after its freeze. Bench runs
+top's first whole sign-off run, DR-19 to DR-23 from the review of the
+RTL after its freeze, and DR-24 to DR-36 from the review of the clock
+gating change, which read only the specification and Frogfish-CRD clock
+gating. Bench runs
 are named by their plusargs in the design files (slice bench
 ``crd_slice_tb``, top bench ``crd_top_tb``).
 
@@ -284,3 +286,150 @@ are named by their plusargs in the design files (slice bench
        catch a mutant of lane 0's series code bound that came with DR-19.
      - slice bench ``reset_min`` (``slice_damage``), ``wide`` and
        ``spacing``, sign-off's mutant check (28 of 30)
+   * - DR-24
+     - The clock gating section gave a figure of 85% per level but no
+       measured share, and the unit tables counted on mixed bases (RTL
+       widths in some units, synthesized widths in others).
+     - moderate
+     - A flip-flop counts as gated when its clock pin reaches the output
+       of an ICG through buffers and inverters only. Lockup latches, the
+       gates themselves and macro clock pins are not counted. The shares
+       are measured on the synthesized and the final netlist of each
+       level and given in Frogfish-CRD clock gating, section Measured
+       shares.
+     - ``make clock-gating-crd_slice``, ``make clock-gating-crd_top``,
+       ``make clock-gating-bad`` (the lanes' gates bypassed, 15.8%)
+   * - DR-25
+     - The specification gates every macro clock pin by its access, but
+       no table listed those gates, their enables, or what the macros'
+       read data does while the clock is stopped. The lane table's gate
+       opens on the issue decision, the deepest decode of the lane.
+     - moderate
+     - Frogfish-CRD clock gating, section Memories, lists one gate per
+       table, per bank and per port of each FIFO. A macro's read data
+       changes only on a clock edge with the access enabled, so it holds
+       through idle cycles with or without the gate, and every reader
+       samples it in the cycle after the access as before. In shift the
+       test enable opens the gates, as the free clock did before, and the
+       memory contents are not kept through a scan test.
+     - sign-off's gating slack at SS and FF in both modes, the clock
+       gating check's macro line (10 of 10 slice macro pins and 8 of 8
+       bank pins gated), every bench run
+   * - DR-26
+     - A gate enable that comes from a port of its level is checked
+       against a clock that arrives earlier than the flip-flops' mean, so
+       the port budget does not cover it. The unit tables also applied
+       the port rule both ways: the block input declined ``blk_valid``
+       while the slice used ``rst_n``.
+     - moderate
+     - One rule in the specification: a register whose only load
+       condition is an input port of its level stays free. A gate enable
+       from a slice output at the top, or from the slice's reset input,
+       is a register output in the other level, and its gate check is
+       timed at both levels and in flat timing.
+     - sign-off's gating slack of both levels, flat timing at SS and FF
+       in both modes
+   * - DR-27
+     - The core gates of ``ctl_enable``, ``window_base`` and the ring
+       nodes' read hold decode ring registers (``held_write``,
+       ``held_address``). A ring reset alone in the cycle in which the
+       core takes a configuration write could change those fields while
+       the gate's enable is sampled.
+     - moderate
+     - Every such enable is qualified by the synchronized request, a core
+       register, and the held-data handshake keeps the fields still for
+       two ring cycles around it. The gate's latch holds its enable while
+       the clock is high, so a late change gives no runt pulse. A change
+       within the latch's setup window is the same hazard that the data
+       pins had in release 1.0, and is not changed here. Listed as open
+       in the README.
+     - top bench ``ring_reset``, flat timing class ``ring_core``
+   * - DR-28
+     - ``slice_low`` is gated on ``ctl_enable`` of its slice, a level, so
+       it is unknown until its slice is enabled, freezes when the slice
+       is disabled, and its gate is open in every cycle of an enabled
+       slice.
+     - minor
+     - ``slice_low`` is read only under ``slice_counted`` (the enable one
+       cycle later), so a frozen or unknown value is never read. The
+       gate saves clock power only while a slice is disabled.
+     - top bench ``window`` and ``window_span``, four-state reset check
+       ``make xcheck-crd_top``
+   * - DR-29
+     - A breach moves every stream of the container slice to its block
+       end. If that move loaded ``read_words``, whose gate opens only on
+       a fetch request or reset, the move would be lost.
+     - minor
+     - The move loads no gated register: ``read_words`` changes only on
+       reset and on a granted fetch, and the block end is reached by
+       fetching and dropping words. A waiting ring access ended by a core
+       reset alone loads ``frame_status`` through ``issue_done``.
+     - slice bench ``corrupt`` and ``reset_mid``, top bench
+       ``core_reset``
+   * - DR-30
+     - The unit tables do not say which gated groups reset, nor on which
+       reset.
+     - minor
+     - Every gated group with a reset in the slice and in the top's core
+       domain resets on the core reset. In the ring nodes it is the ring
+       reset. The reset is in the gate's enable in every case.
+     - top bench ``core_reset``, ``ring_reset``, ``reset_min``, slice
+       bench ``reset_mid``, ``reset_min``
+   * - DR-31
+     - A gate enable stuck at 1 on data gated by its valid, or on a
+       coarse enable that keeps the load condition as a select inside,
+       changes power only, and no functional bench can see it. A removed
+       reset term shows only when the reset meets a nonzero value.
+     - moderate
+     - None in the design. The clock gating check counts each unit's
+       gated flip-flops on both netlists, and sign-off's power run
+       reports the power. The mutants that survive the locked benches
+       are listed in Frogfish-CRD verification coverage, section
+       Survivors.
+     - sign-off's mutant check, ``make clock-gating-LEVEL``, sign-off's
+       power check
+   * - DR-32
+     - Some gates are open in nearly every cycle of traffic (``slice_low``,
+       ``header_bytes`` while the unpacker is idle), so the share counts
+       flip-flops whose clock rarely stops.
+     - minor
+     - The share is a structural figure. The power goals are judged on
+       sign-off's power run of the workload, whose figures are in the
+       run record of release 1.1.
+     - sign-off's power check at both levels
+   * - DR-33
+     - ``ref_req_word`` and ``blk_credit_series`` are gated with their
+       valid and reach slice output ports, where they hold old values
+       while their valid is low.
+     - minor
+     - The interface manual now says that a field that goes with a valid
+       is defined only while that valid is 1. The top samples both only
+       under their valids.
+     - every top bench run
+   * - DR-34
+     - The specification and the unit tables named different selects for
+       the gates on the lane's state recurrence, and neither said that
+       the add stage's select includes its valid.
+     - minor
+     - The gates open on ``mine_p5``, which is ``p5_valid`` with the
+       series' failed flag and the abort, decoded from registers. The
+       specification now says so.
+     - sign-off's slack at SS, every slice bench run
+   * - DR-35
+     - ``config_changed`` is a register that serves only a gate's enable,
+       which the specification's rule against added enable logic seems
+       to forbid.
+     - minor
+     - It marks the cycle after a configuration write, an event that
+       already exists, and stops 100 flip-flops in every other cycle. The
+       rule forbids enable logic that serves only the count, and this
+       one serves power.
+     - top bench ``window``, ``ring_reset``
+   * - DR-36
+     - No mode times ``scan_en`` to the test enables of the gates.
+     - minor
+     - ``scan_en`` is held at 1 for the whole shift and changes only
+       between shift and capture, as for the scan flip-flops' own select
+       pins, which release 1.0 did not time either. Every gated
+       flip-flop shifts, which the scan flush shows.
+     - ``make scan-flush-crd_slice``, ``make scan-flush-crd_top``
