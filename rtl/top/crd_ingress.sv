@@ -58,7 +58,7 @@ module crd_ingress (
   beat_t           edge_beat;
   logic [1:0]      channel_valid;
   logic [1:0]      channel_link_ack;
-  beat_t           channel_beat [2];
+  beat_t [1:0]     channel_beat;
   logic [1:0]      outbound_valid;
   logic [1:0][5:0] outbound_stream;
 
