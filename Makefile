@@ -66,15 +66,29 @@ $(BUILD)/%/cts.done: $(BUILD)/%/place.done FORCE
 	rm -f $(call results,$*)/[4-6]_* && \
 	$(call orfs,$*) $(call held,$*,3_place.odb 3_place.sdc) cts && $(done)
 
-# the top's trial tree on its placement derives the latency that the slices' clock pins ask of the
-# tree stage
+# the top's trial trees on its placement derive the latency that the slices' clock pins ask of the
+# tree stage. The tree's response to that latency is far from linear, so the trials step down from
+# the view's latency in 5 ps steps, up to nine of them, and the latency whose tree landed closest is
+# kept, so that the tree stage builds that very tree again
+TRIAL_LOG = $(call logs,crd_top)/3_6_clock_trial
 $(BUILD)/crd_top/clock_trial.done: $(BUILD)/crd_top/place.done FORCE
 	@$(call fresh,$<.key flow/pre_cts.tcl flow/crd_top/clock_input_registers.tcl flow/crd_top/clock_trial.tcl \
 	  $(SLICE_VIEWS)/crd_slice_slow.lib $(SLICE_VIEWS)/crd_slice_slow_clock.txt); \
-	rm -f $(call results,crd_top)/3_6_clock_slices.tcl && \
-	$(call orfs,crd_top) RUN_SCRIPT=$(CURDIR)/flow/crd_top/clock_trial.tcl RUN_LOG_NAME_STEM=3_6_clock_trial run \
-	  > /dev/null && grep -q "^clock trial: done" $(call logs,crd_top)/3_6_clock_trial.log && \
-	grep "^clock trial" $(call logs,crd_top)/3_6_clock_trial.log && $(done)
+	rm -f $(call results,crd_top)/3_6_clock_slices.tcl $(TRIAL_LOG)_*.log && \
+	for trial in 0 1 2 3 4 5 6 7 8; do \
+	  latency=$$(awk -v step=$$trial '/^clock trial: view insertion/ {printf "%.1f", $$14 - 5 * step}' \
+	    $(TRIAL_LOG)_0.log 2>/dev/null); \
+	  $(call orfs,crd_top) $${latency:+CLOCK_TRIAL_LATENCY=$$latency} RUN_SCRIPT=$(CURDIR)/flow/crd_top/clock_trial.tcl \
+	    RUN_LOG_NAME_STEM=3_6_clock_trial_$$trial run > /dev/null || exit 1; \
+	  line=$$(grep "^clock trial: latency" $(TRIAL_LOG)_$$trial.log) || exit 1; \
+	  echo "$$line"; \
+	  echo "$$line" | awk '{exit !($$6 < 2 && $$6 > -2)}' && break; \
+	done; \
+	cat $(TRIAL_LOG)_*.log | awk '/^clock trial: latency/ {offset = $$6 < 0 ? -$$6 : $$6; \
+	  if (best == "" || offset < best) {best = offset; latency = $$4}} \
+	  END {if (latency == "") exit 1; print "set slice_clock_latency " latency}' \
+	  > $(call results,crd_top)/3_6_clock_slices.tcl && \
+	cat $(call results,crd_top)/3_6_clock_slices.tcl && $(done)
 
 $(BUILD)/crd_top/cts.done: $(BUILD)/crd_top/clock_trial.done
 

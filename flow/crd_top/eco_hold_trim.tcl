@@ -40,8 +40,9 @@ proc failing_paths {target} {
   return $paths
 }
 
+# worst first, since an endpoint can also end a path of another group (the reset's max delay)
 proc setup_to {endpoint} {
-  get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack
+  get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint -sort_by_slack] 0] slack
 }
 
 # hold cells on a path, with their delay on it
@@ -78,6 +79,22 @@ proc hold_through {name} {
     }
   }
   return [list [get_property $path slack] [expr {$output - $input}]]
+}
+
+# the other cells on a path, which may take a faster flavour where no hold cell can change
+proc logic_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [sta::pin_direction $pin] eq "output"} {
+      set name [get_full_name $cell]
+      if {![string match hold* $name]} {
+        lappend cells $name
+      }
+    }
+  }
+  return $cells
 }
 
 proc faster_flavour {master} {
@@ -119,7 +136,7 @@ foreach path $failing {
     if {$slack >= $setup_target} {
       break
     }
-    set path [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0]
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint -sort_by_slack] 0]
 
     set options {}
     foreach {name delay} [hold_cells $path] {
@@ -141,7 +158,25 @@ foreach path $failing {
       }
     }
     if {[llength $options] == 0} {
-      puts [format "eco: %s left at %.1f ps, no hold cell can change" $endpoint $slack]
+      foreach name [logic_cells $path] {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        set faster [faster_flavour $master]
+        if {$faster eq ""} {
+          continue
+        }
+        replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+        set gain [expr {[setup_to $endpoint] - $slack}]
+        set hold_after [get_property [lindex [find_timing_paths -path_delay min -corner fast \
+          -through [get_pins -of_objects $cell -filter "direction == output"]] 0] slack]
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        if {$hold_after >= $hold_floor && $gain > 0} {
+          lappend options [list swap $name $gain $hold_after $faster]
+        }
+      }
+    }
+    if {[llength $options] == 0} {
+      puts [format "eco: %s left at %.1f ps, no cell on the path can change" $endpoint $slack]
       break
     }
     set deficit [expr {$setup_target - $slack}]
@@ -225,7 +260,7 @@ foreach corner {slow fast} {
 }
 report_corners after
 foreach endpoint [lsort -unique [concat [lmap item $removed {lindex $item 2}] [lmap item $swapped {lindex $item 3}]]] {
-  set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack]
+  set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint -sort_by_slack] 0] slack]
   set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0] slack]
   puts [format "eco endpoint %s: setup slow %.1f, hold fast %.1f (ps)" $endpoint $setup $hold]
 }
