@@ -73,10 +73,18 @@ face east. One lane's three tables stand on the west edge, one above the other, 
 of it. Each FIFO stands halfway between its lane's tables and the block input pins, with its pins
 facing east.
 
+Clock gating (release 1.1) removed the feedback multiplexers of the gated registers, and the slice's
+standard cells at synthesis fell from 17,844 to 16,813 um2. The outline was derived again at 63%
+(Frogfish-CRD specification, section Slice outline): the first layout of the gated RTL grew by 1.226
+from synthesis to routing, and the die is now 225.216 um square (4,692 M4 pitches), with a core of
+220.896 um. It routed to 62.86% (run gating-c). The north tables' pin channels are now
+(220.896 - 3 x 33.25) / 4 = 30.3 um.
+
 The top's die follows from the slices in its corners. A core margin of 4.5 um and a 12 um channel
-between the north and south slices give a height of 2 x 227.952 + 12 + 2 x 4.5 = 476.904 um. A centre
+between the north and south slices give a height of 2 x 225.216 + 12 + 2 x 4.5 = 471.432 um. A centre
 column of 160 um holds the two bank columns (2 x 33.25 um), a 10 um channel beside each slice and the
-crossbar between the banks, which gives a width of 2 x 227.952 + 160 + 2 x 4.5 = 624.904 um.
+crossbar between the banks, which gives a width of 2 x 225.216 + 160 + 2 x 4.5 = 619.432 um. With
+release 1.0's slice of 227.952 um the top was 624.904 by 476.904 um.
 
 .. list-table:: Sizes at ``LANES = 2`` (run outline-63 of the layout records)
    :header-rows: 1

@@ -226,7 +226,7 @@ Uncontended latency, with the word loaded, is 7 cycles for every bank.
 Floorplan
 ---------
 
-The top die is 624.904 by 476.904 um. The slices sit in the four corners, and
+The top die is 619.432 by 471.432 um. The slices sit in the four corners, and
 a center column about 160 um wide runs from the south edge to the north edge
 between the west and the east slices. It holds the banks, the crossbar and
 the top logic. The banks form two columns of four, with their pin edges
@@ -288,21 +288,28 @@ Slice outline
    * - 2 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 562
    * - standard cells and taps after routing
-     - 21,609
+     - 20,764
    * - sum
-     - 31,507
+     - 30,663
    * - core at 63% utilization
-     - 50,011, about 223.6 x 223.6 um
+     - 48,671, about 220.6 x 220.6 um
 
-The die is 227.952 um square with a 2.16 um core margin, sized at 63% from the
-routed area of the full-size layout. Utilization is
-(standard cells and taps + macros) / core area. The derivation, and that of
-the top die, is in Frogfish-CRD slice budgets, section Floorplan.
+The die is 225.216 um square with a 2.16 um core margin, sized at 63% from the
+synthesized area of the gated RTL. Utilization is
+(standard cells and taps + macros) / core area. ``scripts/slice_outline.py``
+derives the side from the synthesized netlist: the standard cells at
+synthesis times the growth from synthesis to routing that the first layout
+of the gated RTL showed (1.226, run gating-b), plus the macros, over 63%
+less the taps' share, rounded up to whole rows and a whole number of M4
+pitches. ``make slice-outline`` fails when the flow's side differs from the
+derived one. The derivation of the top die is in Frogfish-CRD slice
+budgets, section Floorplan.
 
-The outline is fixed at RTL freeze. At the freeze the slice's die area joined
-its sign-off limits as a goal of at most 51,963 um2, which the 227.952 um
-square (51,962.1 um2) meets, so the outline may not grow. A later change
-that needs more cell area must fit in this outline.
+At the RTL freeze the slice's die area joined its sign-off limits as a goal
+of at most 51,963 um2, which the release 1.0 outline of 227.952 um square
+(51,962.1 um2) met, so the outline may not grow. Clock gating removed about
+6% of the slice's standard cell area, and the outline was derived again at
+63%, which gives 50,722 um2. The top's floorplan follows the slice's side.
 
 Layers and power
    Signals use M1 to M6 in the slice and M1 to M7 at the top. The slice
@@ -675,7 +682,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit that sets the unpacker's error kind from the state alone, with
-``LANES = 2`` and the slice outline of 227.952 um square. From here on an RTL change needs a reason
+``LANES = 2`` and the slice outline of 227.952 um square (225.216 um from
+release 1.1, derived again after clock gating). From here on an RTL change needs a reason
 from a timing or sign-off report, a review finding or a failing test, and its commit names that
 reason.
 
