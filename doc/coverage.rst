@@ -441,3 +441,105 @@ Yosys reading of the RTL
    the lane stream and the quality merge of the packer) is written by Yosys as shifts whose
    part-select reaches partly out of range, and Verilator reads such a select as zero. Both targets
    now take a decoded index. Every slice run passes on the Yosys-read RTL.
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clocks of both levels (Frogfish-CRD clock gating) with the testbenches and
+test cases of release 1.0 unchanged. Every run gives the same output and cycle count as before. The
+figures below are from sign-off's bench, coverage and mutants checks on the gated RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants over all modules
+     - mutants in control logic
+   * - slice
+     - 96.4% (1,609 of 1,669)
+     - 92.3% (795 of 861)
+     - 28 of 30 (bar 26)
+     - 17 of 20 (bar 14)
+   * - top
+     - 97.1% (2,175 of 2,241)
+     - 93.3% (999 of 1,071)
+     - 24 of 30 (bar 26), not met
+     - 17 of 20 (bar 14)
+
+The draws changed with the RTL's text, since a gate's enable is an expression of its own. Many of
+the new mutation points are gate enables whose change costs only clock power (an enable stuck at 1
+on a group gated by its stage's valid, or on a coarse enable with the load condition kept as a
+select inside the group), or shows only in scan (a gate's test enable stuck at 0). A functional
+bench can't see these. Sign-off's proof replaces a mutant that it shows to change no output, and it
+proved one at the slice, but at the top it decided none of the six survivors within its minute.
+
+Survivors of release 1.1
+   The reasons below were worked out by reading the RTL and the test cases. None was traced
+   mutant by mutant in simulation.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - level
+        - place
+        - change
+        - reason
+      * - slice
+        - ``crd_clock_gate.sv:8``, lane 1 series 2 symbol buffer entry 7
+        - the gate's enable inverted
+        - The entry's clock then runs in every cycle but those of its own push. Entry 7 of the
+          series 2 buffer is reached only when eight symbols wait in that buffer, which the slice
+          runs do not reach for series 2.
+      * - slice
+        - ``crd_lane_stream.sv:98``, lane 1 stream 1
+        - bit 4 of the dropped-flag write inverted
+        - The same mark write at an even offset as the release 1.0 survivor, never read (above).
+      * - slice
+        - ``crd_lane_stream.sv:91``, lane 1 stream 5
+        - ``word_write`` stuck at 1 in the word flags' group
+        - The flags then load in every cycle that their gate is open, which the gate limits to word
+          writes and marks, so the flags of a word written in the same cycle are the same. Power
+          only at the ports.
+      * - slice
+        - ``crd_block_input.sv:309``, stream 13's credited beats
+        - the reset term of the gate's enable stuck at 0
+        - The count then keeps its value through a reset while its stream has no traffic. Stream 13
+          owes no credit at any reset of the slice runs.
+      * - slice
+        - ``crd_lane.sv:507``, lane 1 series 2 state 2
+        - the state select of the gate's enable inverted
+        - The gate opens for the other three states of the series, and the load inside the group
+          keeps its own state select, so the value is the same. Power only.
+      * - top
+        - ``crd_event_counter.sv:19``, slice 1 ``CRC``
+        - bit 16 stuck at 1 in the upper half's increment
+        - As for release 1.0: the upper half first steps at the 65,536th event.
+      * - top
+        - ``crd_latency_monitor.sv:73``, slice 1 entry 3
+        - the push term of the entry gate's enable stuck at 1
+        - The entry then loads in every cycle, and a free entry is never read. Power only.
+      * - top
+        - ``crd_clock_gate.sv:8``, a symbol buffer entry gate
+        - the test enable stuck at 0
+        - Shows only in scan shift, which the benches don't run. The scan flush of the routed
+          netlists covers shift.
+      * - top
+        - ``crd_base_builder.sv:96``, slice 3
+        - ``!run_active`` stuck at 0 in the command start
+        - A command would start while a run is active. The top's runs give slice 3 no command
+          while its builder is in a run.
+      * - top
+        - ``crd_ref_fetch.sv:155``, slice 0
+        - bit 15 of the last requested word stuck at 1
+        - The top's windows stay below 32,768 words, so bit 15 is 0 in every run.
+      * - top
+        - ``crd_block_input.sv:279``, slice 3
+        - bit 2 of the last grant inverted in the round robin
+        - The credit return order changes, and every order of credits is legal at the port.
+
+The control draw of the top leaves three survivors, all gate enables stuck at 1 (a lane's
+``one_flag`` select, the rebuilder's feature state gate and a latency monitor entry gate), which
+change only clock power. The testbenches are locked for release 1.1, so no test was added, and the
+top's mutant check stands in the pending list of sign-off with these causes.
