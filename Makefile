@@ -61,7 +61,7 @@ $(BUILD)/%/place.done: $(BUILD)/%/floorplan.done FORCE
 	$(call orfs,$*) $(call held,$*,2_floorplan.odb 2_floorplan.sdc) place && $(done)
 
 $(BUILD)/%/cts.done: $(BUILD)/%/place.done FORCE
-	@$(call fresh,$<.key flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl $(wildcard flow/$*/clock_*.tcl) \
+	@$(call fresh,$<.key flow/pre_cts.tcl flow/post_cts.tcl flow/port_buffers.tcl flow/scan_reorder.tcl $(wildcard flow/$*/clock_*.tcl) \
 	  $(wildcard $(call results,$*)/3_6_clock_slices.tcl)); \
 	rm -f $(call results,$*)/[4-6]_* && \
 	$(call orfs,$*) $(call held,$*,3_place.odb 3_place.sdc) cts && $(done)

@@ -7,4 +7,7 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper
+if {[info exists ::env(FLOW_PORT_BUFFERS)]} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}
 detailed_placement

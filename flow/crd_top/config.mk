@@ -18,7 +18,7 @@ TYP_MACRO_LIBS = $(SLICE_VIEWS)/crd_slice_typ.lib
 export ADDITIONAL_GDS = $(SLICE_BUILD)/results/asap7/crd_slice/base/6_final.gds
 export FLOW_SLICE_VIEWS = $(SLICE_VIEWS)
 
-# input ports that buffer_ports leaves unbuffered get a buffer at placement
+# input ports that buffer_ports leaves unbuffered get a buffer after the tree, and port buffers stay
 export FLOW_PORT_BUFFERS = 1
 
 # slices in the corners, a channel between north and south and a centre column between west and east

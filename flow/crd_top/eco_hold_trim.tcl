@@ -114,13 +114,10 @@ report_corners before
 set failing [failing_paths $setup_target]
 set missed [llength [failing_paths 0]]
 puts "eco: $missed input paths miss setup at the slow corner, [llength $failing] end within $setup_target ps"
-if {[llength $failing] == 0} {
-  puts "eco: no input path ends within the target at the slow corner, layout left unchanged"
-  puts "eco: done"
-  exit
+if {[llength $failing]} {
+  set first_endpoint [get_full_name [get_property [lindex $failing 0] endpoint]]
+  report_checks -path_delay max -corner slow -to $first_endpoint -digits 1
 }
-set first_endpoint [get_full_name [get_property [lindex $failing 0] endpoint]]
-report_checks -path_delay max -corner slow -to $first_endpoint -digits 1
 
 global_route -start_incremental
 
@@ -222,6 +219,68 @@ foreach path $failing {
   }
 }
 
+# hold at the fast corner: an input path that holds by less than the floor has a hold cell take a
+# slower flavour, where its setup keeps the target, since sign-off's extraction read an ingress path
+# that no edit had touched 7 ps worse than the router's (-2.5 ps against +4.9 ps)
+proc slower_flavour {master} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match *$from $master]} {
+      set slower [regsub "${from}\$" $master $to]
+      if {[get_lib_cells -quiet */$slower] ne ""} {
+        return $slower
+      }
+    }
+  }
+  return ""
+}
+
+proc hold_to {endpoint} {
+  get_property [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint -sort_by_slack] 0] slack
+}
+
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max [expr {$hold_floor - 0.001}]] {
+  set start [get_full_name [get_property $path startpoint]]
+  if {[string first / $start] >= 0 || [$block findBTerm $start] eq "NULL"} {
+    continue
+  }
+  set endpoint [get_full_name [get_property $path endpoint]]
+  while 1 {
+    set hold [hold_to $endpoint]
+    if {$hold >= $hold_floor} {
+      break
+    }
+    set path [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint -sort_by_slack] 0]
+    set options {}
+    foreach {name delay} [hold_cells $path] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set slower [slower_flavour $master]
+      if {$slower eq ""} {
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$slower] 0]
+      set gain [expr {[hold_to $endpoint] - $hold}]
+      set setup_after [setup_to $endpoint]
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      if {$setup_after >= $setup_target && $gain > 0} {
+        lappend options [list $name $gain $setup_after $slower]
+      }
+    }
+    if {[llength $options] == 0} {
+      puts [format "eco: %s left at %.1f ps of hold, no hold cell can slow down" $endpoint $hold]
+      break
+    }
+    lassign [lindex [lsort -real -decreasing -index 1 $options] 0] name gain setup_after slower
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    replace_cell $cell [lindex [get_lib_cells */$slower] 0]
+    lappend swapped [list $name $master $slower $endpoint]
+    puts [format "eco: %s %s to %s on %s, hold %.1f ps better, setup %.1f ps" \
+      $name $master $slower $endpoint $gain $setup_after]
+  }
+}
+
 report_corners "edited, before routing"
 if {[llength $removed] == 0 && [llength $swapped] == 0} {
   puts "eco: no hold cell could change, layout left unchanged"
@@ -265,7 +324,9 @@ foreach endpoint [lsort -unique [concat [lmap item $removed {lindex $item 2}] [l
   puts [format "eco endpoint %s: setup slow %.1f, hold fast %.1f (ps)" $endpoint $setup $hold]
 }
 
-report_checks -path_delay max -corner slow -to $first_endpoint -digits 1
+if {[info exists first_endpoint]} {
+  report_checks -path_delay max -corner slow -to $first_endpoint -digits 1
+}
 report_checks -path_delay max -corner slow -group_path_count 20 -slack_max 0 -format end -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
