@@ -91,3 +91,7 @@ closure-a,crd_top,0e789a2,synth,49005,,,,,,,,,,
 closure-a,crd_top,0e789a2,final,59218,2.6,0,7.6,,0,240012,83,4.4,,
 closure-b,crd_slice,4b96d1e,final,129593,16.8,0,9.1,,0,31427,62.87,2.9,,
 closure-b,crd_top,4b96d1e,final,58717,10.2,0,7.8,,0,239984,83,4.3,,
+gating-c,crd_slice,fa488c7,final,119731,12.3,0,8.8,,0,30662,62.86,,,
+gating-d,crd_top,585e0fb,final,,10.2,0,4.9,,0,,,,,
+closure-d,crd_slice,0c5c96a,final,119731,22.9,0,8.7,,0,30662,62.86,1.9,,
+closure-d,crd_top,0c5c96a,final,54237,3.8,0,1.7,,0,,,4.4,,

@@ -313,3 +313,149 @@ It took 136 minutes, 83 of them up to the mutants item and 52 more in DRC, with 
 resident. Its figures were those of the recorded run (setup +11.6 ps, hold +5.7 ps, 386.45 mW),
 and its mutant survivors the three of the sign-off run. Both levels' release runs have now given
 ``SIGNOFF PASS``; what they leave open is the list in the README's Open section.
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clocks of both levels (Frogfish-CRD clock gating, *Clock gating layouts*).
+Each run below is ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` in a clean clone with an empty
+build folder, run alone.
+
+Run closure-c, commit 25ef945, signed off the slice (27 passed) and failed the top on two checks::
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: egr_ready
+   FAIL  slack        32 of 36 items passed
+           fail hold/func/FF: -0.002493 ns (at least 0), ing_data[20] to u_ingress.edge_beat[28]$_DFF_P_/D
+
+Timing repair after placement had removed ``egr_ready``'s port buffer, and the rule that puts one
+back ran only in the slice's placement hook. The hold miss was on an ingress input path that no ECO
+edit had touched and that the router's extraction read at about +5 ps. The run was stopped there.
+Commit 0c5c96a puts the port buffer rule after the tree's repair at the top and keeps every port
+buffer, and the hold-trim ECO slows hold cells on an input path that holds by less than 10 ps.
+
+Run closure-d, commit 0c5c96a, took 93 minutes to the end of sign-off::
+
+   SIGNOFF PASS crd_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN crd_top (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+The top's mutant check is the one open item (``signoff/pending``, and *Frogfish-CRD verification
+coverage*, section Release 1.1). The lock check is not applicable in a clone, which has no locked
+files beside it. Every project check passed but three, which failed because the disk filled during
+the run: both equivalence proofs stopped with "no synthesis stages" and the clock gating check's bad
+input could not be written (``No space left on device``). Run again in the same checkout with space
+freed, both proofs passed (``equiv crd_slice: PASS``, ``equiv crd_top: PASS``) and the bad input
+failed the clock gating check as it must, so every project check passed. The ECO stage swapped and removed hold cells on the ingress inputs::
+
+   eco before: setup slow -27.2 fast 134.9, 31 ends miss at slow, hold slow 20.2 fast 8.7 (ps)
+   eco after: setup slow 10.0 fast 134.2, 0 ends miss at slow, hold slow 19.9 fast 9.1 (ps)
+
+.. list-table:: Release 1.0 (closure-b) against release 1.1 (closure-d), sign-off's figures unless named
+   :header-rows: 1
+
+   * - figure
+     - slice 1.0
+     - slice 1.1
+     - top 1.0
+     - top 1.1
+   * - cells at synthesis
+     - 116,998
+     - 104,766
+     - 48,993
+     - 42,370
+   * - placed cells
+     - 129,593
+     - 119,731
+     - 58,717
+     - 54,237
+   * - standard cell area (um2)
+     - 21,370.5
+     - 20,607.9
+     - 9,456.1
+     - 9,002.8
+   * - die (um)
+     - 227.952 square
+     - 225.216 square
+     - 624.904 x 476.904
+     - 619.432 x 471.432
+   * - flip-flops behind a clock gate (own check)
+     - 46.6%
+     - 94.7%
+     - 0%
+     - 93.5%
+   * - power on the workload run, TT (mW)
+     - 77.16
+     - 25.49
+     - 386.45
+     - 136.00
+   * - of which sequential (mW)
+     - 25.11
+     - 4.36
+     - 19.06
+     - 3.22
+   * - of which clock (mW)
+     - 9.42
+     - 4.51
+     - 8.13
+     - 3.72
+   * - of which macros (mW)
+     - 41.66
+     - 15.51
+     - 357.36
+     - 127.41
+   * - setup, func SS (ps)
+     - +25.0
+     - +22.9
+     - +11.6
+     - +3.8
+   * - hold, func FF (ps)
+     - +7.4
+     - +8.7
+     - +5.7
+     - +1.7
+   * - flat timing setup and hold (own check, ps)
+     -
+     -
+     - +10.6, +6.8
+     - +9.0, +8.8
+   * - flat timing, mean of all registers after the top's own, SS (ps)
+     -
+     -
+     - -3.1
+     - +1.6
+   * - static drop VDD, VSS
+     - 0.36%, 0.37%
+     - 0.19%, 0.19%
+     - 1.72%, 1.96%
+     - 0.58%, 0.94%
+   * - static drop, slices' current along their pins (own check)
+     -
+     -
+     - 0.84%, 0.85%
+     - 0.52%, 0.62%
+   * - SLVT share (own check)
+     - 2.9%
+     - 1.9%
+     - 4.3%
+     - 4.4%
+   * - utilization (own check)
+     - 62.87%
+     - 62.86%
+     -
+     -
+   * - line and branch coverage
+     - 96.6%, 94.0%
+     - 96.4%, 92.3%
+     - 97.4%, 95.1%
+     - 97.1%, 93.3%
+   * - mutants, all and control
+     - 28, 20
+     - 28, 17
+     - 27, 20
+     - 24, 17
+
+At the top the macros' figure holds the four slices, each at its own run's power on the top's
+workload, and the eight banks. The top's setup of +3.8 ps is on ``ing_data[121]`` to
+``u_ingress.edge_beat[129]``, an input path whose budget counts from the mean clock arrival; the
+ECO trims input paths to 10 ps in the router's extraction, and sign-off's reads them 4 to 6 ps lower.
