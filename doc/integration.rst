@@ -1,16 +1,17 @@
 Frogfish-CRD integration
 ========================
 
-``crd_top`` is delivered as a hardened block of 624.904 by 476.904 um in ASAP7, placed in the chip as
+``crd_top`` is delivered as a hardened block of 619.432 by 471.432 um in ASAP7, placed in the chip as
 one macro for each of the four subsystems. It contains four copies of the hardened slice
 ``crd_slice``, eight 256x256 reference banks and the top's own logic. Ports, formats and registers
 are given in Frogfish-CRD interface, and the structure behind them in Frogfish-CRD specification.
 
-The views of release 1.0 come from commit 4b96d1e, laid out and signed off in run closure-b, and
-were written by ``make handoff`` in that run's checkout (record "Sign-off of the whole subsystem").
-The checkout differed from the commit only in ``runs/signoff.csv``, which the run recorded.
-``signoff run --release`` on the same layouts gave ``SIGNOFF PASS`` at both levels (same record,
-section Release runs). Figures below name the run that made them.
+The views of release 1.1 come from commit 0c5c96a, laid out and signed off in run closure-d, and
+were written by ``make handoff`` in that run's checkout (record "Sign-off of the whole subsystem",
+section Release 1.1). The checkout differed from the commit only in ``runs/signoff.csv``, which the
+run recorded. ``signoff run --release`` has not been run on these layouts. Release 1.1
+gates the clocks at both levels and is laid out on a smaller slice and top than release 1.0, which
+came from commit 4b96d1e and run closure-b. Figures below name the run that made them.
 
 Clocks
 ------
@@ -35,13 +36,14 @@ The two clocks are asynchronous in the functional mode. In the shift mode the te
 from one source, in phase, and they are timed as one synchronous pair. Both clock pins are on the
 south edge under the centre column. The block was timed with 27 ps of setup and 8 ps of hold
 uncertainty on each clock, which the chip's jitter must stay within, and with a clock-path slew
-limit of 75 ps inside the block.
+limit of 75 ps inside the block. Registers that hold their value for most cycles are clocked through
+clock gates at both levels (Frogfish-CRD clock gating).
 
 The timing views count from the clock pin, with no source latency, so the chip adds the latency of
 its own tree up to the pin. Port budgets count from the mean clock arrival at the block's registers,
 measured from the clock pin with every input driven by ``BUFx4_ASAP7_75t_L``:
 
-.. list-table:: Mean clock arrival at the registers (``make handoff`` of run closure-b)
+.. list-table:: Mean clock arrival at the registers (``make handoff`` of run closure-d)
    :header-rows: 1
 
    * - clock and registers
@@ -49,17 +51,17 @@ measured from the clock pin with every input driven by ``BUFx4_ASAP7_75t_L``:
      - TT (ps)
      - FF (ps)
    * - ``core_clk``, the top's registers
-     - 532.8
-     - 397.1
-     - 319.6
+     - 534.8
+     - 398.5
+     - 320.6
    * - ``ring_clk``, the top's registers
-     - 178.0
-     - 133.3
-     - 107.5
+     - 239.6
+     - 178.4
+     - 143.0
    * - ``core_clk``, a slice's registers (slice alone)
-     - 299.8
-     - 222.5
-     - 178.5
+     - 311.1
+     - 230.2
+     - 184.3
 
 A register of the DMA or the analysis engine that is clocked earlier or later than this mean takes
 the difference out of its own part of the budget.
@@ -89,9 +91,9 @@ synchronizers.
        its configuration and counters and goes on decoding.
 
 Either reset may come alone or with the other, and both together act as each does alone. The 64
-core cycles (58 ns) of a core reset cover five ring cycles, so the ring side always sees it. Inside the block each reset pin is bounded to
-909 ps of wire and logic up to its synchronizer's first stage, and it has no hold requirement in the
-functional mode.
+core cycles (58 ns) of a core reset cover five ring cycles, so the ring side always sees it. Inside
+the block each reset pin is bounded to 909 ps of wire and logic up to its synchronizer's first stage,
+and it has no hold requirement in the functional mode.
 
 Port timing
 -----------
@@ -151,7 +153,8 @@ pins within 590 ps of the block's mean clock arrival, with its clock-to-output, 
 included. Its path from the credit outputs to its capturing register, setup and skew included, may
 take up to 590 ps. The analysis engine meets the same rules on the east pins with 410 ps. Every
 input was timed with a ``BUFx4_ASAP7_75t_L`` driver and every output with a load of 10 fF, and a
-weaker driver or a larger load must be timed at the chip with the views.
+weaker driver or a larger load must be timed at the chip with the views. Inside the block every input
+pin drives exactly one buffer, the clock pins the root buffer of their tree.
 
 The block relies on the rules of Frogfish-CRD specification, section DMA and analysis engine rules:
 the DMA spaces the beats of one slice two cycles apart, holds a credit for each beat, clears its
@@ -177,7 +180,7 @@ chain ``k`` of ``u_slice0`` to ``u_slice3``, to ``scan_out[k]``. A lockup latch
 between slices, and where a chain changes clock. Chain 0 carries the 433 ring flip-flops in the
 middle of its core segment and so has two more latches. The totals count flip-flops only.
 
-.. list-table:: Chain lengths (stitch report and scan flush of runs closure-a and closure-b)
+.. list-table:: Chain lengths (stitch report of run closure-d)
    :header-rows: 1
 
    * - chains
@@ -198,13 +201,13 @@ middle of its core segment and so has two more latches. The totals count flip-fl
      - 8,963
      - 4
      - inverted
-   * - 3, 6, 9, 12
+   * - 4, 8, 12
      - 870
      - 2,024
      - 8,966
      - 4
      - true
-   * - 1, 2, 4, 7, 8, 11, 13 to 15
+   * - 1 to 3, 6, 7, 9, 11, 13 to 15
      - 871
      - 2,024
      - 8,967
@@ -215,7 +218,7 @@ The scan flip-flops have only an inverted output, so the data inverts at every f
 pattern tool must read the stitched netlist. ``scan_en`` is the shift enable, also of every clock
 gate. ``scan_mode`` must be 1 during shift and capture. Both are 0 in the functional mode. The
 project's scan flush of the routed netlists (``make scan-flush-crd_top``) shifted every chain in
-9,223 cycles on runs closure-a and closure-b.
+9,223 cycles on run closure-d.
 
 Power and bumps
 ---------------
@@ -229,30 +232,33 @@ Each rail has 108 bumps in 12 columns and 9 rows at a 50 um pitch, and the two r
    * - rail
      - first column, from the core's west edge
      - first row, above the core's south edge
-     - current (sign-off power of run closure-b)
+     - current (sign-off power of run closure-d)
    * - VDD
      - 49.236 um
      - 25 um
-     - 552 mA, 5.1 mA a bump on average
+     - 194 mA, 1.8 mA a bump on average
    * - VSS
      - 24.236 um
      - 50 um
-     - 552 mA, 5.1 mA a bump on average
+     - 194 mA, 2.0 mA a fed bump on average
 
 The core edge lies 4.5 um inside the die on every side. The M9 straps are 2 um wide at a 4.2 um
-pitch. Three straps of its rail lie under most bumps, and two under the bumps of the one column of
-each rail that stands beside a line of the slices' pin middles, where the grid adds a run of five
-straps. The sign-off drop analysis feeds each rail at five points on every strap under a bump of
-that rail, 1,575 points a rail, as ``signoff/crd_top_bumps.toml`` lists (``make
-signoff/crd_top_bumps.toml`` writes it from the core and the routed straps, and ``make bumps-check``
-compares). The currents follow from the top's sign-off power of 386.5 mW on the workload run, at the
-0.70 V of the drop analysis.
+pitch. Most bumps have three straps of their rail wholly under them. In the one column of each rail
+that stands beside a line of the slices' pin middles, where the grid adds a run of five straps, two
+lie under each VDD bump and one under each VSS bump. The top row of VSS bumps, 450 um above the
+core's south edge, reaches past the north ends of the VSS straps, so these 12 bumps stand over no
+strap of their rail. The sign-off drop analysis feeds each rail at five points on every strap wholly
+under a bump of that rail, as ``signoff/crd_top_bumps.toml`` lists: 1,575 points from the 108 VDD
+bumps and 1,360 from 96 of the VSS bumps (``make signoff/crd_top_bumps.toml`` writes the file from
+the core and the routed straps, and ``make bumps-check`` compares). The currents follow from the
+top's sign-off power of 136.0 mW on the workload run, at the 0.70 V of the drop analysis.
 
 The static drop limits are 2.5% from the bumps to every pin of the top, the slices' pins included,
-and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-b
-sign-off read 1.72% on VDD and 1.96% on VSS at the top, both at a slice's pins, and 0.36% and 0.37%
-inside the slice. The project's static drop check (``make static-drop``), which spreads each slice's
-current along its pins, read 0.84% and 0.85% at the top.
+and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-d
+sign-off read 0.58% on VDD and 0.94% on VSS at the top (worst at u_slice1 and u_slice0), and
+0.19% and 0.19% inside the slice. The project's static drop check (``make
+static-drop``), which spreads each slice's current along its pins, read 0.52% and
+0.62% at the top.
 
 Outline and pins
 ----------------
@@ -282,11 +288,13 @@ Slices inside the block
 The four slices stand in the corners of the block, each with its port edge towards the centre
 column. One pin plan serves all four: in R0 every slice port is on the east edge, in the half nearest
 the die centre, upward from that corner in the order reference port, block input, record port, then
-control, events, clock, reset and scan. Each pin takes three M4 tracks (0.144 um). The pins are on
-M4 alone and the slice's side is 4,749 M4 pitches (227.952 um), so a copy that is mirrored upside
-down keeps its pins on the top's tracks, half a pitch off the upright copies.
+control, events, clock, reset and scan. Each pin takes three M4 tracks (0.144 um). The slice's side
+of 225.216 um (4,692 M4 pitches) with its core 2.16 um inside it comes from the gated netlist at 63%
+utilization (``make slice-outline``). The pins are on M4 alone and the side is a whole number of M4
+pitches, so a copy that is mirrored upside down keeps its pins on the top's tracks, half a pitch off
+the upright copies.
 
-.. list-table:: Placements (DEF of run closure-b)
+.. list-table:: Placements (DEF of run closure-d)
    :header-rows: 1
 
    * - instance
@@ -297,12 +305,12 @@ down keeps its pins on the top's tracks, half a pitch off the upright copies.
    * - ``u_slice0``
      - north-west
      - R0
-     - 4.536, 244.272
+     - 4.536, 241.584
      - east
    * - ``u_slice1``
      - north-east
      - MY
-     - 392.364, 244.272
+     - 389.664, 241.584
      - west
    * - ``u_slice2``
      - south-west
@@ -312,7 +320,7 @@ down keeps its pins on the top's tracks, half a pitch off the upright copies.
    * - ``u_slice3``
      - south-east
      - R180
-     - 392.364, 4.632
+     - 389.664, 4.632
      - west
 
 Over a slice the top respects these rules:
@@ -324,8 +332,8 @@ Over a slice the top respects these rules:
   640 nm, and lays 2 um M8 straps in the gaps between the slice's pin pairs.
 * The cell rows stop 2 um from every slice, and a soft blockage 5 um wide keeps cells back from each
   slice's port edge.
-* The channel between the north and south slices is 11.688 um wide and the centre column
-  159.876 um.
+* The channel between the north and south slices is 11.736 um wide and the centre column
+  159.912 um.
 
 Hand-off views
 --------------
@@ -356,9 +364,9 @@ keys have changed.
      - timing models at SS, TT and FF, each written in a session of its own with only that corner's
        libraries loaded, from the final database and its SPEF, and from the functional constraints
        without their driver lines, with the test controls free as in the layout flow. In the
-       slice's views of run closure-b the clock-to-output delays at the smallest slew and load
-       span 389 to 630 ps at SS and 221 to 363 ps at FF (416 arcs each), so the fast view
-       carries the fast corner's delays
+       slice's views that the top's flow read on run closure-d the clock-to-output delays at the
+       smallest slew and load span 409 to 601 ps at SS and 233 to 349 ps at FF (416 arcs each),
+       so the fast view carries the fast corner's delays
    * - ``LEVEL_MODE_CORNER.sdc``
      - constraints of each mode (``func``, ``shift``) at each corner (``slow``, ``typ``, ``fast``),
        standing alone with no file of the sign-off tool sourced
@@ -369,7 +377,7 @@ keys have changed.
 Each timing view is written with one corner loaded, because with several loaded the fast view
 takes the slow corner's clock-to-output, and without driver lines, because a driver on the clock
 port would be counted into every arc. The slice's views written here are byte for byte the ones that
-the top's own flow reads (``make handoff`` of run place-repair; not compared again on closure-b).
+the top's own flow reads (``make handoff`` of run place-repair; not compared again since).
 
 The committed constraints take the port reference from a helper of the sign-off tool, which picks at
 each corner the register clock pin whose arrival is the mean over the registers. The standalone
@@ -379,7 +387,7 @@ are dropped, and each switch on the flow's variables keeps the branch that sign-
 session reads the netlist, its SPEF and the written constraints alone, and compares the worst setup
 and hold slack and the setup and hold slack of every port with the first session's, within 0.01 ps:
 
-.. list-table:: Standalone constraints against the committed ones (``make handoff`` of run closure-b)
+.. list-table:: Standalone constraints against the committed ones (``make handoff`` of run closure-d)
    :header-rows: 1
 
    * - level
@@ -390,43 +398,44 @@ and hold slack and the setup and hold slack of every port with the first session
      - differing
    * - ``crd_slice``
      - func
-     - +16.84
-     - +9.06
+     - +12.26
+     - +8.77
      - 1,298
      - 0 at SS, TT and FF
    * - ``crd_slice``
      - shift
-     - +5,978.79
-     - +9.06
+     - +5,944.02
+     - +8.77
      - 1,298
      - 0 at SS, TT and FF
    * - ``crd_top``
      - func
-     - +9.63
-     - +9.67
+     - +9.91
+     - +9.13
      - 698
      - 0 at SS, TT and FF
    * - ``crd_top``
      - shift
-     - +4,060.10
-     - +6.77
+     - +4,108.64
+     - +9.13
      - 698
      - 0 at SS, TT and FF
 
 The same comparison on a copy of the functional constraints at SS with the reference pins taken out
-fails, as it must: the top reads -443.55 ps against +9.63 ps with 690 figures differing, and the
-slice -138.56 ps against +16.84 ps with 1,292.
+fails, as it must: the top reads -467.75 ps against +9.91 ps with 690 figures differing, and the
+slice -105.40 ps against +12.26 ps with 1,292.
 
 What the views leave out
    * The SRAMs have typical timing views only, which the slow and fast timing read too, with a 10%
      derate, so every figure through an SRAM is an estimate, and so are the SRAM power and the drop
      that follows from it. The kit's SRAMs have no layout, and their cells stand empty in the GDS.
-   * Sign-off's DRC deck runs on a sample of windows: 605 of the top's 3,024 and 106 of the slice's
-     529 (run closure-b).
+   * Sign-off's DRC deck runs on a sample of windows: 596 of the top's
+     2,976 and 106 of the slice's 529 (run
+     closure-d).
    * ASAP7's extraction rules hold one set, so each SPEF serves every corner. The timing models
-     are written from the router's SPEF. Sign-off's own extraction of the same layout gives more
-     slack. On run closure-b it read the top's setup at +11.6 ps, where the router's SPEF gives
-     +9.63 ps.
+     are written from the router's SPEF. Sign-off's own extraction of the same layout differs
+     from it: on run closure-d it read the top's setup at +3.8 ps, where the router's SPEF gives
+     +9.91 ps.
    * The top's SPEF holds its own nets only. Flat timing reads it with each slice's netlist and
      SPEF.
    * The timing models hold no power data, and they leave out path exceptions given with
@@ -440,10 +449,17 @@ Open items
 
 * Flat timing reads the top with both routed netlists and their SPEF, and counts the port budgets
   from the mean clock arrival over every register, the slices' included. ``make flat-timing``
-  judges its setup and hold at the slow and fast corners in both modes. On run closure-b it met
-  setup by 10.6 ps and hold by 6.8 ps, with the mean over all registers 3.1 ps before the top's own
-  at SS and 0.3 ps at FF. The slices' clock pins are asked 28 ps early, a figure measured on run
-  closure-a, so a changed slice needs it measured again.
+  judges its setup and hold at the slow and fast corners in both modes. On run closure-d it met
+  setup by 9.0 ps and hold by 8.8 ps, with the mean over all registers 1.6 ps after the top's own
+  at SS (536.4 against 534.8 ps) and 1.4 ps after it at FF (322.0 against 320.6 ps).
+* The top's tree takes the latency at the slices' clock pins from a trial stage of the layout flow
+  (stage ``clock_trial``), so a changed slice needs no figure typed in. The first trial asks for the
+  slice view's insertion delay less the slice's mean flip-flop arrival (351.9 less 326.5 ps at SS),
+  and each further trial for 5 ps less, up to nine trials or until one lands within 2 ps. The
+  latency whose trial tree lands the slices' registers closest to the top's mean is kept. On run
+  closure-d this was -4.6 ps, with the slices' registers 2.0 ps after the top's in the trial tree.
+  Release 1.0 (run closure-b) asked the slices' clock pins for a typed -28 ps measured on run
+  closure-a, and its flat timing met setup by 10.6 ps and hold by 6.8 ps.
 * The SRAMs' timing, power and drop are estimates, and the DRC deck runs on a sample of windows,
   as above.
 * Sign-off's equivalence check compares the top with the slices' ``scan_in`` held at 0, and the
@@ -455,6 +471,8 @@ Open items
   port or the register before one (Equivalence of the routed netlists to the RTL).
 * Where a stream owes credits, the top bench's check of a dropped beat's credit cannot tell a late
   credit of that beat from an owed credit of the same stream (Frogfish-CRD verification coverage).
-* One mutant of the top survives. It sticks bit 16 of an event counter's upper-half increment at 1,
-  which shows only at the counter's 65,536th event, and no bench run is long enough to reach it
-  (Frogfish-CRD verification coverage, section Survivors).
+* Six mutants of the top survive on the gated RTL, so the top catches 24 of 30 against a bar of 26
+  and its mutant check stands in sign-off's pending list. One sticks bit 16 of an event counter's
+  upper-half increment at 1, which shows only at the counter's 65,536th event. Two change only
+  clock power or scan shift, and three lie in slice logic that the top's runs do not reach
+  (Frogfish-CRD verification coverage, section Release 1.1).
