@@ -96,3 +96,15 @@ about 14 minutes: the slice's flow to GDS took 294 s, the top's 260 s, the top's
 A fresh clone of commit 00b2468 (the two further bad-input targets of the equivalence step and the
 integration notes' view figures) ran the same way, alone on the machine: 39 passed and 0 failed in
 about 13 minutes, with both final DEF files again byte for byte those of run closure-b.
+
+Release 1.1
+-----------
+
+``.ci/run`` ran on a fresh clone of commit bd2e06a (release 1.1's design and flow, commit 0c5c96a,
+with records and pictures after it), with only ``PATH`` and an empty ``HOME`` in the environment,
+after run closure-d and beside only light work on the machine. It gave 44 passed and 0 failed in
+21.7 minutes; the five new steps are both levels' clock gating checks, the clock gating check's bad
+input, and the slice outline check with its bad input. The top's mutant check, which is open in
+``signoff/pending``, took 1,290 s of the run, and CI reads it as the open item it is (``SIGNOFF
+PARTIAL crd_top (not signed off): 3 passed; open: mutants``). Both final DEF files are byte for byte
+those of run closure-d.
