@@ -9,7 +9,8 @@ are given in Frogfish-CRD interface, and the structure behind them in Frogfish-C
 The views of release 1.1 come from commit 0c5c96a, laid out and signed off in run closure-d, and
 were written by ``make handoff`` in that run's checkout (record "Sign-off of the whole subsystem",
 section Release 1.1). The checkout differed from the commit only in ``runs/signoff.csv``, which the
-run recorded. ``signoff run --release`` has not been run on these layouts. Release 1.1
+run recorded. ``signoff run --release`` on these layouts gave ``SIGNOFF PASS`` at the slice and
+``SIGNOFF FAIL`` at the top, on its open mutant check alone. Release 1.1
 gates the clocks at both levels and is laid out on a smaller slice and top than release 1.0, which
 came from commit 4b96d1e and run closure-b. Figures below name the run that made them.
 

@@ -459,3 +459,35 @@ At the top the macros' figure holds the four slices, each at its own run's power
 workload, and the eight banks. The top's setup of +3.8 ps is on ``ing_data[121]`` to
 ``u_ingress.edge_beat[129]``, an input path whose budget counts from the mean clock arrival; the
 ECO trims input paths to 10 ps in the router's extraction, and sign-off's reads them 4 to 6 ps lower.
+
+Release runs of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran on the closure-d layouts of commit 0c5c96a, first the slice's and then
+the top's, each alone on the machine, in a clone of commit 3e6ee35 (whose design, flow and
+constraints are those of 0c5c96a, and whose ``runs/signoff.csv`` is closure-d's record) beside the
+locked files, so that the lock check compared them, and it passed at both levels (``signoff lock``
+in the same tree reads 0 of 107 locked files missing or changed, and no pending row off the locked
+list)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   SIGNOFF PASS crd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   FAIL  mutants      1 of 2 items passed, 2050 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+           note: survivors were not tried for differences that no output uses: the design is too large
+   PASS  drc          3 of 3 items passed, 3006 s
+           note: the deck ran on 596 of the die's 2976 windows; --seed draws others
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL crd_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's run took 33 minutes and the top's 54. A release run fails on an open item, so the top's
+pending mutant check, which makes ``make signoff`` end OPEN, makes its release run fail; every other
+check of the top passed. The slice's record item passed on 15 figures and the top's on 17, all
+within 2% of closure-d's. The mutant draws and their survivors were those of closure-d at both
+levels (*Frogfish-CRD verification coverage*, section Release 1.1). At the top, sign-off's proof log
+of every one of the 50 mutants is empty, and each proof's command line runs under a CPU limit of
+20 s, so no survivor there was decided either way.
+
+Release 1.1 is therefore signed off at the slice and not at the top.
