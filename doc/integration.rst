@@ -247,10 +247,12 @@ The core edge lies 4.5 um inside the die on every side. The M9 straps are 2 um w
 pitch. Most bumps have three straps of their rail wholly under them. In the one column of each rail
 that stands beside a line of the slices' pin middles, where the grid adds a run of five straps, two
 lie under each VDD bump and one under each VSS bump. The top row of VSS bumps, 450 um above the
-core's south edge, reaches past the north ends of the VSS straps, so these 12 bumps stand over no
-strap of their rail. The sign-off drop analysis feeds each rail at five points on every strap wholly
-under a bump of that rail, as ``signoff/crd_top_bumps.toml`` lists: 1,575 points from the 108 VDD
-bumps and 1,360 from 96 of the VSS bumps (``make signoff/crd_top_bumps.toml`` writes the file from
+core's south edge, reaches past the north ends of the VSS straps: under each of these 12 pads one
+to three VSS straps run for 12.3 to 14.9 um of its 16 um and end 1.1 to 3.8 um short of its north
+edge (read from run closure-d's routed DEF). The sign-off drop analysis feeds each rail at five
+points on every strap wholly under a bump of that rail, so it leaves these 12 bumps out, which can
+only raise the drop it reads. Its points are those that ``signoff/crd_top_bumps.toml`` lists:
+1,575 from the 108 VDD bumps and 1,360 from 96 of the VSS bumps (``make signoff/crd_top_bumps.toml`` writes the file from
 the core and the routed straps, and ``make bumps-check`` compares). The currents follow from the
 top's sign-off power of 136.0 mW on the workload run, at the 0.70 V of the drop analysis.
 

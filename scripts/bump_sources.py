@@ -76,7 +76,7 @@ def main():
     lines = []
     for net in ("VDD", "VSS"):
         fed, unfed = points(centres[net], found[net])
-        out.write(f"# {net}: {len(centres[net])} bumps, {unfed} over no strap of their rail\n")
+        out.write(f"# {net}: {len(centres[net])} bumps, {unfed} with no strap of their rail wholly under the pad\n")
         lines.append(f"sources.{net} = [\n")
         lines.extend(f'  ["M9", {x:.3f}, {y:.3f}],\n' for x, y in fed)
         lines.append("]\n")
