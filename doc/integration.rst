@@ -434,7 +434,9 @@ What the views leave out
      that follows from it. The kit's SRAMs have no layout, and their cells stand empty in the GDS.
    * Sign-off's DRC deck runs on a sample of windows: 596 of the top's
      2,976 and 106 of the slice's 529 (run
-     closure-d).
+     closure-d). Other draws on the same layouts, four at the top and five at the slice, passed
+     as well; all draws together cover about 53% of the top's windows and 61% of the slice's
+     (record "Sign-off of the whole subsystem", section DRC on more windows).
    * ASAP7's extraction rules hold one set, so each SPEF serves every corner. The timing models
      are written from the router's SPEF. Sign-off's own extraction of the same layout differs
      from it: on run closure-d it read the top's setup at +3.8 ps, where the router's SPEF gives

@@ -108,3 +108,7 @@ input, and the slice outline check with its bad input. The top's mutant check, w
 ``signoff/pending``, took 1,290 s of the run, and CI reads it as the open item it is (``SIGNOFF
 PARTIAL crd_top (not signed off): 3 passed; open: mutants``). Both final DEF files are byte for byte
 those of run closure-d.
+
+It ran again on a fresh clone of commit 83e57ca (the records of the release runs), in the same way,
+with a drc run of the slice on other windows beside its first ten minutes: 44 passed and 0 failed in
+24.7 minutes, and both final DEF files again byte for byte those of run closure-d.

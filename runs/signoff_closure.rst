@@ -491,3 +491,19 @@ of every one of the 50 mutants is empty, and each proof's command line runs unde
 20 s, so no survivor there was decided either way.
 
 Release 1.1 is therefore signed off at the slice and not at the top.
+
+DRC on more windows
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drc item runs the deck on a fifth of the die's 10 um windows, drawn by its seed: 106 of
+the slice's 529 and 596 of the top's 2,976. With the same closure-d layouts and the same checkout,
+``signoff run CONFIG --only drc --seed N --out DIR`` drew other windows, seeds 2 to 6 at the slice
+and 2 to 5 at the top, two or three runs side by side. Every draw passed, with no judged marker::
+
+   slice, seeds 2 to 6: PASS  drc  3 of 3 items passed (635, 902, 891, 840, 846 s)
+   top,   seeds 2 to 5: PASS  drc  3 of 3 items passed (3124, 3696, 4124, 3548 s)
+
+The draws overlap. Placing each window by the centre of its shapes' bounding box, the release runs'
+draws and these together cover about 322 of the slice's 529 windows and about 1,566 of the top's
+2,976; the placement could not tell apart up to 3 of the 106 or 8 of the 596 windows of a draw, so
+both counts are approximate. The rest of each die has not been through the deck.
