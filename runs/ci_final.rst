@@ -112,3 +112,9 @@ those of run closure-d.
 It ran again on a fresh clone of commit 83e57ca (the records of the release runs), in the same way,
 with a drc run of the slice on other windows beside its first ten minutes: 44 passed and 0 failed in
 24.7 minutes, and both final DEF files again byte for byte those of run closure-d.
+
+A first run on a fresh clone of commit 498ed3c (the DRC records) stopped when the disk filled with
+the outputs of the extra DRC draws: five steps failed with "No space left on device" (the clock
+gating check's bad input, the slice's placed DEF and the top's layout, and the two steps that need
+it). With the space freed, it ran again on a fresh clone of the same commit alone on the machine: 44
+passed and 0 failed in 23.1 minutes, with both final DEF files byte for byte those of run closure-d.
