@@ -236,25 +236,26 @@ Each rail has 108 bumps in 12 columns and 9 rows at a 50 um pitch, and the two r
      - current (sign-off power of run closure-d)
    * - VDD
      - 49.236 um
-     - 25 um
+     - 18.716 um
      - 194 mA, 1.8 mA a bump on average
    * - VSS
      - 24.236 um
-     - 50 um
-     - 194 mA, 2.0 mA a fed bump on average
+     - 43.716 um
+     - 194 mA, 1.8 mA a bump on average
 
 The core edge lies 4.5 um inside the die on every side. The M9 straps are 2 um wide at a 4.2 um
-pitch. Most bumps have three straps of their rail wholly under them. In the one column of each rail
-that stands beside a line of the slices' pin middles, where the grid adds a run of five straps, two
-lie under each VDD bump and one under each VSS bump. The top row of VSS bumps, 450 um above the
-core's south edge, reaches past the north ends of the VSS straps: under each of these 12 pads one
-to three VSS straps run for 12.3 to 14.9 um of its 16 um and end 1.1 to 3.8 um short of its north
-edge (read from run closure-d's routed DEF). The sign-off drop analysis feeds each rail at five
-points on every strap wholly under a bump of that rail, so it leaves these 12 bumps out, which can
-only raise the drop it reads. Its points are those that ``signoff/crd_top_bumps.toml`` lists:
-1,575 from the 108 VDD bumps and 1,360 from 96 of the VSS bumps (``make signoff/crd_top_bumps.toml`` writes the file from
-the core and the routed straps, and ``make bumps-check`` compares). The currents follow from the
-top's sign-off power of 136.0 mW on the workload run, at the 0.70 V of the drop analysis.
+pitch. They end at the last M8 strap of their rail that they cross, 1.3 to 8.2 um inside the core's
+north and south edges, so the rows of bumps are centred on the core's height: the array of pads,
+441 um high, leaves 10.716 um of core below the south row and above the north row. Every pad then
+lies wholly over at least one strap of its rail. Most bumps have three straps of their rail wholly
+under them. In the one column of each rail that stands beside a line of the slices' pin middles,
+where the grid adds a run of five straps, two lie under each VDD bump and one under each VSS bump.
+The sign-off drop analysis feeds each rail at five points on every strap wholly under a bump of
+that rail. Its points are those that ``signoff/crd_top_bumps.toml`` lists, 1,575 for VDD and 1,530
+for VSS. ``make signoff/crd_top_bumps.toml`` writes the file from the core and the routed straps and
+stops on any bump without a strap of its rail wholly under the pad, and ``make bumps-check``
+compares. The currents follow from the top's sign-off power of 136.0 mW on the workload run, at the
+0.70 V of the drop analysis.
 
 The static drop limits are 2.5% from the bumps to every pin of the top, the slices' pins included,
 and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-d

@@ -327,7 +327,10 @@ Layers and power
    a cycle. These powers are estimates.
 
 Top grid
-   M9 carries every rail's bumps. Under each column of bumps lie three 2 um
+   M9 carries every rail's bumps. The M9 straps end at the last M8 strap
+   that they cross, a few um inside the core's edges, so the rows of bumps
+   are centred on the core's height and every pad lies over its straps.
+   Under each column of bumps lie three 2 um
    straps of its rail at a 4.2 um pitch, and between two such bundles one
    single strap of each rail, so that no point of a slice pin is more than
    18 um from a strap of its rail. The slices' M6 pins are thin (0.288 um),
