@@ -2375,4 +2375,71 @@ module crd_top_tb;
     run_bench();
   end
 
+  // credit order over the streams with initial credits pending
+  // when a beat leaves its buffer is not seen at the ports, so a sent beat's credit never counts as pending
+  int order_pending [STREAMS];
+  int order_last;
+  bit order_armed;
+  int order_credits;
+  int order_skips;
+
+  task automatic credit_order_start();
+    for (int stream = 0; stream < stream_count; stream++) begin
+      order_pending[stream] = stream_reserved(stream) ? 0 : initial_credits[stream];
+    end
+    order_last = -1;
+    order_armed = 1'b1;
+  endtask
+
+  task automatic credit_order_grant(input int stream);
+    int passed;
+    passed = -1;
+    if (order_last >= 0) begin
+      for (int step = 1; step < STREAMS; step++) begin
+        int other;
+        other = (order_last + step) % STREAMS;
+        if (other == stream) begin
+          break;
+        end
+        if (passed < 0 && order_pending[other] > 0) begin
+          passed = other;
+        end
+      end
+    end
+    if (passed >= 0) begin
+      order_skips++;
+      fail($sformatf("credit for stream %0d after stream %0d passes stream %0d, which has %0d initial credits pending",
+                     stream, order_last, passed, order_pending[passed]));
+    end
+    if (order_pending[stream] > 0) begin
+      order_pending[stream]--;
+    end
+    order_last = stream;
+    order_credits++;
+  endtask
+
+  initial begin
+    order_armed = 1'b0;
+    order_credits = 0;
+    order_skips = 0;
+    forever begin
+      core_edge();
+      if (ing_link_up !== 1'b1) begin
+        order_armed = 1'b0;
+        continue;
+      end
+      if (!order_armed && ing_link_ack === 1'b1) begin
+        credit_order_start();
+      end
+      if (order_armed && ing_credit_valid === 1'b1) begin
+        credit_order_grant(int'(ing_credit_stream));
+      end
+    end
+  end
+
+  final begin
+    $display("credit order: %0d credits judged against the round robin, %0d passed a pending stream", order_credits,
+             order_skips);
+  end
+
 endmodule
