@@ -761,10 +761,36 @@ def top_round_robin():
     return case
 
 
+def top_window_high(name, seed, window_base, groups):
+    # every slice reads across window words 1, 16, 32, 40 and 63, one container slice for each group, with 40-base
+    # reads that start 20 bases before the end of a word, so that each read takes two words. Four substitutions
+    # two bases apart split the second word into several runs of the builder
+    def make():
+        case = TopCase(name, seed, window_base, 64, sizes=(16,))
+        profile = reads.Profile(insertion=0, deletion=0, clip=0)
+        word = blocks.WORD_BASES
+        spots = [26, 28, 30, 32]
+        for number, boundaries in enumerate(groups):
+            for slice_index in range(4):
+                positions = [case.origin + boundary * word - 20 + slice_index for boundary in boundaries]
+                case.add(reads.make_container_slice(case.rng, case.reference, 240 + 4 * number + slice_index,
+                                                    positions, [40] * len(positions), profile,
+                                                    substitution_positions=[spots] * len(positions)),
+                         None, slice_index)
+        last = max(read.reference_end for _, container_slice in case.containers for read in container_slice.reads)
+        check((last - 1) // word == window_base + 63, f"{name}: the last window word is not read")
+        return case
+    make.__name__ = name
+    return make
+
+
 SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
                slice_burst, slice_lengths, slice_damage]
 TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt,
              top_damage, top_round_robin] + [top_latency_slice(slice_index) for slice_index in range(4)]
+# windows across genome word 0x800000 and up to the top word 0xFFFFFF
+TOP_CASES += [top_window_high("top_window_high", 241, 0x7FFFFF, [(1, 16, 32), (40, 63)]),
+              top_window_high("top_window_top", 242, 0xFFFFC0, [(1, 16, 32, 40, 63)])]
 
 
 def verify_clean(case, records):
