@@ -82,7 +82,7 @@
       "+test=workload +case=top_workload",
       "+test=latency +case=top_latency",
       "+test=contention +case=top_contention +ready=bursty +send=random +seed=4 +few_counters +reference_first",
-      "+test=window +case=top_window +few_counters",
+      "+test=window +case=top_window +few_counters +high_windows",
       "+test=window_span +case=top_window_span +ready=random +seed=7",
       "+test=crc +case=top_bad_page +few_counters +poll_window",
       "+test=corrupt +case=top_corrupt +reserved=3",

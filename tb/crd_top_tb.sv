@@ -1873,6 +1873,53 @@ module crd_top_tb;
     end
   endtask
 
+  // windows high in the genome word range, each case after a core reset, the last ending at word 0xffffff
+  string high_window_cases [2] = '{"top_window_high", "top_window_top"};
+
+  task automatic run_window();
+    run_traffic(1'b1);
+    if (finished || !$test$plusargs("high_windows")) begin
+      return;
+    end
+
+    // the window low moves at most once in these cases, so only its bounds are judged
+    low_changes_wanted = 0;
+    foreach (high_window_cases[index]) begin
+      dma_go = 1'b0;
+      core_reset_pulse(core_reset_cycles);
+      case_name = high_window_cases[index];
+      load_case();
+      if (finished) begin
+        return;
+      end
+      if (window_base < 32'h8000 || enable_mask != 15) begin
+        abort($sformatf("case %s has window base %h and slices %b", case_name, window_base, enable_mask[3:0]));
+        return;
+      end
+      wait_links();
+      configure();
+      start_traffic();
+      traffic_done = 1'b0;
+      fork
+        begin
+          wait_traffic(max_cycles);
+          traffic_done = 1'b1;
+        end
+        poll_window(1'b0);
+      join
+      if (finished) begin
+        return;
+      end
+      final_checks(1'b1);
+    end
+
+    // every bit of the base falls again
+    dma_go = 1'b0;
+    core_reset_pulse(core_reset_cycles);
+    wait_links();
+    ring_expect(0, REG_WINDOW_BASE, 32'h0, "WINDOW_BASE after a core reset");
+  endtask
+
   // runs
 
   task automatic run_traffic(input bit counters);
@@ -2358,6 +2405,7 @@ module crd_top_tb;
       "workload": run_workload();
       "latency": run_latency();
       "contention": run_contention();
+      "window": run_window();
       "crc": run_crc();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
