@@ -1873,8 +1873,9 @@ module crd_top_tb;
     end
   endtask
 
-  // windows high in the genome word range, each case after a core reset, the last ending at word 0xffffff
-  string high_window_cases [2] = '{"top_window_high", "top_window_top"};
+  // windows high in the genome word range, each case after a core reset. The first ends at the top word 0xffffff
+  // and the second lies across word 0x800000, so that bit 23 of a fetched word also falls
+  string high_window_cases [2] = '{"top_window_top", "top_window_high"};
 
   task automatic run_window();
     run_traffic(1'b1);
