@@ -761,10 +761,31 @@ def top_round_robin():
     return case
 
 
+def top_long_span():
+    # each slice decodes one container slice whose reads run across nearly the whole window, started 250 words
+    # after the one before, so the four cover 2,695 words together and the window has to move under them while
+    # they decode
+    case = TopCase("top_long_span", 215, 0x5000, 2720)
+    word = blocks.WORD_BASES
+    count = 10
+    stride = 214
+    for place, slice_index in enumerate([3, 0, 1, 2]):
+        start = case.origin + 250 * place * word
+        positions = [start + (16 + stride * k) * word + case.rng.randint(0, 40) for k in range(count)]
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 250 + place, positions,
+                                                              [150] * count, start=start), None, slice_index)
+        first = container_slice.start // word
+        last = (container_slice.start + container_slice.span - 1) // word
+        check(1900 <= last - first + 1 <= blocks.WINDOW_WORDS,
+              f"top_long_span: container slice {container_slice.number} covers {last - first + 1} words")
+    return case
+
+
 SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
                slice_burst, slice_lengths, slice_damage]
 TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt,
              top_damage, top_round_robin] + [top_latency_slice(slice_index) for slice_index in range(4)]
+TOP_CASES.append(top_long_span)
 
 
 def verify_clean(case, records):
