@@ -83,7 +83,7 @@
       "+test=latency +case=top_latency",
       "+test=contention +case=top_contention +ready=bursty +send=random +seed=4 +few_counters +reference_first",
       "+test=window +case=top_window +few_counters",
-      "+test=window_span +case=top_window_span +ready=random +seed=7",
+      "+test=window_span +case=top_window_span +ready=random +seed=7 +span_case=top_long_span",
       "+test=crc +case=top_bad_page +few_counters +poll_window",
       "+test=corrupt +case=top_corrupt +reserved=3",
       "+test=core_reset +case=top_latency +late +seed=6 +few_counters",

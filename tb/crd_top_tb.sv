@@ -2301,6 +2301,165 @@ module crd_top_tb;
     end
   endtask
 
+  // long-span phase. After the run's own traffic, a core reset and a second case (+span_case) whose container
+  // slices read across nearly the whole window each, so the window has to move under every one of them. A read
+  // record is offered only once all its bases are built, and the later reads of its container slice start no
+  // lower, so from then on its slice may no longer request a word below the record's alignment position.
+  string span_case;
+  bit span_probe;
+  int span_probe_lowest;
+  int span_probe_highest;
+  int span_read_word [SLICES][MAX_HEADERS];
+
+  // window word of every read record of each slice, in order
+  task automatic span_read_words();
+    int reads;
+    bit at_header;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      reads = 0;
+      at_header = 1'b1;
+      for (int line = 0; line < slice_record_lines[slice]; line++) begin
+        logic [159:0] record;
+        record = records[slice_lines[slice][line]];
+        if (at_header && record[127:120] == 8'd1 && reads < MAX_HEADERS) begin
+          span_read_word[slice][reads] = window_word(record[95:64]);
+          reads++;
+        end
+        at_header = record[144];
+      end
+    end
+  endtask
+
+  task automatic span_low_bound(output int lowest);
+    int newest_seen;
+    newest_seen = newest_header_start(cycle - LOW_LAG);
+    lowest = 32'h7fff_ffff;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      int done;
+      int least;
+      if (!enable_mask[slice]) begin
+        continue;
+      end
+      done = rx_container[slice];
+      least = newest_seen;
+      if (done < sent_count[slice]) begin
+        int busy;
+        busy = sent_start[slice][done];
+
+        // newest read record of the container slice taken long enough ago
+        for (int index = header_count[slice] - 1; index >= 0; index--) begin
+          if (header_container[slice][index] != done) begin
+            break;
+          end
+          if (header_cycle[slice][index] <= cycle - LOW_LAG) begin
+            if (span_read_word[slice][index] > busy) begin
+              busy = span_read_word[slice][index];
+            end
+            break;
+          end
+        end
+        if (busy < least) begin
+          least = busy;
+        end
+
+        // finished, with the next header waiting
+        if (done + 1 < sent_count[slice] && sent_start[slice][done + 1] < least) begin
+          least = sent_start[slice][done + 1];
+        end
+      end
+      if (least < lowest) begin
+        lowest = least;
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      core_edge();
+      if (span_probe) begin
+        int lowest;
+        int highest;
+        int unused;
+        span_low_bound(lowest);
+        low_bounds(unused, highest);
+        if (lowest < span_probe_lowest) begin
+          span_probe_lowest = lowest;
+        end
+        if (highest > span_probe_highest) begin
+          span_probe_highest = highest;
+        end
+      end
+    end
+  end
+
+  task automatic poll_long_span();
+    logic [31:0] value;
+    int polls;
+    int raised;
+    int greatest;
+    polls = 0;
+    raised = 0;
+    greatest = 0;
+    while (!traffic_done && !finished) begin
+      span_probe_lowest = 32'h7fff_ffff;
+      span_probe_highest = 0;
+      span_probe = 1'b1;
+      ring_read(0, REG_WINDOW_LOW, value);
+      span_probe = 1'b0;
+      if ($isunknown(value)) begin
+        return;
+      end
+      polls++;
+      if (int'(value) < span_probe_lowest || int'(value) > span_probe_highest) begin
+        fail($sformatf("long span: WINDOW_LOW reads %0d, outside %0d to %0d", value, span_probe_lowest,
+                       span_probe_highest));
+      end
+      raised += int'(header_sent_start.size() > 0 && span_probe_lowest > header_sent_start[0]
+                     && span_probe_lowest != 32'h7fff_ffff);
+      if (int'(value) > greatest) begin
+        greatest = int'(value);
+      end
+    end
+    $display("long span: WINDOW_LOW read %0d times, %0d of them with a lower bound above the first start, greatest %0d",
+             polls, raised, greatest);
+    if (!finished && raised == 0) begin
+      fail("long span: no WINDOW_LOW read had a lower bound above the first container slice's start");
+    end
+  endtask
+
+  task automatic run_long_span();
+    longint start;
+    dma_go = 1'b0;
+    core_reset_pulse(core_reset_cycles);
+    case_name = span_case;
+    load_case();
+    if (finished) begin
+      return;
+    end
+    span_read_words();
+    wait_links();
+    configure();
+    start = cycle;
+    start_traffic();
+    traffic_done = 1'b0;
+    fork
+      begin
+        wait_traffic(max_cycles);
+        traffic_done = 1'b1;
+      end
+      poll_long_span();
+    join
+    if (finished) begin
+      return;
+    end
+    $display("long span: case %s took %0d core cycles, its reference written after %0d", case_name, cycle - start,
+             reference_closed_cycle - start);
+
+    // counters expected at 0 are read in the run's own traffic
+    every_counter = 1'b0;
+    final_checks(1'b1);
+  endtask
+
   task automatic run_bench();
     finished = 1'b0;
     error_count = 0;
@@ -2365,6 +2524,11 @@ module crd_top_tb;
       "reset_sweep": run_reset_sweep();
       default: run_traffic(1'b1);
     endcase
+    span_case = "";
+    void'($value$plusargs("span_case=%s", span_case));
+    if (!finished && span_case.len() > 0) begin
+      run_long_span();
+    end
     if (!finished) begin
       $display("%0d core cycles, %0d ring cycles, %0d beats sent on reserved streams", cycle, ring_cycle, reserved_sent);
       finish_run();
