@@ -2306,7 +2306,7 @@ module crd_top_tb;
   // record is offered only once all its bases are built, and the later reads of its container slice start no
   // lower, so from then on its slice may no longer request a word below the record's alignment position.
   string span_case;
-  bit span_probe;
+  bit span_probe = 1'b0;
   int span_probe_lowest;
   int span_probe_highest;
   int span_read_word [SLICES][MAX_HEADERS];
