@@ -11,7 +11,7 @@ Runs
 ----
 
 A run is named by its plusargs in the design files. The cases are described in the test case
-folder's own list.
+folder's own list, and the three cases added for release 1.1 in their own folders.
 
 .. list-table:: slice testbench
    :header-rows: 1
@@ -79,12 +79,15 @@ folder's own list.
        and the greatest latency of every bank bounded, then after a core reset one read of bank 1 from
        every slice freed in one cycle, the records leaving in the bank's round-robin order
    * - ``window``
-     - ``top_window``
+     - ``top_window``, ``top_window_top``, ``top_window_high``
      - container slices whose union exceeds the window, a read across word 2,048, ``WINDOW_LOW`` read
-       during the traffic
+       during the traffic, then after core resets a window whose last word is genome word 0xFFFFFF and
+       one across genome word 0x800000, with several runs of the reference fetch in one word
    * - ``window_span``
-     - ``top_window_span``
-     - a span over the window flagged, the other slices unaffected
+     - ``top_window_span``, ``top_long_span``
+     - a span over the window flagged, the other slices unaffected, then after a core reset one
+       container slice a slice over 1,945 of the window's 2,048 words, with ``WINDOW_LOW`` bounded
+       from below by the read records already taken at the egress
    * - ``crc``
      - ``top_bad_page``
      - a reference block with a bad CRC, reads in its page with status 0x40, and ``WINDOW_HIGH``
@@ -209,6 +212,27 @@ Checks added in the runs
    and no features), so the second read records leave the egress in that order, and any other order
    fails the run. A copy of the RTL with slice 0 always in the upper half of bank 1's round robin
    sends them in the order 0, 1, 2, 3 and fails.
+
+   Every top run follows the credits on ``ing_credit_*`` from the link start. The initial credits of
+   every data stream and of the reference stream count as pending from the first cycle with
+   ``ing_link_ack`` at 1 until they are returned, and a credit that passes, in rising stream order
+   after the last credit, a stream with initial credits still pending fails the run. The first
+   credit after a link start is not judged, because the manual does not say where the round robin
+   starts. A credit of a sent beat never counts as pending, because the ports do not show when the
+   beat leaves its buffer. The runs judge 1,919 to 17,206 credits each. The check was seen to fail
+   on a copy of the bench that expected the reverse order.
+
+   The ``window`` run's high windows and the ``window_span`` run's long spans each follow the run's
+   own traffic behind a core reset, with the ring configuration, the records, the counters and
+   ``WINDOW_HIGH`` checked as in the other runs. While ``top_long_span`` runs, ``WINDOW_LOW`` is read
+   over the ring and must be no lower than the least, over the enabled slices, of each slice's own
+   bound, and no higher than the existing bound. A slice's own bound is the start of the container
+   slice that it is decoding, raised to the alignment word of its newest read record taken at the
+   egress at least 16 cycles before, and the header rules of the manual apply to a slice that waits. A read record is offered only once all its bases are built, and the positions
+   of a container slice never fall, so the slice can no longer request a word below that record.
+   The manual does not say how soon the low word follows a record, so the 16 cycles are the bench's
+   own allowance. The phase also fails if no read had a bound above the first container slice's
+   start.
 
 Failing runs
    On the frozen RTL the ``WINDOW_LOW`` check fails the ``workload``, ``window_span``, ``corrupt``
@@ -528,8 +552,9 @@ Survivors of release 1.1
       * - top
         - ``crd_base_builder.sv:96``, slice 3
         - ``!run_active`` stuck at 0 in the command start
-        - A command would start while a run is active. The top's runs give slice 3 no command
-          while its builder is in a run.
+        - The command start is then never 1, so the slice's low word takes only the start of
+          each container slice and does not rise with its records. The top's containers span
+          fewer than 2,048 window words, so the reference credits never wait on that word.
       * - top
         - ``crd_ref_fetch.sv:155``, slice 0
         - bit 15 of the last requested word stuck at 1
@@ -537,7 +562,9 @@ Survivors of release 1.1
       * - top
         - ``crd_block_input.sv:279``, slice 3
         - bit 2 of the last grant inverted in the round robin
-        - The credit return order changes, and every order of credits is legal at the port.
+        - The order of two credits that become due in one cycle changes. The interface manual
+          fixes the order (section Ingress link, Credits), but the ports do not show when a
+          beat leaves its buffer, so a test can't tell which credits were due together.
 
 The control draw of the top leaves three survivors, all gate enables stuck at 1 (a lane's
 ``one_flag`` select, the rebuilder's feature state gate and a latency monitor entry gate), which
