@@ -568,5 +568,34 @@ Survivors of release 1.1
 
 The control draw of the top leaves three survivors, all gate enables stuck at 1 (a lane's
 ``one_flag`` select, the rebuilder's feature state gate and a latency monitor entry gate), which
-change only clock power. The testbenches are locked for release 1.1, so no test was added, and the
-top's mutant check stands in the pending list of sign-off with these causes.
+change only clock power. With the testbenches of release 1.0, the top's mutant check stood in the
+pending list of sign-off with these causes.
+
+Top testbench after the gating change
+   The top testbench then gained checks and traffic by addition only, each run keeping its traffic
+   and checks (section Checks added in the runs): the initial credit order in every run, the high
+   windows of ``top_window_top`` and ``top_window_high`` in the ``window`` run, and the long spans
+   of ``top_long_span`` with a lower bound on ``WINDOW_LOW`` in the ``window_span`` run. Each was
+   tried by hand on the RTL with its target mutant. The draw is unchanged, since the RTL is.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - level
+        - lines
+        - branches
+        - mutants over all modules
+        - mutants in control logic
+      * - top
+        - 97.1% (2,175 of 2,241)
+        - 93.3% (999 of 1,071)
+        - 26 of 30 (bar 26)
+        - 17 of 20 (bar 14)
+
+   The high windows catch bit 15 of slice 0's last requested word stuck at 1 (``window``), and the
+   lower bound on ``WINDOW_LOW`` catches slice 3's command start stuck at 0 (``window_span``). The
+   other four survivors stand: the counter bit, the latency monitor entry gate, the symbol buffer
+   gate's test enable, and slice 3's credit round robin, which the credit order monitor does not
+   see, because slice 3 never has credits of two series due together in the top runs. The
+   control draw keeps its three survivors. The figures are from sign-off's coverage and mutants
+   checks in run closure-e (*Release 1.1 at the top*).

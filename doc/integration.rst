@@ -6,11 +6,12 @@ one macro for each of the four subsystems. It contains four copies of the harden
 ``crd_slice``, eight 256x256 reference banks and the top's own logic. Ports, formats and registers
 are given in Frogfish-CRD interface, and the structure behind them in Frogfish-CRD specification.
 
-The views of release 1.1 come from commit 0c5c96a, laid out and signed off in run closure-d, and
-were written by ``make handoff`` in that run's checkout (record "Sign-off of the whole subsystem",
-section Release 1.1). The checkout differed from the commit only in ``runs/signoff.csv``, which the
-run recorded. ``signoff run --release`` on these layouts gave ``SIGNOFF PASS`` at the slice and
-``SIGNOFF FAIL`` at the top, on its open mutant check alone. Release 1.1
+The views of release 1.1 come from commit e28882f, laid out and signed off in run closure-e, and
+were written by ``make handoff`` in that run's checkout (record "Release 1.1 at the top"). The run
+rebuilt the layouts of run closure-d (commit 0c5c96a) byte for byte, since only the top testbench,
+the test cases and the bump rows changed between the two, so the figures below that name closure-d
+hold for these views too. ``signoff run --release`` on these layouts gave ``SIGNOFF PASS`` at both
+levels. Release 1.1
 gates the clocks at both levels and is laid out on a smaller slice and top than release 1.0, which
 came from commit 4b96d1e and run closure-b. Figures below name the run that made them.
 
@@ -258,11 +259,12 @@ compares. The currents follow from the top's sign-off power of 136.0 mW on the w
 0.70 V of the drop analysis.
 
 The static drop limits are 2.5% from the bumps to every pin of the top, the slices' pins included,
-and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-d
-sign-off read 0.58% on VDD and 0.94% on VSS at the top (worst at u_slice1 and u_slice0), and
+and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-e
+sign-off read 0.59% on VDD and 0.89% on VSS at the top (worst at u_slice1 and u_slice2), and
 0.19% and 0.19% inside the slice. The project's static drop check (``make
-static-drop``), which spreads each slice's current along its pins, read 0.52% and
-0.62% at the top.
+static-drop``), which spreads each slice's current along its pins, read 0.53% and
+0.61% at the top. With the earlier rows, which left 12 VSS bumps unfed, closure-d read 0.58% and
+0.94% in sign-off and 0.52% and 0.62% in the project's check.
 
 Outline and pins
 ----------------

@@ -95,3 +95,5 @@ gating-c,crd_slice,fa488c7,final,119731,12.3,0,8.8,,0,30662,62.86,,,
 gating-d,crd_top,585e0fb,final,,10.2,0,4.9,,0,,,,,
 closure-d,crd_slice,0c5c96a,final,119731,22.9,0,8.7,,0,30662,62.86,1.9,,
 closure-d,crd_top,0c5c96a,final,54237,3.8,0,1.7,,0,,,4.4,,
+closure-e,crd_slice,e28882f,final,119731,22.9,0,8.7,,0,30662,62.86,1.9,,
+closure-e,crd_top,e28882f,final,54237,3.8,0,1.7,,0,,,4.4,,
