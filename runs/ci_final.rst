@@ -118,3 +118,9 @@ the outputs of the extra DRC draws: five steps failed with "No space left on dev
 gating check's bad input, the slice's placed DEF and the top's layout, and the two steps that need
 it). With the space freed, it ran again on a fresh clone of the same commit alone on the machine: 44
 passed and 0 failed in 23.1 minutes, with both final DEF files byte for byte those of run closure-d.
+
+After release 1.1's records, ``.ci/run`` ran on a fresh clone of commit 3da1899 in the same way:
+44 passed and 0 failed in 24.1 minutes. A rebuild of closure-d's layouts (``make gds THREADS=4`` in
+a clean clone of commit 0c5c96a) ran beside it for its first 20 minutes. The top's bench step, which
+holds the mutant check, took 1,433 s. Both final DEF files of the CI run are byte for byte those of
+that rebuild, and so of run closure-d and of run closure-e.
