@@ -99,7 +99,7 @@ foreach strap [concat $kept $runs] {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stack from M5 to M8 lands on M6 and M7. Its arrays are cut to six rows, so that the M6 landing
+# The stack from M5 to M8 lands on M6 and M7. Its arrays are cut to four rows, so that the M6 landing
 # shape stays under the deck's 640 nm maximum width, and V6 stands on the deck's spacing.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 # default V8 arrays under the wide straps break the wire rules in the GDS
