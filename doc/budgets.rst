@@ -69,7 +69,7 @@ die is now 227.952 um square (4,749 M4 pitches), which with the same margin give
 mirrored upside down keeps its M4 pins on the top's tracks. Every table is mirrored so that its pins
 face east. One lane's three tables stand on the west edge, one above the other, and take
 3 x 49.68 um of the core's height. The other lane's three stand side by side along the north edge,
-20 um above the west stack, each with a pin channel of (223.632 - 3 x 33.25) / 4 = 30.9 um in front
+20 um above the west stack, each with a pin channel of (223.632 - 3 x 33.25) / 3 = 41.3 um in front
 of it. Each FIFO stands halfway between its lane's tables and the block input pins, with its pins
 facing east.
 
@@ -78,7 +78,7 @@ standard cells at synthesis fell from 17,844 to 16,813 um2. The outline was deri
 (Frogfish-CRD specification, section Slice outline): the first layout of the gated RTL grew by 1.226
 from synthesis to routing, and the die is now 225.216 um square (4,692 M4 pitches), with a core of
 220.896 um. It routed to 62.86% (run gating-c). The north tables' pin channels are now
-(220.896 - 3 x 33.25) / 4 = 30.3 um.
+(220.896 - 3 x 33.25) / 3 = 40.4 um.
 
 The top's die follows from the slices in its corners. A core margin of 4.5 um and a 12 um channel
 between the north and south slices give a height of 2 x 225.216 + 12 + 2 x 4.5 = 471.432 um. A centre

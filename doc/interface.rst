@@ -373,6 +373,8 @@ Decoding rules
      starts at position 1 nor ends at RL, or its reference range leaves the
      span of its container slice. BF, CF and MQ are not checked, and the
      record carries their low bits.
+   * A read's reference range runs from the alignment position to the last
+     reference base that the read copies, substitutes or deletes.
    * Symbols left in a series after the last record are not an error.
    * A reference code other than 1, 2, 4, 8 and 15 reads as ``N``.
 
@@ -592,9 +594,8 @@ Status bits: 0 CRC, 1 spacing, 2 bound, 3 layout, 4 table, 5 window,
 its container slice, and a trailer with status 0 is good. An error record
 carries kind, status (the one bit of the error that stopped decoding) and
 record index, and every other field is 0. A read record's status is 0, or
-bit 6 if a word of its reference range lies in a bad page. The reference
-range runs from the alignment position to the last reference base that the
-read copies, substitutes or deletes.
+bit 6 if a word whose bases the read copies or substitutes lies in a bad
+page.
 
 Errors and records
    A CRC error or a dropped beat does not stop decoding: the records are
@@ -705,9 +706,8 @@ waits for it at ``ring_out``.
 
 A ring reset alone returns the ring registers to their defaults and drops
 the frame in flight, and the core domain keeps its configuration and
-counters. A core reset alone ends an access that waits on the core domain
-with status 2 (aborted). Ring accesses made while the core is in reset are
-aborted.
+counters. A core reset alone aborts the ring accesses that need the core
+domain.
 
 Top node (node 0) registers:
 
@@ -786,10 +786,11 @@ its event, read and write clears:
      - ``RECORDS``
 
 A write to a read-only register, or an access to an address that the
-node does not have, returns status 3. Every access passes through the core
-domain, so any access made during a core reset returns status 2. A frame
-that arrives while its node is busy with another, or that is cut short, is
-dropped. Latency values saturate at 255.
+node does not have, returns status 3 at any time, also during a core reset,
+because the node answers it from the ring side alone. Every other access
+passes through the core domain and returns status 2 during a core reset. A
+frame that arrives while its node is busy with another, or that is cut
+short, is dropped. Latency values saturate at 255.
 
 A write to a counter sets it to 0. If an event arrives in the cycle in which
 the write takes effect in the core domain, the counter reads 1 afterwards.
