@@ -89,8 +89,9 @@ synchronizers.
        ends with status 2.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - Returns the ring registers to their defaults and drops the frame in flight. The core keeps
-       its configuration and counters and goes on decoding.
+     - Acts two ``ring_clk`` cycles after the pin falls and ends two cycles after it rises. Returns
+       the ring registers to their defaults and drops the frame in flight. The core keeps its
+       configuration and counters and goes on decoding.
 
 Either reset may come alone or with the other, and both together act as each does alone. The 64
 core cycles (58 ns) of a core reset cover five ring cycles, so the ring side always sees it. Inside

@@ -231,9 +231,10 @@ Spacing
    words. A beat that arrives in the cycle after another beat of the same
    slice is dropped. Its credit is still returned, within 100 cycles of the
    beat whether or not other credits of the slice are due. Its block marks
-   (``ing_sob``, ``ing_eob``) are still recorded, the slice raises
-   ``evt_spacing``, and the container slice that it belongs to is marked bad.
-   The reference stream has no spacing rule.
+   (``ing_sob``, ``ing_eob``) are still recorded, but the CRC result of a
+   block whose last beat is dropped is lost. The slice raises
+   ``evt_spacing``, and the spacing bit marks the container slice bad. The
+   reference stream has no spacing rule.
 
 Reset
    While the core is in reset every beat is dropped, no credit is returned
@@ -335,7 +336,9 @@ Accepted profile and limits
    * - table rows of a lane
      - 64
    * - ITF8 value
-     - at most 5 bytes; RL, FN, FP and DL at most 256, AP delta at most 2^24
+     - at most 5 bytes, read as an unsigned 32-bit number (an AP delta with
+       bit 31 set is above 2^24); RL, FN, FP and DL at most 256, AP delta at
+       most 2^24
    * - feature codes
      - ``X`` (BS), ``I`` (IN), ``D`` (DL), ``S`` (SC)
    * - feature position
@@ -353,18 +356,22 @@ Decoding rules
      the span covers more than 2,048 words.
    * An order code other than 0x00 and 0x81, a table whose symbols or
      contexts are not in increasing order, a context whose frequencies do
-     not sum to 4,096, and a table or initial states that run past the block
-     are layout errors (0x01 is a layout error too). A symbol run past byte
-     255 and an order-1 symbol map of more than 64 entries are bound errors.
+     not sum to 4,096, and a table or initial states that run past the
+     series' readable bytes are layout errors (0x01 is a layout error too).
+     A symbol or context run past byte 255 and an order-1 symbol map of more
+     than 64 entries are bound errors.
    * An order-1 series has one symbol map, the sorted union of its contexts
      and of the symbols of all its contexts, and uses one table row for each
      entry. The context of a symbol is its map entry. An order-0 series
      uses one row, or four above 64 symbols. A lone symbol has frequency
-     4,096.
+     4,096. A symbol listed with frequency 0 is legal, counts as a symbol of
+     its table, and is never decoded.
    * The readable bytes of a series end at its compressed size or 4 bytes
-     before its block end, whichever comes first. A symbol is delivered
-     only if its decoding step, the renormalization included, stays within
-     them, and only if its context has a table.
+     before its block end, whichever comes first. After a dropped beat the
+     block end is the one that the block input recorded, and the readable
+     bytes end four bytes before it. A symbol is delivered only if its
+     decoding step, the renormalization included, stays within them, and
+     only if its context has a table.
    * A record breaches a bound if it needs a symbol that was not delivered,
      if RL is not 1 to 256, an AP delta is above 2^24, FN, FP or DL is above
      256, a feature code is not ``X``, ``I``, ``D`` or ``S``, a BS code is
@@ -374,7 +381,9 @@ Decoding rules
      span of its container slice. BF, CF and MQ are not checked, and the
      record carries their low bits.
    * A read's reference range runs from the alignment position to the last
-     reference base that the read copies, substitutes or deletes.
+     reference base that the read copies, substitutes or deletes. A read that
+     copies, substitutes and deletes no reference base has no reference range
+     and is not checked against the span.
    * Symbols left in a series after the last record are not an error.
    * A reference code other than 1, 2, 4, 8 and 15 reads as ``N``.
 
@@ -532,8 +541,10 @@ Every ``evt_*`` output is a one-cycle pulse, and more than one may pulse in a
 cycle.
 
 Block input
-   ``blk_*`` has no backpressure. The slice returns one credit for each beat
-   of space freed in the stream's region, at most one a cycle.
+   ``blk_*`` has no backpressure. The slice returns no initial credits, and
+   each stream starts with credits for half the words of its region in the
+   lane FIFO. The slice returns one credit for each beat of space freed in
+   the stream's region, at most one a cycle.
 
 Reference port
    After reset the slice holds four request credits. A request uses one, and
@@ -581,13 +592,16 @@ Every record starts with a header beat.
      - CF
      - 0
    * - 31:0
-     - record index in the container slice
+     - record index in the container slice, from 0
      - records sent, error records included
 
 A read record has ``ceil(RL / 8)`` more beats. Beat ``b`` carries positions
 ``8b`` to ``8b+7``: bytes 0 to 7 are the bases in ASCII (``A``, ``C``,
 ``G``, ``T``, ``N``) and bytes 8 to 15 the quality bytes as decoded. Bytes
-beyond the read length are 0. Error records and trailers are one beat.
+beyond the read length are 0. Inserted and soft-clipped bytes ``a``, ``c``,
+``g``, ``t`` are written as ``A``, ``C``, ``G``, ``T``, and every byte other
+than ``A``, ``C``, ``G`` or ``T`` in either case as ``N``. Error records and
+trailers are one beat.
 
 Status bits: 0 CRC, 1 spacing, 2 bound, 3 layout, 4 table, 5 window,
 6 reference page bad. A trailer's status is the OR of every status bit of
@@ -622,9 +636,12 @@ A valid/ready link. A beat is transferred in a cycle with ``egr_valid`` and
 ``egr_ready`` both 1. ``egr_valid`` and the data hold until the transfer.
 Records from the four slices are merged whole, one record at a time, in
 round-robin order over the slices with a record ready, starting after the
-slice that sent the last record. ``egr_link_up`` is 0 while the core is in
-reset, and ``egr_valid`` is 0 then. When ``egr_link_up`` falls, the analysis
-engine discards every record of a container slice whose trailer it has not
+slice that sent the last record. The merge chooses the next record when the
+last beat of the previous one enters its output buffers, which hold up to
+four beats ahead of the link, so a record can be chosen before the previous
+one has been taken. ``egr_link_up`` is 0 while the core is in reset, and
+``egr_valid`` is 0 then. When ``egr_link_up`` falls, the analysis engine
+discards every record of a container slice whose trailer it has not
 received.
 
 Reference window
@@ -700,9 +717,10 @@ The ring is a daisy chain of nodes on ``ring_clk``: ``ring_in`` enters node
 A node forwards a frame for another node one cycle later. A frame for
 itself is taken off the ring, the access is made in the core domain through
 a held-data handshake, and the frame is sent on with its status and, for a
-read, its data. Frames for no node (node 5 to 7) come back from node 4
-with status 0. The ring master keeps one frame on the ring at a time and
-waits for it at ``ring_out``.
+read, its data. The ring master sends every frame with status 0, keeps one
+frame on the ring at a time and waits for it at ``ring_out``. A frame for no
+node (node 5 to 7) leaves ``ring_out`` as it came, also when it is cut
+short.
 
 A ring reset alone returns the ring registers to their defaults and drops
 the frame in flight, and the core domain keeps its configuration and
@@ -756,7 +774,7 @@ Top node (node 0) registers:
      - beats on a reserved stream
    * - 0x20 to 0x27
      - ``REF_LATENCY_BANK0`` to ``7``
-     - read, write clears
+     - read, write sets 0x00FF
      - 0x00FF
      - bits 7:0 least and bits 15:8 greatest reference read latency seen
        for the bank, in cycles from the slice request register to the slice
@@ -788,12 +806,22 @@ its event, read and write clears:
 A write to a read-only register, or an access to an address that the
 node does not have, returns status 3 at any time, also during a core reset,
 because the node answers it from the ring side alone. Every other access
-passes through the core domain and returns status 2 during a core reset. A
-frame that arrives while its node is busy with another, or that is cut
-short, is dropped. Latency values saturate at 255.
+passes through the core domain. It returns status 2 when its node finds the
+core in reset as it takes the frame, or when a core reset acts while the
+access waits on the core domain. A frame that arrives while its node is
+busy with another, or that is cut short, is dropped. Latency values saturate
+at 255.
 
 A write to a counter sets it to 0. If an event arrives in the cycle in which
 the write takes effect in the core domain, the counter reads 1 afterwards.
+A latency register that takes a read's latency in that cycle holds it in
+both fields.
+
 ``CTRL`` and ``WINDOW_BASE`` take effect in the core domain a few cycles
-after the frame's last flit; software changes ``WINDOW_BASE`` only while the
-slices are disabled.
+after the frame's last flit. A slice whose enable is cleared finishes the
+container slice that it has started but no longer counts in ``low``, so
+software clears an enable only while no container slice sent to that slice
+is unfinished. A write to ``WINDOW_BASE`` moves no pointer of the window, so
+a new window starts after a core reset, with the base written before its
+first reference beat. Software changes ``WINDOW_BASE`` only while the slices
+are disabled.

@@ -175,7 +175,9 @@ cycles, so the ring side always sees a core reset.
      - an access that waits on the core ends with status 2
    * - ring reset alone
      - keeps its configuration and counters, keeps decoding
-     - ring registers to defaults, frame in flight dropped
+     - acts two ``ring_clk`` cycles after ``ring_rst_n`` falls and ends two
+       cycles after it rises, ring registers to defaults, frame in flight
+       dropped
    * - both
      - as core reset
      - as ring reset
