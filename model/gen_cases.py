@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -468,6 +469,98 @@ def slice_damage():
     return case
 
 
+def uneven_matrix(rng, first=None):
+    # a permutation for each reference base that is not its own inverse, so that reading a byte the wrong way
+    # gives other bases
+    matrix = bytearray()
+    for reference_base in "ACGTN":
+        if first is not None and reference_base == "A":
+            matrix.append(first)
+            continue
+        others = [base for base in "ACGTN" if base != reference_base]
+        permutation = rng.choice([p for p in itertools.permutations(range(4)) if p not in reads.INVOLUTIONS])
+        matrix.append(blocks.substitution_byte(reference_base, [others[permutation[c]] for c in range(4)]))
+    return bytes(matrix)
+
+
+def slice_substitute():
+    case = SliceCase("slice_substitute", 111, 0x0A00, 48)
+    word = blocks.WORD_BASES
+    profile = reads.Profile(substitutions=(4, 10), insertion=0, deletion=0, clip=0)
+
+    # a run of N in each container slice, under the substitutions of one read
+    bases = list(case.reference.bases)
+    runs = [case.origin + (16 * number + 6) * word + 10 for number in range(3)]
+    for run in runs:
+        bases[run - case.origin:run - case.origin + 8] = "N" * 8
+    case.reference = reads.Reference(case.window_base, "".join(bases))
+
+    seen = set()
+    for number, run in enumerate(runs):
+        start = case.origin + 16 * number * word + 8
+        positions = sorted(positions_after(case.rng, start, 11, 20, 60) + [run - 30])
+        places = [list(range(31, 39)) if position == run - 30 else None for position in positions]
+        matrix = uneven_matrix(case.rng, 0x72 if number == 0 else None)
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 320 + number, positions,
+                                                              [150] * len(positions), profile, start=start,
+                                                              substitution_positions=places, matrix=matrix))
+        for read in container_slice.reads:
+            seen |= {(case.reference.base(read.position + spot - 1), code)
+                     for kind, spot, code in read.features if kind == "X"}
+    check(seen == {(base, code) for base in "ACGTN" for code in range(4)},
+          "slice_substitute: a reference base or BS code is not substituted")
+    return case
+
+
+def slice_window_edge():
+    # spans that end exactly at the last window word, from start offsets 0, 1 and 63, then one word more
+    case = SliceCase("slice_window_edge", 112, 0x0B00, 48)
+    window = blocks.WINDOW_WORDS * blocks.WORD_BASES
+    plan = [(0, window, None), (1, window - 1, None), (63, window - 63, None), (1, window, "window"),
+            (63, window - 64, None)]
+    for number, (offset, span, error) in enumerate(plan):
+        start = case.origin + offset
+        positions = positions_after(case.rng, start + 8 * number * blocks.WORD_BASES, 6, 20, 60)
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 330 + number, positions,
+                                                              [150] * 6, start=start), error)
+        container_slice.span = span
+    return case
+
+
+def distinct_flags(count):
+    # one-byte BF values from 1 upwards, so that the order-1 map holds count bytes and context 0
+    def values(data):
+        return bytes(1 + index % count for index in range(len(data)))
+    return values
+
+
+def slice_narrow():
+    # lane 1 holds series 1 to 12. BF in order 1 takes the first rows, each other series one row, so that DL
+    # starts on row 61, 62 or 63 of the lane with bytes above 0xC0 in its narrow order-0 table. Then DL with a
+    # wide table from row 61, and a lane that needs 65 rows
+    case = SliceCase("slice_narrow", 113, 0x0C00, 320)
+    profile = reads.Profile(substitutions=(0, 2), insertion=0, deletion=0.5, clip=0, deletion_length=(192, 250))
+    position = case.origin + 16
+    plan = [(51, None), (52, None), (53, None), (51, "table"), (54, "table")]
+    for number, (map_size, error) in enumerate(plan):
+        count = 56
+        positions = positions_after(case.rng, position, count, 10, 30)
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 340 + number, positions,
+                                                              [40] * count, profile), error)
+        position = container_slice.start + container_slice.span
+        container_slice.series_override["BF"] = distinct_flags(map_size - 1)
+        container_slice.orders["BF"] = rans.ORDER_1_INTERLEAVED
+        if number == 3:
+            container_slice.series_override["DL"] = bytes(range(1, 71))
+        contents = reads.block_contents(container_slice)
+        row_base = len(rans.parse(contents[SERIES["BF"]]).symbol_map()) + 10
+        deletions = rans.parse(contents[SERIES["DL"]])
+        rows = 4 if deletions.wide() else max(deletions.symbol_map()) // 64 + 1
+        check(row_base == map_size + 10 and row_base + rows > 64 and deletions.wide() == (number == 3),
+              f"slice_narrow: DL of container slice {container_slice.number} misses the lane end")
+    return case
+
+
 # top cases
 
 def top_slice(case, slice_index, number, count, start, end, error=None, length=150, profile=None, lengths=None):
@@ -805,7 +898,7 @@ def top_long_span():
 
 
 SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
-               slice_burst, slice_lengths, slice_damage]
+               slice_burst, slice_lengths, slice_damage, slice_substitute, slice_window_edge, slice_narrow]
 TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt,
              top_damage, top_round_robin] + [top_latency_slice(slice_index) for slice_index in range(4)]
 # windows across genome word 0x800000 and up to the top word 0xFFFFFF

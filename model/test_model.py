@@ -111,6 +111,11 @@ class RansTest(unittest.TestCase):
         self.assertTrue(parsed.wide())
         self.assertEqual(parsed.rows(), 4)
 
+    def test_narrow_order0_high_bytes_take_one_row(self):
+        parsed = rans.parse(rans.encode(b"DISX\xff" * 8))
+        self.assertFalse(parsed.wide())
+        self.assertEqual(parsed.rows(), 1)
+
     def test_order1_map_over_64(self):
         data = bytes(range(70)) * 4
         with self.assertRaises(rans.TableError) as caught:
@@ -157,6 +162,19 @@ class BlockTest(unittest.TestCase):
         self.assertEqual([table["N", code] for code in range(4)], list("ACGT"))
         swapped = blocks.substitution_byte("C", list("GANT"))
         self.assertEqual(swapped, 0b01001110)
+
+    def test_substitution_matrix_not_its_own_inverse(self):
+        # for A, 0x72 holds C=01, G=11, T=00 and N=10, so code c selects the base whose field holds c
+        table = blocks.substitution_table(bytes([0x72, 0x1B, 0x1B, 0x1B, 0x1B]))
+        self.assertEqual([table["A", code] for code in range(4)], list("TCNG"))
+        self.assertEqual(blocks.substitution_byte("A", list("TCNG")), 0x72)
+        rng = random.Random(7)
+        for _ in range(20):
+            matrix = gen_cases.uneven_matrix(rng)
+            table = blocks.substitution_table(matrix)
+            for index, reference_base in enumerate("ACGTN"):
+                order = [table[reference_base, code] for code in range(4)]
+                self.assertEqual(blocks.substitution_byte(reference_base, order), matrix[index])
 
     def test_lanes(self):
         self.assertEqual([blocks.lane_of_series(series, 6) for series in range(14)],
@@ -223,6 +241,16 @@ class DecoderTest(unittest.TestCase):
         records, errors = decode_slices([container_slice], reference.window_base, reference.words())
         self.assertEqual(errors, ["window"])
         self.assertEqual(records[-1].status, decoder.STATUS_WINDOW)
+
+    def test_window_holds_exactly_2048_words(self):
+        _, reference = sample_slice(34, 4)
+        window = blocks.WINDOW_WORDS * blocks.WORD_BASES
+        for offset, span, fits in [(0, window, True), (1, window - 1, True), (63, window - 63, True),
+                                   (1, window, False), (0, window + 1, False)]:
+            state = decoder.ContainerSliceState(blocks.header_content(0, 0, reference.origin + offset, span, bytes(5)),
+                                                decoder.Window(reference.window_base, reference.words()))
+            with self.subTest(offset=offset, span=span):
+                self.assertEqual(state.window_fits(), fits)
 
     def test_table_rows_depend_on_lanes(self):
         case = gen_cases.slice_table()

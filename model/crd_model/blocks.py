@@ -49,20 +49,22 @@ def lane_of_series(series, lanes):
 # container slice header
 
 def substitution_byte(reference_base, order):
-    # order names the base of codes 0 to 3
+    # order names the base of codes 0 to 3; each base's field holds its code
     others = [base for base in "ACGTN" if base != reference_base]
     value = 0
-    for code, base in enumerate(order):
-        value |= others.index(base) << (6 - 2 * code)
+    for field, base in enumerate(others):
+        value |= order.index(base) << (6 - 2 * field)
     return value
 
 
 def substitution_table(matrix):
+    # code c selects the first base whose field holds c, or the last base if none does
     table = {}
     for index, reference_base in enumerate("ACGTN"):
         others = [base for base in "ACGTN" if base != reference_base]
+        fields = [(matrix[index] >> (6 - 2 * field)) & 3 for field in range(4)]
         for code in range(4):
-            table[reference_base, code] = others[(matrix[index] >> (6 - 2 * code)) & 3]
+            table[reference_base, code] = others[fields.index(code) if code in fields else 3]
     return table
 
 

@@ -172,9 +172,9 @@ def make_read(rng, reference, position, length, substitution, profile, substitut
 
 
 def make_container_slice(rng, reference, number, positions, lengths, profile=None, start=None,
-                         substitution_positions=None):
+                         substitution_positions=None, matrix=None):
     profile = profile or Profile()
-    matrix = random_matrix(rng)
+    matrix = matrix or random_matrix(rng)
     substitution = blocks.substitution_table(matrix)
     reads = []
     for index, (position, length) in enumerate(zip(positions, lengths)):
