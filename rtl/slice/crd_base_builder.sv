@@ -206,6 +206,32 @@ module crd_base_builder (
 
   assign aligned = 32'(stage1_chunk >> (4 * stage1_shift));
 
+  // a matrix byte holds the code of each base, so it is inverted straight
+  // from the matrix register, which keeps the path from the reference word
+  // at two muxes. A byte that is no permutation selects the first field
+  // that holds the code, or the last field
+  function automatic logic [7:0] field_of_code(input logic [7:0] row);
+    logic [7:0] result;
+    for (int code = 0; code < 4; code++) begin
+      if (row[7:6] == 2'(code)) begin
+        result[6 - 2 * code +: 2] = 2'd0;
+      end else if (row[5:4] == 2'(code)) begin
+        result[6 - 2 * code +: 2] = 2'd1;
+      end else if (row[3:2] == 2'(code)) begin
+        result[6 - 2 * code +: 2] = 2'd2;
+      end else begin
+        result[6 - 2 * code +: 2] = 2'd3;
+      end
+    end
+    return result;
+  endfunction
+
+  logic [39:0] subst_fields;
+
+  for (genvar base = 0; base < 5; base++) begin : g_subst
+    assign subst_fields[8 * base +: 8] = field_of_code(subst[8 * base +: 8]);
+  end
+
   function automatic logic [3:0] substitute(input logic [3:0] reference, input logic [1:0] code,
                                             input logic [39:0] matrix);
     logic [2:0] index;
@@ -257,7 +283,7 @@ module crd_base_builder (
   always_ff @(posedge stage2_clock) begin
     stage2_kind <= stage1_kind;
     case (stage1_kind)
-      KIND_SUB: stage2_bases <= {28'd0, substitute(aligned[3:0], stage1_code, subst)};
+      KIND_SUB: stage2_bases <= {28'd0, substitute(aligned[3:0], stage1_code, subst_fields)};
       KIND_LIT: stage2_bases <= {28'd0, stage1_literal};
       default: stage2_bases <= aligned;
     endcase
