@@ -59,8 +59,8 @@ module crd_unpacker #(
     return (lane < 3'(LANES)) ? lane : 3'(LANES - 1);
   endfunction
 
-  // usable window: 2048 words less one word of start offset
-  localparam logic [32:0] WINDOW_BASES = 33'd131008;
+  // the span and the start offset in its first word may fill the window exactly
+  localparam logic [32:0] WINDOW_BASES = 33'(crd_pkg::WINDOW_WORDS * 64);
 
   typedef enum logic [5:0] {
     S_IDLE,
