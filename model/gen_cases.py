@@ -527,10 +527,10 @@ def slice_window_edge():
     return case
 
 
-def distinct_flags(count):
-    # one-byte BF values from 1 upwards, so that the order-1 map holds count bytes and context 0
-    def values(data):
-        return bytes(1 + index % count for index in range(len(data)))
+def distinct_flags(count, reads_count):
+    # one-byte BF values from 1 upwards, one a read, so that the order-1 map holds count bytes and context 0
+    def values(_):
+        return bytes(1 + index % count for index in range(reads_count))
     return values
 
 
@@ -548,7 +548,7 @@ def slice_narrow():
         container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 340 + number, positions,
                                                               [40] * count, profile), error)
         position = container_slice.start + container_slice.span
-        container_slice.series_override["BF"] = distinct_flags(map_size - 1)
+        container_slice.series_override["BF"] = distinct_flags(map_size - 1, count)
         container_slice.orders["BF"] = rans.ORDER_1_INTERLEAVED
         if number == 3:
             container_slice.series_override["DL"] = bytes(range(1, 71))
