@@ -65,7 +65,9 @@ module crd_decoder #(
   logic              table_read;
   logic [5:0]        table_row;
   logic [767:0]      table_data;
+  logic              table_spill;
   logic              readback_force;
+  logic              readback_spill;
   logic [5:0]        readback_field;
   logic              context_write;
   logic              context_order1;
@@ -115,9 +117,11 @@ module crd_decoder #(
     .table_read           (table_read),
     .table_row            (table_row),
     .table_data           (table_data),
+    .table_spill          (table_spill),
     .readback_force       (readback_force),
+    .readback_spill       (readback_spill),
     .readback_field       (readback_field),
-    .readback_data        (lane_readback_data[bounded(unpack_lane)]),
+    .readback_data        (readback_spill ? lane_readback_data[0] : lane_readback_data[bounded(unpack_lane)]),
     .context_write        (context_write),
     .context_order1       (context_order1),
     .context_wide         (context_wide),
@@ -209,9 +213,15 @@ module crd_decoder #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic selected;
+    logic table_selected;
+    logic readback_selected;
     logic offer;
 
     assign selected = (unpack_lane == 3'(lane));
+
+    // staged rows past a lane's end are kept in lane 0
+    assign table_selected = table_spill ? (lane == 0) : selected;
+    assign readback_selected = readback_spill ? (lane == 0) : selected;
 
     // symbols are offered while decoding runs without an abort; each lane
     // has its own copy of this register, formed from the next values
@@ -249,11 +259,11 @@ module crd_decoder #(
       .unpack_byte          (lane_unpack_byte[lane]),
       .unpack_byte_valid    (lane_unpack_byte_valid[lane]),
       .unpack_exhausted     (lane_unpack_exhausted[lane]),
-      .table_write          (table_write && selected),
-      .table_read           (table_read && selected),
+      .table_write          (table_write && table_selected),
+      .table_read           (table_read && table_selected),
       .table_row            (table_row),
       .table_data           (table_data),
-      .readback_force       (readback_force && selected),
+      .readback_force       (readback_force && readback_selected),
       .readback_field       (readback_field),
       .readback_data        (lane_readback_data[lane]),
       .context_write        (context_write && selected),

@@ -18,7 +18,9 @@ module crd_unpacker #(
   output logic              table_read,
   output logic [5:0]        table_row,
   output logic [767:0]      table_data,
+  output logic              table_spill,
   output logic              readback_force,
+  output logic              readback_spill,
   output logic [5:0]        readback_field,
   input  logic [11:0]       readback_data,
   output logic              context_write,
@@ -139,7 +141,6 @@ module crd_unpacker #(
   logic [6:0]         context_count;
   logic               context_zero;
   logic               alphabet_overflow;
-  logic               row_overflow;
   logic [1:0]         wide_row;
   logic [6:0]         fill_from;
   logic [5:0]         wide_last;
@@ -159,6 +160,7 @@ module crd_unpacker #(
   logic [7:0]         narrow_byte;
   logic               loaded_valid;
   logic [1:0]         loaded_row;
+  logic               loaded_spill;
   logic [5:0]         last_slot;
 
   logic [LANES-1:0][6:0] rows_used;
@@ -316,14 +318,18 @@ module crd_unpacker #(
       table_write <= 1'b0;
       table_read <= 1'b0;
     end else begin
-      // a row that does not fit is not written, and the series ends with a table error
-      table_write <= row_request && !row_target[6];
+      // an order-1 row that does not fit is not written, and the series ends with a table error
+      table_write <= row_request && !(row_target[6] && order1);
       table_read <= row_read;
     end
   end
 
+  // an order-0 table is staged in the four-row layout before its size is
+  // known, so a staged row past the lane's last row goes to lane 0 at the
+  // wrapped row. Lane 0 holds only QS, which is unpacked last
   always_ff @(posedge clk) begin
     table_row <= row_target[5:0];
+    table_spill <= row_target[6];
     port_no_table <= no_table_row;
     port_field_zero <= field_zero;
   end
@@ -337,6 +343,7 @@ module crd_unpacker #(
   end
 
   assign readback_force = (state == S_NARROW_FIELD) || (state == S_ROWS_FIELD);
+  assign readback_spill = loaded_spill;
   assign readback_field = (state == S_NARROW_FIELD) ? narrow_byte[5:0] : inverse[field_index[5:0]];
 
   // the map goes to the lane from the last slot down to slot 0, through two
@@ -551,7 +558,7 @@ module crd_unpacker #(
           S_CHECK: begin
             if (alphabet_overflow) begin
               state <= S_ERROR;
-            end else if (row_overflow || ((row_base + series_rows) > 7'd64)) begin
+            end else if ((row_base + series_rows) > 7'd64) begin
               state <= S_ERROR;
             end else if (wide) begin
               state <= S_CONTEXT_LOAD;
@@ -805,15 +812,6 @@ module crd_unpacker #(
       consumed <= 32'd0;
     end else if (take && body) begin
       consumed <= consumed + 32'd1;
-    end
-  end
-
-  // table parse
-  always_ff @(posedge clk) begin
-    if (state == S_SERIES) begin
-      row_overflow <= 1'b0;
-    end else if (row_request && row_target[6]) begin
-      row_overflow <= 1'b1;
     end
   end
 
@@ -1140,6 +1138,7 @@ module crd_unpacker #(
         rank_index <= 7'd0;
         map_index <= symbol_count - 7'd1;
         loaded_valid <= 1'b0;
+        loaded_spill <= 1'b0;
       end
 
       // order-1 symbols are ranked one comparison a cycle, order 0 lists them in order
@@ -1172,6 +1171,7 @@ module crd_unpacker #(
         if (row_read) begin
           loaded_valid <= 1'b1;
           loaded_row <= list_byte[7:6];
+          loaded_spill <= row_target[6];
         end
       end
 
