@@ -74,7 +74,12 @@ Table rows
    its slot. Rows are handed out in order as the
    unpacker meets the series of a container slice, and are all free again
    at the next container slice. A container slice whose tables need more
-   than 64 rows in a lane is flagged (``evt_table``) and drained.
+   than 64 rows in a lane is flagged (``evt_table``) and drained. The
+   unpacker parses an order-0 table into the four-row layout before it
+   knows the symbol count, and a row of that layout that falls past row 63
+   of the lane is kept in lane 0 until the narrow row is built. Lane 0
+   holds only QS, the last series to be unpacked, so its rows are free
+   until then.
 
 Lane pipeline
    Symbol ``j`` of a series is decoded by state ``j % 4``. A lane issues one
