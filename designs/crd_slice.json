@@ -62,7 +62,8 @@
       "+test=lengths +case=slice_lengths +ready=random +seed=5",
       "+test=backpressure +case=slice_workload +ready=bursty +send=random +ref_jitter=6 +seed=2 +ref_hold",
       "+test=reset_mid +case=slice_workload +reset_at_record=300 +seed=3",
-      "+test=reset_min +case=slice_damage +reset_at_record=100 +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_min +case=slice_damage +reset_at_record=100 +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=backpressure +case=slice_leftover +ready=bursty +send=random +ref_jitter=6 +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -468,6 +468,45 @@ def slice_damage():
     return case
 
 
+def extra_symbols(count, seed):
+    # more symbols than the records take, drawn from the series' own values so that its table keeps its rows
+    def more(values):
+        rng = random.Random(seed)
+        pool = sorted(set(values)) or list(b"ACGT")
+        return bytes(values) + bytes(rng.choice(pool) for _ in range(count))
+    return more
+
+
+def slice_leftover():
+    case = SliceCase("slice_leftover", 111, 0x0A00, 128)
+    window = case.window()
+    features = reads.Profile(substitutions=(1, 3), insertion=0, deletion=0.5, clip=0)
+    plan = [({"BF": 40}, None),
+            ({"QS": 40}, None),
+            ({"CF": 1, "RL": 2, "AP": 3, "MQ": 8, "FN": 9, "FC": 17, "QS": 5}, None),
+            ({"FP": 40, "BS": 41, "IN": 12, "SC": 100, "DL": 40}, features),
+            ({"QS": 3000}, None)]
+    position = case.origin + 20
+    for number, (extra, profile) in enumerate(plan):
+        left, clean = run_of_slices(case, 400 + 2 * number, [5, 5], position, profile)
+        position = clean.start + clean.span
+        for name, count in extra.items():
+            left.series_override[name] = extra_symbols(count, 100 * left.number + SERIES[name])
+
+        # the records are those of the generator, and the trailer is clean
+        beats = container_beats(left, lambda series: series)
+        records, errors = decoder.decode_slice_case(beats, case.window_base, case.reference.words(), set(), LANES)
+        check(errors == [None] and records == expected_records(left, window),
+              f"slice_leftover: container slice {left.number} does not decode cleanly")
+        case.add(left)
+        case.add(clean)
+
+    # the last QS block is larger than the lane 0 region, so its drain takes words as credits return
+    qs = reads.block_contents(left)[SERIES["QS"]]
+    check(len(qs) > 128 * 8, f"slice_leftover: QS block of {len(qs)} bytes fits its region")
+    return case
+
+
 # top cases
 
 def top_slice(case, slice_index, number, count, start, end, error=None, length=150, profile=None, lengths=None):
@@ -805,7 +844,7 @@ def top_long_span():
 
 
 SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
-               slice_burst, slice_lengths, slice_damage]
+               slice_burst, slice_lengths, slice_damage, slice_leftover]
 TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt,
              top_damage, top_round_robin] + [top_latency_slice(slice_index) for slice_index in range(4)]
 # windows across genome word 0x800000 and up to the top word 0xFFFFFF
