@@ -108,7 +108,9 @@ order-0 series chooses its row from the state itself and issues one state
 every four cycles. The lane may switch series between any two issues: each
 series keeps its own four states, its next state index, its byte window and
 read position, and its symbol buffer, and is chosen only while that buffer
-has room.
+has room. Symbols that no record takes are therefore left undecoded. Once
+the last record of the container slice has left the packer, every lane
+stops and drains each of its streams to the block end, as after an error.
 
 Reference reads
    The rebuilder requests the words of each read in order, at most four

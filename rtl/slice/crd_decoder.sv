@@ -29,6 +29,7 @@ module crd_decoder #(
   output logic [7:0]        slice_status,
   output logic              slice_blocks_done,
   input  logic              slice_done,
+  input  logic              slice_records_done,
   input  logic              record_breach,
   output logic [13:0]       symbol_valid,
   output logic [13:0][7:0]  symbol_data,
@@ -207,6 +208,8 @@ module crd_decoder #(
   logic [2:0] mark_lane;
   assign mark_lane = (marked_series < 4'd14) ? LANE_OF[marked_series] : 3'd7;
 
+  // a lane stops and drains its streams on an abort, and also once every
+  // record has left, because a series may hold symbols that no record takes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic selected;
     logic offer;
@@ -269,7 +272,7 @@ module crd_decoder #(
       .map_write            (map_write && selected),
         .map_byte             (map_byte),
       .decode_run           (decode_run),
-      .abort                (slice_abort),
+      .abort                (slice_abort || slice_records_done),
       .offer                (offer),
       .next_block           (slice_done),
       .block_done           (lane_block_done[lane]),

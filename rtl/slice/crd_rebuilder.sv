@@ -14,6 +14,7 @@ module crd_rebuilder (
   input  logic [7:0]        slice_status,
   input  logic              slice_blocks_done,
   output logic              slice_done,
+  output logic              slice_records_done,
 
   input  logic [13:0]       symbol_valid,
   input  logic [13:0][7:0]  symbol_data,
@@ -730,6 +731,17 @@ module crd_rebuilder (
           default: state <= ST_IDLE;
         endcase
       end
+    end
+  end
+
+  // every record has left the packer, so no series is read again and the
+  // lanes can drain the symbols that no record took
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_records_done <= 1'b0;
+    end else begin
+      slice_records_done <= (state == ST_TRAILER) && builder_idle && fetch_idle && !command_valid && packer_idle
+                         && !info_valid;
     end
   end
 

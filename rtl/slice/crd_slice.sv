@@ -120,6 +120,7 @@ module crd_slice #(
   logic [7:0]       slice_status;
   logic             slice_blocks_done;
   logic             slice_done;
+  logic             slice_records_done;
   logic             record_breach;
   logic [13:0]      symbol_valid;
   logic [13:0][7:0] symbol_data;
@@ -162,6 +163,7 @@ module crd_slice #(
     .slice_status       (slice_status),
     .slice_blocks_done  (slice_blocks_done),
     .slice_done         (slice_done),
+    .slice_records_done (slice_records_done),
     .record_breach      (record_breach),
     .symbol_valid       (symbol_valid),
     .symbol_data        (symbol_data),
@@ -203,6 +205,7 @@ module crd_slice #(
     .slice_status      (slice_status),
     .slice_blocks_done (slice_blocks_done),
     .slice_done        (slice_done),
+    .slice_records_done (slice_records_done),
     .symbol_valid      (symbol_valid),
     .symbol_data       (symbol_data),
     .symbol_error      (symbol_error),
