@@ -477,9 +477,16 @@ def extra_symbols(count, seed):
     return more
 
 
+def leftover_clean(case, container_slice):
+    # the records are those of the generator, and the trailer is clean
+    beats = container_beats(container_slice, lambda series: series)
+    records, errors = decoder.decode_slice_case(beats, case.window_base, case.reference.words(), set(), LANES)
+    check(errors == [None] and records == expected_records(container_slice, case.window()),
+          f"{case.name}: container slice {container_slice.number} does not decode cleanly")
+
+
 def slice_leftover():
     case = SliceCase("slice_leftover", 111, 0x0A00, 128)
-    window = case.window()
     features = reads.Profile(substitutions=(1, 3), insertion=0, deletion=0.5, clip=0)
     plan = [({"BF": 40}, None),
             ({"QS": 40}, None),
@@ -493,11 +500,7 @@ def slice_leftover():
         for name, count in extra.items():
             left.series_override[name] = extra_symbols(count, 100 * left.number + SERIES[name])
 
-        # the records are those of the generator, and the trailer is clean
-        beats = container_beats(left, lambda series: series)
-        records, errors = decoder.decode_slice_case(beats, case.window_base, case.reference.words(), set(), LANES)
-        check(errors == [None] and records == expected_records(left, window),
-              f"slice_leftover: container slice {left.number} does not decode cleanly")
+        leftover_clean(case, left)
         case.add(left)
         case.add(clean)
 
@@ -780,6 +783,21 @@ def top_damage():
     return case
 
 
+def top_leftover():
+    # every slice: five reads whose series encode more symbols than the reads take, then a clean container slice
+    case = TopCase("top_leftover", 216, 0x0C00, 448)
+    word = blocks.WORD_BASES
+    extras = [{"BF": 40}, {"QS": 40}, {"MQ": 40, "DL": 40}, {"FP": 45, "SC": 40}]
+    for slice_index, extra in enumerate(extras):
+        start = case.origin + (20 + 100 * slice_index) * word
+        left = top_slice(case, slice_index, 260 + 2 * slice_index, 5, start, start + 50 * word)
+        for name, count in extra.items():
+            left.series_override[name] = extra_symbols(count, 100 * left.number + SERIES[name])
+        leftover_clean(case, left)
+        top_slice(case, slice_index, 261 + 2 * slice_index, 5, start + 50 * word, start + 100 * word)
+    return case
+
+
 def top_round_robin():
     # the reference is held back until every slice waits for it. The first block frees reads of bank 1 from slices 0
     # and 1, so that slice 1 is the last granted there, and the second frees one read of bank 1 from every slice
@@ -846,7 +864,7 @@ def top_long_span():
 SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
                slice_burst, slice_lengths, slice_damage, slice_leftover]
 TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt,
-             top_damage, top_round_robin] + [top_latency_slice(slice_index) for slice_index in range(4)]
+             top_damage, top_round_robin, top_leftover] + [top_latency_slice(slice_index) for slice_index in range(4)]
 # windows across genome word 0x800000 and up to the top word 0xFFFFFF
 TOP_CASES += [top_window_high("top_window_high", 241, 0x7FFFFF, [(1, 16, 32), (40, 63)]),
               top_window_high("top_window_top", 242, 0xFFFFC0, [(1, 16, 32, 40, 63)])]
