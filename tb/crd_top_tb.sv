@@ -2347,6 +2347,78 @@ module crd_top_tb;
     for (int step = 0; step < sweep_ring_steps - 2 && !finished; step++) begin
       sweep_once(2, ring_period_ns * real'(step) + 0.3);
     end
+    overlap_sweep();
+  endtask
+
+  // ring reset late in a minimum core reset
+
+  // The ring reset clears the request toggle three ring edges after its pin falls, so the core sees that
+  // change about 30 ns after the ring pin. The sweep moves the core reset against a fixed ring reset, so that
+  // the change lands in every one of the core reset's last cycles and in the first cycles after it. The core
+  // reset starts later at each step, against the drift of the core edges toward earlier ring phases, because
+  // a sweep with the drift can step over the one alignment that matters.
+  task automatic overlap_once(input real lead_ns, input bit even);
+    real core_fall;
+    real ring_fall;
+    logic [31:0] value;
+    int status;
+    bit lost;
+
+    // the read that ended the last step is the one access since the ring reset
+    if (even) begin
+      ring_write(0, REG_CTRL, 32'h0);
+    end
+
+    ring_edge();
+    fork
+      begin
+        #(4.0 * ring_period_ns - lead_ns);
+        core_reset_pulse(64);
+      end
+      begin
+        @(negedge core_rst_n);
+        core_fall = $realtime;
+      end
+      begin
+        #(3.0 * ring_period_ns);
+        ring_reset_pulse(4);
+      end
+      begin
+        @(negedge ring_rst_n);
+        ring_fall = $realtime;
+      end
+    join
+
+    // the ring answers again once the core is out of reset
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_access(1'b0, 0, REG_ID, 32'h0, status, value, lost);
+      if (lost || status != STATUS_ABORTED) begin
+        break;
+      end
+    end
+    if (lost || status != STATUS_DONE || value !== 32'h4352_4431) begin
+      string accesses;
+      accesses = "odd";
+      if (even) begin
+        accesses = "even";
+      end
+      fail($sformatf("ring reset %.3f ns after a minimum core reset began, %s accesses before: ID read status %0d%s",
+                     ring_fall - core_fall, accesses, status, lost ? ", no frame" : ""));
+    end
+  endtask
+
+  task automatic overlap_sweep();
+    int steps;
+    steps = 21;
+    void'($value$plusargs("overlap_steps=%d", steps));
+    ring_reset_pulse(4);
+    ring_expect(0, REG_ID, 32'h4352_4431, "ID after a ring reset");
+    for (int step = 0; step < steps && !finished; step++) begin
+      overlap_once(33.0 - 0.55 * real'(step), 1'b0);
+      if (step % 7 == 3) begin
+        overlap_once(33.0 - 0.55 * real'(step), 1'b1);
+      end
+    end
   endtask
 
   // long-span phase. After the run's own traffic, a core reset and a second case (+span_case) whose container
