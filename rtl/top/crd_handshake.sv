@@ -80,16 +80,12 @@ module crd_handshake (
     .sync_out (core_request)
   );
 
-  // in core reset the acknowledge follows one cycle behind, so the ring
-  // sees the reset before any acknowledge that the reset caused
+  // the acknowledge is the seen toggle one cycle later, in reset or not, so
+  // the two never part whichever reset ends first, and the ring sees a core
+  // reset before any acknowledge of a toggle taken during it
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      seen <= core_request;
-      acknowledge <= seen;
-    end else if (core_request != seen) begin
-      seen <= core_request;
-      acknowledge <= core_request;
-    end
+    seen <= core_request;
+    acknowledge <= seen;
   end
 
   crd_clock_gate u_read_gate (
