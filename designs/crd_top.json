@@ -82,9 +82,9 @@
       "+test=workload +case=top_workload",
       "+test=latency +case=top_latency",
       "+test=contention +case=top_contention +ready=bursty +send=random +seed=4 +few_counters +reference_first",
-      "+test=window +case=top_window +few_counters +high_windows",
+      "+test=window +case=top_window +few_counters +high_windows +more_cases=top_waiting_header",
       "+test=window_span +case=top_window_span +ready=random +seed=7 +span_case=top_long_span",
-      "+test=crc +case=top_bad_page +few_counters +poll_window",
+      "+test=crc +case=top_bad_page +few_counters +poll_window +more_cases=top_page_generations",
       "+test=corrupt +case=top_corrupt +reserved=3",
       "+test=core_reset +case=top_latency +late +seed=6 +few_counters",
       "+test=ring_reset +case=top_latency +ring_period_ns=10.037 +seed=8 +few_counters",

@@ -119,6 +119,8 @@ class TopCase(Case):
         self.drops = []
         self.idle_drops = []
         self.reference_first = False
+        # words loaded ahead of a container slice's header, by its number
+        self.loaded_ahead = {}
         # reference blocks never cross a page
         self.reference_blocks = []
         start = 0
@@ -144,6 +146,7 @@ class TopCase(Case):
             need = (max(ends) - 1) // blocks.WORD_BASES - self.window_base + 1 if ends else 0
             if self.reference_first:
                 need = len(self.reference_blocks) * blocks.PAGE_WORDS
+            need = max(need, self.loaded_ahead.get(container_slice.number, 0))
             while loaded < len(self.reference_blocks) and self.reference_blocks[loaded][0] < need:
                 out += self.reference_beats(loaded)
                 loaded += 1
@@ -804,6 +807,47 @@ def top_long_span():
     return case
 
 
+def top_waiting_header():
+    # slice 0 alone. Container slice A from word 5 is busy while B from word 40 and C from word 130 wait for the
+    # slice; the receiver holds the egress after ten read records, so the window can run ahead only as far as the
+    # waiting B allows. C's start lets the last reference block in once B has finished
+    case = TopCase("top_waiting_header", 261, 0x0700, 2176)
+    case.egress_hold_after = 10
+    word = blocks.WORD_BASES
+    for number, (first, count, stride, length) in enumerate([(5, 12, 16, 100), (40, 6, 10, 150), (130, 3, 6, 150)]):
+        start = case.origin + first * word
+        positions = [start + (stride * k + 1) * word + case.rng.randint(0, 20) for k in range(count)]
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 262 + number, positions,
+                                                              [length] * count, start=start), None, 0)
+        container_slice.orders["QS"] = rans.ORDER_0
+    first_read = min(read.position for read in case.containers[1][1].reads) // word - case.window_base
+    check(first_read + blocks.WINDOW_WORDS < len(case.reference.words()),
+          "top_waiting_header: the reference ends before the rows of B's first read")
+    return case
+
+
+def top_page_generations():
+    # slice 0 alone. X reads the failed page 0 once page 8 has started in its rows, then Y reads the good page 1
+    # once a failed block of page 9 has been written. Each container slice's data blocks are held until the
+    # reference ahead of its header has been sent
+    sizes = (blocks.PAGE_WORDS,) * 8 + (16, 240, 16)
+    case = TopCase("top_page_generations", 262, 0x0A00, 2320, sizes=sizes)
+    case.bad_blocks.update({0, 10})
+    case.data_after_reference = True
+    word = blocks.WORD_BASES
+    for number, (first, loaded) in enumerate([(100, 2064), (280, 2320)], 265):
+        start = case.origin + first * word
+        positions = [start + 15 * k * word + case.rng.randint(0, 3) for k in range(6)]
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, number, positions, [60] * 6,
+                                                              start=start), None, 0)
+        container_slice.orders["QS"] = rans.ORDER_0
+        case.loaded_ahead[number] = loaded
+        check(loaded <= first + blocks.WINDOW_WORDS, f"top_page_generations: {number} waits beyond the window")
+    check([case.reference_blocks[number] for number in sorted(case.bad_blocks)] == [(0, 256), (2304, 2320)],
+          "top_page_generations: the failed blocks moved")
+    return case
+
+
 SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
                slice_burst, slice_lengths, slice_damage]
 TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt,
@@ -812,6 +856,7 @@ TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_s
 TOP_CASES += [top_window_high("top_window_high", 241, 0x7FFFFF, [(1, 16, 32), (40, 63)]),
               top_window_high("top_window_top", 242, 0xFFFFC0, [(1, 16, 32, 40, 63)])]
 TOP_CASES.append(top_long_span)
+TOP_CASES += [top_waiting_header, top_page_generations]
 
 
 def verify_clean(case, records):
@@ -837,6 +882,13 @@ def egress_order_param(case):
     return 0 if order is None else 0x10000 | sum(slice_index << (4 * k) for k, slice_index in enumerate(order))
 
 
+def hold_param(case):
+    # bit 17: data blocks held until the reference ahead of their header is sent; bits 31:24: read records after
+    # which the egress is held until the reference stops
+    held = 0x20000 if getattr(case, "data_after_reference", False) else 0
+    return held | getattr(case, "egress_hold_after", 0) << 24
+
+
 # SLICE_LANES of the RTL package
 LANES = 2
 
@@ -858,7 +910,7 @@ def write_all(names, out, lanes, quiet=False):
         check(len(set(reads_per_slice.values())) == 1, f"{case.name}: slices differ in read records")
         params = [case.window_base, sum(1 << index for index in records), 0, 0, 0,
                   next(iter(reads_per_slice.values())), FLAG_TOP_CASE if case.top else FLAG_SLICE_CASE,
-                  egress_order_param(case)]
+                  egress_order_param(case) | hold_param(case)]
         params += [reads_per_slice.get(index, 0) for index in range(4)]
         params += [sum(len(record.beats()) for record in records.get(index, [])) for index in range(4)]
         vectors.write_case(os.path.join(out, case.name), command, params, beats, records, words, bad_pages)

@@ -867,6 +867,9 @@ module crd_top_tb;
     if (stream == REFERENCE_STREAM) begin
       return !want_drop;
     end
+    if (data_held(stream)) begin
+      return 1'b0;
+    end
 
     // slices wait until the whole reference is written, so that no read waits for a word or a bank write
     if (reference_first && (reference_closed_cycle < 0 || cycle - reference_closed_cycle < 64)) begin
@@ -1028,8 +1031,11 @@ module crd_top_tb;
 
   // egress
   task automatic drive_ready();
+    egress_hold_update();
     if (core_low_edges >= 5 && core_seen_reset) begin
       egr_ready <= random_below(2) != 0;
+    end else if (egress_holding) begin
+      egr_ready <= 1'b0;
     end else if (ready_mode == "random") begin
       egr_ready <= random_below(2) != 0;
     end else if (ready_mode == "bursty") begin
@@ -2508,6 +2514,126 @@ module crd_top_tb;
     final_checks(1'b1);
   endtask
 
+  // reference window phases: cases named by +more_cases, comma separated, each after a core reset. With params
+  // line 7 bit 17 a data beat waits until every reference beat ahead of its container slice's header in beats.hex
+  // has been sent and the reference has been quiet for 64 cycles. Bits 31:24 give the read records after which
+  // the egress is held until the reference stops
+  localparam int REFERENCE_STOP = 1000;
+
+  bit data_after_reference;
+  int reference_ahead [MAX_BEATS];
+  int egress_hold_after;
+  bit egress_holding;
+  bit egress_hold_done;
+  longint reference_moved_cycle;
+  int reference_sent_seen;
+
+  task automatic count_reference_ahead();
+    int sent;
+    int at_header [SLICES];
+    sent = 0;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      at_header[slice] = 0;
+    end
+    for (int index = 0; index < beat_count; index++) begin
+      int stream;
+      stream = beat_stream(index);
+      if (stream == REFERENCE_STREAM) begin
+        sent++;
+      end else if (!stream_reserved(stream)) begin
+        if (stream % 16 == 0 && beat_flags(index)[0]) begin
+          at_header[stream / 16] = sent;
+        end
+        reference_ahead[index] = at_header[stream / 16];
+      end
+    end
+  endtask
+
+  function automatic bit data_held(input int stream);
+    int index;
+    index = stream_cursor[stream];
+    if (!data_after_reference || stream % 16 == 0 || index < 0) begin
+      return 1'b0;
+    end
+    return stream_sent[REFERENCE_STREAM] < reference_ahead[index] || cycle - reference_moved_cycle < 64;
+  endfunction
+
+  task automatic egress_hold_update();
+    int read_records;
+    if (stream_sent[REFERENCE_STREAM] != reference_sent_seen) begin
+      reference_sent_seen = stream_sent[REFERENCE_STREAM];
+      reference_moved_cycle = cycle;
+    end
+    if (egress_hold_after == 0 || egress_hold_done) begin
+      return;
+    end
+    if (!egress_holding) begin
+      read_records = 0;
+      for (int slice = 0; slice < slice_count; slice++) begin
+        read_records += header_count[slice];
+      end
+      if (read_records >= egress_hold_after) begin
+        egress_holding = 1'b1;
+        $display("egress held at core cycle %0d after %0d read records, %0d reference words sent", cycle,
+                 read_records, reference_words_closed);
+      end
+      return;
+    end
+    if (reference_closed_cycle >= 0 || cycle - reference_moved_cycle >= REFERENCE_STOP) begin
+      egress_holding = 1'b0;
+      egress_hold_done = 1'b1;
+      $display("egress released at core cycle %0d, %0d of %0d reference words sent", cycle, reference_words_closed,
+               word_count);
+    end
+  endtask
+
+  task automatic run_more_case();
+    longint start;
+    dma_go = 1'b0;
+    core_reset_pulse(core_reset_cycles);
+    load_case();
+    if (finished) begin
+      return;
+    end
+    data_after_reference = params[7][17];
+    count_reference_ahead();
+    egress_hold_after = int'(params[7][31:24]);
+    egress_holding = 1'b0;
+    egress_hold_done = 1'b0;
+    wait_links();
+    configure();
+    start = cycle;
+    start_traffic();
+    wait_traffic(max_cycles);
+    if (finished) begin
+      return;
+    end
+    if (egress_hold_after > 0 && !egress_hold_done) begin
+      fail($sformatf("case %s: the egress hold after %0d read records never ended", case_name, egress_hold_after));
+    end
+    $display("case %s took %0d core cycles", case_name, cycle - start);
+    final_checks(1'b1);
+    data_after_reference = 1'b0;
+    egress_hold_after = 0;
+  endtask
+
+  task automatic run_more_cases();
+    string names;
+    int first;
+    names = "";
+    void'($value$plusargs("more_cases=%s", names));
+    first = 0;
+    for (int index = 0; index <= names.len() && !finished; index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        if (index > first) begin
+          case_name = names.substr(first, index - 1);
+          run_more_case();
+        end
+        first = index + 1;
+      end
+    end
+  endtask
+
   task automatic run_bench();
     finished = 1'b0;
     error_count = 0;
@@ -2578,6 +2704,7 @@ module crd_top_tb;
     if (!finished && span_case.len() > 0) begin
       run_long_span();
     end
+    run_more_cases();
     if (!finished) begin
       $display("%0d core cycles, %0d ring cycles, %0d beats sent on reserved streams", cycle, ring_cycle, reserved_sent);
       finish_run();
