@@ -1117,7 +1117,7 @@ the slice.
      - Enable
      - Reason for the free clock
    * - write_pointer, write_phase, window_high, page_bad
-     - 24 + 1 + 24 + 8 = 57
+     - 24 + 1 + 24 + 16 = 65
      - gated
      - ref_valid | ~rst_n
      -
@@ -1136,8 +1136,8 @@ the slice.
      - gated
      - ref_low_valid[slice]
      -
-   * - low_valid, low_valid_last, slice_counted
-     - 12
+   * - low_valid, low_valid_last, slice_counted, held_valid
+     - 16
      - free
      -
      - valid bits
@@ -1155,6 +1155,11 @@ the slice.
      - 24
      - gated
      - header_valid | ~rst_n
+     -
+   * - held_start, one gate per slice
+     - 24 x 4 = 96
+     - gated
+     - headers_waiting[slice] != 0
      -
    * - slice_low, one gate per slice
      - 24 x 4 = 96
@@ -1192,9 +1197,9 @@ the slice.
      -
      - valid bits and counters that change in every cycle of traffic
    * - Total
-     - 2,044
-     - 1,953 gated (95.5%)
-     - 57 gates
+     - 2,152
+     - 2,057 gated (95.6%)
+     - 61 gates
      -
 
 Bank logic

@@ -634,16 +634,21 @@ top writes reference words in order at its write pointer and keeps the
 loaded range ``[low, high)``. ``high`` advances to the write pointer only at
 the end of a reference block, once its CRC is known. A block that fails its
 CRC still advances ``high``, and the 256-word page that it lies in is
-marked bad until the page is next written; reads in a bad page return
-``ref_rsp_bad``.
+marked bad. Every read of a word in a bad page returns ``ref_rsp_bad``. The
+mark belongs to the page and not to its bank rows, so the page written
+2,048 words later into the same rows starts unmarked, while the words of
+the bad page that are still at or above ``low`` go on reading bad.
 
-``low`` is the minimum of the slices' low words over the enabled slices. A
-slice that is enabled and idle (``ref_low_valid`` 0) counts with the start
-word of the container slice header most recently sent to it, or, if that
-header has already been taken, with the newest header start sent to any
-slice, or 0 before the first header. The top takes the start word from the
-header's first beat at ingress (bytes 8 to 11, divided by 64, less the window
-base). The DMA must send container slice headers in position order.
+``low`` is the minimum of one word for each enabled slice. A slice that
+works on a container slice (``ref_low_valid`` 1) counts with
+``ref_low_word``, and a slice with container slice headers waiting for it
+counts with the start word of the oldest of them. A slice to which both
+apply counts with the lower of the two words, and a slice to which neither
+applies counts with the newest header start sent to any slice, or 0 before
+the first header. A header waits from its first beat at ingress until the
+slice's ``ref_low_valid`` next rises. The top takes the start word from the
+header's first beat (bytes 8 to 11, divided by 64, less the window base).
+The DMA must send container slice headers in position order.
 
 Reference credits are returned only while the write pointer plus the words
 of beats granted but not yet received stays below ``low + 2048``, with one
@@ -651,8 +656,6 @@ beat of slack: otherwise a block that fills the window exactly could never
 receive the credit of its CRC beat. A data beat that takes the slack waits,
 unwritten, as the first half of its word.
 
-A page's bad mark clears when its first word is written again. An idle
-slice with several headers waiting counts with the oldest of their starts.
 A header start below the window base counts as word 0. With no slice
 enabled, ``low`` holds its value.
 

@@ -40,7 +40,7 @@ module crd_refwin (
   logic [127:0] first_beat;
   logic         write_now;
   logic [255:0] write_data;
-  logic [7:0]   page_bad;
+  logic [15:0]  page_bad;
   logic [23:0]  last_word;
 
   assign write_now = ref_valid & ~ref_eob & write_phase & ~ref_sob;
@@ -68,15 +68,16 @@ module crd_refwin (
       if (write_now) begin
         write_pointer <= write_pointer + 24'd1;
       end
+      // page marks for two window generations, since the page holding low and the page being written share rows
       if (write_now && (write_pointer[7:0] == 8'd0)) begin
-        page_bad[write_pointer[10:8]] <= 1'b0;
+        page_bad[write_pointer[11:8]] <= 1'b0;
       end
 
       // high moves only once the block's crc is known
       if (ref_valid && ref_eob) begin
         window_high <= write_pointer;
         if (ref_crc_bad) begin
-          page_bad[last_word[10:8]] <= 1'b1;
+          page_bad[last_word[11:8]] <= 1'b1;
         end
       end
     end
@@ -197,14 +198,41 @@ module crd_refwin (
 
   // read only under slice_counted, which is ctl_enable one cycle later
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice_low
-    logic slice_low_clock;
+    logic        slice_low_clock;
+    logic        waiting;
+    logic        held_valid;
+    logic [23:0] held_start;
+    logic        held_below;
+    logic        held_clock;
+
+    assign waiting = headers_waiting[slice] != 3'd0;
+
+    // oldest waiting start for a busy slice, registered to keep the entry select out of the compare. It follows
+    // a cycle late, so after a take it briefly holds the taken header's start, never above the next one
+    crd_clock_gate u_held_gate (.clk (clk), .enable (waiting), .test_enable (scan_en), .gated_clk (held_clock));
+
+    always_ff @(posedge held_clock) begin
+      held_start <= waiting_start[slice];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid <= 1'b0;
+      end else begin
+        held_valid <= waiting;
+      end
+    end
+
+    assign held_below = held_valid && (held_start < low_word[slice]);
 
     crd_clock_gate u_slice_low_gate (.clk (clk), .enable (ctl_enable[slice]), .test_enable (scan_en), .gated_clk (slice_low_clock));
 
     always_ff @(posedge slice_low_clock) begin
-      if (low_valid[slice]) begin
+      if (low_valid[slice] && !held_below) begin
         slice_low[slice] <= low_word[slice];
-      end else if (headers_waiting[slice] != 3'd0) begin
+      end else if (low_valid[slice]) begin
+        slice_low[slice] <= held_start;
+      end else if (waiting) begin
         slice_low[slice] <= waiting_start[slice];
       end else begin
         slice_low[slice] <= newest_start;
@@ -314,7 +342,7 @@ module crd_refwin (
     assign head_word[slice] = queue_empty ? request_word[slice] : queue_word[slice][0];
     assign head_ready[slice] = head_valid[slice] && (head_word[slice] < window_high);
     assign head_row[slice] = head_word[slice][10:3];
-    assign head_bad[slice] = page_bad[head_word[slice][10:8]];
+    assign head_bad[slice] = page_bad[head_word[slice][11:8]];
     assign push = request_valid[slice] && !(queue_empty && queue_pop[slice]);
     assign push_entry = queue_count[slice] - 3'(queue_pop[slice]);
 
