@@ -62,11 +62,7 @@
       "+test=lengths +case=slice_lengths +ready=random +seed=5",
       "+test=backpressure +case=slice_workload +ready=bursty +send=random +ref_jitter=6 +seed=2 +ref_hold",
       "+test=reset_mid +case=slice_workload +reset_at_record=300 +seed=3",
-      "+test=reset_min +case=slice_damage +reset_at_record=100 +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=lengths +case=slice_substitute",
-      "+test=corrupt +case=slice_window_edge",
-      "+test=table +case=slice_narrow",
-      "+test=backpressure +case=slice_leftover +ready=bursty +send=random +ref_jitter=6 +seed=7"
+      "+test=reset_min +case=slice_damage +reset_at_record=100 +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/plan.rst",

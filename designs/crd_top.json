@@ -90,8 +90,7 @@
       "+test=ring_reset +case=top_latency +ring_period_ns=10.037 +seed=8 +few_counters",
       "+test=reset_min +case=top_latency +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +few_counters",
       "+test=reset_sweep",
-      "+test=damage +case=top_damage +ready=bursty +seed=5",
-      "+test=damage +case=top_leftover +ready=bursty +seed=3"
+      "+test=damage +case=top_damage +ready=bursty +seed=5 +more_cases=top_leftover"
     ]
   },
   "spec": "doc/plan.rst",

@@ -217,6 +217,9 @@ def slice_layout():
     case.add(good)
     case.add(quartered, "layout")
     case.add(after)
+
+    # symbols that no record takes
+    add_leftovers(case, 400)
     return case
 
 
@@ -268,6 +271,9 @@ def slice_table():
         first.orders[name] = rans.ORDER_1_INTERLEAVED
     case.add(first, "table")
     case.add(run_of_slices(case, 41, [8], first.start + first.span)[0])
+
+    # narrow tables at the end of a lane
+    add_narrow_tables(case, 340)
     return case
 
 
@@ -279,6 +285,9 @@ def slice_corrupt():
     case.add(breach, "bound")
     case.add(alphabet, "bound")
     case.add(good)
+
+    # spans at the window's edge
+    add_window_edge(case, 330)
     return case
 
 
@@ -384,6 +393,9 @@ def slice_lengths():
     positions = positions_after(case.rng, case.origin + 8, len(lengths), 0, 60)
     profile = reads.Profile(substitutions=(0, 3), insertion=0.3, deletion=0.3, clip=0.3)
     case.add(reads.make_container_slice(case.rng, case.reference, 90, positions, lengths, profile))
+
+    # substitution matrices that are not their own inverse
+    add_substitutions(case, 320)
     return case
 
 
@@ -486,48 +498,55 @@ def uneven_matrix(rng, first=None):
     return bytes(matrix)
 
 
-def slice_substitute():
-    case = SliceCase("slice_substitute", 111, 0x0A00, 48)
+def extend_reference(case, words):
+    # more random window words after the case's own, so that its earlier container slices keep their draws
+    bases = case.reference.bases + "".join(case.rng.choice("ACGT") for _ in range(words * blocks.WORD_BASES))
+    first = len(case.reference.bases) // blocks.WORD_BASES
+    case.reference = reads.Reference(case.window_base, bases)
+    return case.origin + first * blocks.WORD_BASES
+
+
+def add_substitutions(case, first_number):
+    # matrices whose bytes are not their own inverse, 0x72 for reference base A in the first container slice
     word = blocks.WORD_BASES
+    origin = extend_reference(case, 48)
     profile = reads.Profile(substitutions=(4, 10), insertion=0, deletion=0, clip=0)
 
     # a run of N in each container slice, under the substitutions of one read
     bases = list(case.reference.bases)
-    runs = [case.origin + (16 * number + 6) * word + 10 for number in range(3)]
+    runs = [origin + (16 * number + 6) * word + 10 for number in range(3)]
     for run in runs:
         bases[run - case.origin:run - case.origin + 8] = "N" * 8
     case.reference = reads.Reference(case.window_base, "".join(bases))
 
     seen = set()
     for number, run in enumerate(runs):
-        start = case.origin + 16 * number * word + 8
+        start = origin + 16 * number * word + 8
         positions = sorted(positions_after(case.rng, start, 11, 20, 60) + [run - 30])
         places = [list(range(31, 39)) if position == run - 30 else None for position in positions]
         matrix = uneven_matrix(case.rng, 0x72 if number == 0 else None)
-        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 320 + number, positions,
-                                                              [150] * len(positions), profile, start=start,
-                                                              substitution_positions=places, matrix=matrix))
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, first_number + number,
+                                                              positions, [150] * len(positions), profile,
+                                                              start=start, substitution_positions=places,
+                                                              matrix=matrix))
         for read in container_slice.reads:
             seen |= {(case.reference.base(read.position + spot - 1), code)
                      for kind, spot, code in read.features if kind == "X"}
     check(seen == {(base, code) for base in "ACGTN" for code in range(4)},
-          "slice_substitute: a reference base or BS code is not substituted")
-    return case
+          f"{case.name}: a reference base or BS code is not substituted")
 
 
-def slice_window_edge():
+def add_window_edge(case, first_number):
     # spans that end exactly at the last window word, from start offsets 0, 1 and 63, then one word more
-    case = SliceCase("slice_window_edge", 112, 0x0B00, 48)
     window = blocks.WINDOW_WORDS * blocks.WORD_BASES
     plan = [(0, window, None), (1, window - 1, None), (63, window - 63, None), (1, window, "window"),
             (63, window - 64, None)]
     for number, (offset, span, error) in enumerate(plan):
         start = case.origin + offset
         positions = positions_after(case.rng, start + 8 * number * blocks.WORD_BASES, 6, 20, 60)
-        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 330 + number, positions,
-                                                              [150] * 6, start=start), error)
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, first_number + number,
+                                                              positions, [150] * 6, start=start), error)
         container_slice.span = span
-    return case
 
 
 def distinct_flags(count, reads_count):
@@ -537,19 +556,18 @@ def distinct_flags(count, reads_count):
     return values
 
 
-def slice_narrow():
+def add_narrow_tables(case, first_number):
     # lane 1 holds series 1 to 12. BF in order 1 takes the first rows, each other series one row, so that DL
     # starts on row 61, 62 or 63 of the lane with bytes above 0xC0 in its narrow order-0 table. Then DL with a
     # wide table from row 61, and a lane that needs 65 rows
-    case = SliceCase("slice_narrow", 113, 0x0C00, 320)
+    position = extend_reference(case, 320) + 16
     profile = reads.Profile(substitutions=(0, 2), insertion=0, deletion=0.5, clip=0, deletion_length=(192, 250))
-    position = case.origin + 16
     plan = [(51, None), (52, None), (53, None), (51, "table"), (54, "table")]
     for number, (map_size, error) in enumerate(plan):
         count = 56
         positions = positions_after(case.rng, position, count, 10, 30)
-        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 340 + number, positions,
-                                                              [40] * count, profile), error)
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, first_number + number,
+                                                              positions, [40] * count, profile), error)
         position = container_slice.start + container_slice.span
         container_slice.series_override["BF"] = distinct_flags(map_size - 1, count)
         container_slice.orders["BF"] = rans.ORDER_1_INTERLEAVED
@@ -560,8 +578,7 @@ def slice_narrow():
         deletions = rans.parse(contents[SERIES["DL"]])
         rows = 4 if deletions.wide() else max(deletions.symbol_map()) // 64 + 1
         check(row_base == map_size + 10 and row_base + rows > 64 and deletions.wide() == (number == 3),
-              f"slice_narrow: DL of container slice {container_slice.number} misses the lane end")
-    return case
+              f"{case.name}: DL of container slice {container_slice.number} misses the lane end")
 
 
 def extra_symbols(count, seed):
@@ -581,17 +598,17 @@ def leftover_clean(case, container_slice):
           f"{case.name}: container slice {container_slice.number} does not decode cleanly")
 
 
-def slice_leftover():
-    case = SliceCase("slice_leftover", 111, 0x0A00, 128)
+def add_leftovers(case, first_number):
+    # five container slices whose series encode more symbols than the records take, each followed by a clean one
     features = reads.Profile(substitutions=(1, 3), insertion=0, deletion=0.5, clip=0)
     plan = [({"BF": 40}, None),
             ({"QS": 40}, None),
             ({"CF": 1, "RL": 2, "AP": 3, "MQ": 8, "FN": 9, "FC": 17, "QS": 5}, None),
             ({"FP": 40, "BS": 41, "IN": 12, "SC": 100, "DL": 40}, features),
             ({"QS": 3000}, None)]
-    position = case.origin + 20
+    position = extend_reference(case, 128) + 20
     for number, (extra, profile) in enumerate(plan):
-        left, clean = run_of_slices(case, 400 + 2 * number, [5, 5], position, profile)
+        left, clean = run_of_slices(case, first_number + 2 * number, [5, 5], position, profile)
         position = clean.start + clean.span
         for name, count in extra.items():
             left.series_override[name] = extra_symbols(count, 100 * left.number + SERIES[name])
@@ -602,8 +619,7 @@ def slice_leftover():
 
     # the last QS block is larger than the lane 0 region, so its drain takes words as credits return
     qs = reads.block_contents(left)[SERIES["QS"]]
-    check(len(qs) > 128 * 8, f"slice_leftover: QS block of {len(qs)} bytes fits its region")
-    return case
+    check(len(qs) > 128 * 8, f"{case.name}: QS block of {len(qs)} bytes fits its region")
 
 
 # top cases
@@ -999,8 +1015,7 @@ def top_page_generations():
 
 
 SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
-               slice_burst, slice_lengths, slice_damage, slice_substitute, slice_window_edge, slice_narrow,
-               slice_leftover]
+               slice_burst, slice_lengths, slice_damage]
 TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt,
              top_damage, top_round_robin, top_leftover] + [top_latency_slice(slice_index) for slice_index in range(4)]
 # windows across genome word 0x800000 and up to the top word 0xFFFFFF
