@@ -256,8 +256,8 @@ class DecoderTest(unittest.TestCase):
         case = gen_cases.slice_table()
         beats = case.beats()
         words = case.reference.words()
-        self.assertEqual(decoder.decode_slice_case(beats, case.window_base, words, set(), 6)[1], ["table", None])
-        self.assertEqual(decoder.decode_slice_case(beats, case.window_base, words, set(), 7)[1], [None, None])
+        self.assertEqual(decoder.decode_slice_case(beats, case.window_base, words, set(), 6)[1], ["table"] + [None] * 6)
+        self.assertEqual(decoder.decode_slice_case(beats, case.window_base, words, set(), 7)[1], [None] * 7)
 
     def test_flipped_bit_changes_decode_and_crc(self):
         container_slice, reference = sample_slice(40, 10)
@@ -300,7 +300,7 @@ class DecoderTest(unittest.TestCase):
                 except decoder.ModelError:
                     continue
                 trailers = [number for number, record in enumerate(records) if record.kind == decoder.KIND_TRAILER]
-                self.assertEqual(len(trailers), 3)
+                self.assertEqual(len(trailers), len(case.containers))
                 first = 0
                 for end in trailers:
                     self.assertEqual([record.index for record in records[first:end]], list(range(end - first)))
