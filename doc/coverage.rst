@@ -11,7 +11,7 @@ Runs
 ----
 
 A run is named by its plusargs in the design files. The cases are described in the test case
-folder's own list, and the three cases added for release 1.1 in their own folders.
+folder's own list, and the top cases that a run adds behind a core reset also in their own folders.
 
 .. list-table:: slice testbench
    :header-rows: 1
@@ -32,22 +32,28 @@ folder's own list, and the three cases added for release 1.1 in their own folder
        needed
    * - ``order1``
      - ``slice_layout``
-     - interleaved order 1, and the quartered layout flagged and drained
+     - interleaved order 1, the quartered layout flagged and drained, and series that encode up to
+       3,000 more symbols than the records take, each container slice followed by a clean one
    * - ``wide``
      - ``slice_wide``
      - an order-0 series over four table rows, and an MQ decode on the even start of slot 27
    * - ``table``
      - ``slice_table``
-     - order-1 tables that need more than 64 rows on lane 1
+     - order-1 tables that need more than 64 rows on lane 1, narrow order-0 DL tables from rows 61
+       to 63 of lane 1 that decode, and a wide one from row 61 and a lane of 65 rows that are
+       flagged
    * - ``corrupt``
      - ``slice_corrupt``
-     - an RL of 0xFFFFFFFF and a 257-symbol table, then a good container slice
+     - an RL of 0xFFFFFFFF and a 257-symbol table, then a good container slice, and spans of
+       exactly 2,048 window words from start offsets 0, 1 and 63 that decode, and one of 2,049
+       words that is a window error
    * - ``crc``
      - ``slice_crc``
      - records sent before the CRC result, trailer status 0x01
    * - ``lengths``
      - ``slice_lengths``
-     - read lengths at the edges of record beats and of ITF8
+     - read lengths at the edges of record beats and of ITF8, and substitution matrices that are not
+       their own inverse, with every reference base, ``N`` included, meeting every BS code
    * - ``backpressure``
      - ``slice_workload``
      - bursty egress, random sending, reference jitter, and the reference held back from the first
@@ -79,19 +85,23 @@ folder's own list, and the three cases added for release 1.1 in their own folder
        and the greatest latency of every bank bounded, then after a core reset one read of bank 1 from
        every slice freed in one cycle, the records leaving in the bank's round-robin order
    * - ``window``
-     - ``top_window``, ``top_window_top``, ``top_window_high``
+     - ``top_window``, ``top_window_top``, ``top_window_high``, ``top_waiting_header``
      - container slices whose union exceeds the window, a read across word 2,048, ``WINDOW_LOW`` read
        during the traffic, then after core resets a window whose last word is genome word 0xFFFFFF and
-       one across genome word 0x800000, with several runs of the reference fetch in one word
+       one across genome word 0x800000, with several runs of the reference fetch in one word, and
+       two headers waiting behind a busy slice while the egress is held and the reference is sent
+       as far as the window allows
    * - ``window_span``
      - ``top_window_span``, ``top_long_span``
      - a span over the window flagged, the other slices unaffected, then after a core reset one
        container slice a slice over 1,945 of the window's 2,048 words, with ``WINDOW_LOW`` bounded
        from below by the read records already taken at the egress
    * - ``crc``
-     - ``top_bad_page``
+     - ``top_bad_page``, ``top_page_generations``
      - a reference block with a bad CRC, reads in its page with status 0x40, and ``WINDOW_HIGH``
-       read during the traffic
+       read during the traffic, then after a core reset a failed page read while the next
+       generation of its rows is written, and a good page read after a later generation of its
+       rows failed
    * - ``corrupt``
      - ``top_corrupt``
      - a bound error and a dropped beat on every slice, the layout errors on slice 0, order-1 BF, RL,
@@ -109,12 +119,15 @@ folder's own list, and the three cases added for release 1.1 in their own folder
      - minimum resets alone and together from a random start
    * - ``reset_sweep``
      - none
-     - ring, core and both resets at each offset of a ring write
+     - ring, core and both resets at each offset of a ring write, then a minimum ring reset that
+       starts 32 to 21 ns after a minimum core reset, in 0.55 ns steps, after an odd and at three
+       steps an even number of ring accesses, each step followed by a read of ``ID``
    * - ``damage``
      - ``top_damage``
      - data blocks with a bad CRC, a dropped beat, a cut compressed size, a dropped last beat,
        single-word reads in a bad page from every slice on every bank, a 43-symbol CF table and a
-       60-symbol QS table, with bursty egress
+       60-symbol QS table, with bursty egress, then after a core reset ``top_leftover``, whose
+       series on every slice encode 40 to 45 more symbols than the reads take
 
 Checks added in the runs
    The ``backpressure`` run holds every reference response and request credit from the cycle in
@@ -162,11 +175,12 @@ Checks added in the runs
    ``damage`` runs read ``WINDOW_LOW`` over the ring while the traffic flows, and compare each value
    with the bounds that the interface manual's rule gives at that time. For each enabled slice the
    bench knows the container slice headers that it has sent to the slice and the trailers that it
-   has received from it. A busy slice counts with a low word from its container
-   slice's start to its span end, and an idle one with a waiting or the newest header start. The
-   slice therefore counts at least the start word of its oldest container slice whose trailer has
-   not been received, or the newest header start if that is lower, and at most the greatest of the
-   newest header start and the span ends of its container slices whose trailer is still due.
+   has received from it. A busy slice counts with a low word from its container slice's start to
+   its span end, or with the start of a header that waits for it if that is lower, and an idle one
+   with a waiting or the newest header start. The slice therefore counts at least the start word
+   of its oldest container slice whose trailer has not been received, or the newest header start if
+   that is lower, and at most the greatest of the newest header start and the span ends of its
+   container slices whose trailer is still due.
    ``WINDOW_LOW`` must lie between the least of the slices' lower bounds, taken at its lowest over
    the cycles from the start of the read frame to its return, and the least of their upper bounds,
    taken at its highest. A header start counts for the lower bound only 16 cycles after the header's
@@ -233,6 +247,26 @@ Checks added in the runs
    The manual does not say how soon the low word follows a record, so the 16 cycles are the bench's
    own allowance. The phase also fails if no read had a bound above the first container slice's
    start.
+
+   The ``window`` and ``crc`` runs end with a phase of their own, ``top_waiting_header`` and
+   ``top_page_generations``, each behind a core reset with the records, counters and window
+   registers checked as in the other runs. Two sending rules of these cases, set in params line 7,
+   make the window reach its limit. A data beat waits until the reference ahead of its container
+   slice's header has been sent and the reference has been quiet for 64 cycles. After a given
+   number of read records ``egr_ready`` is held at 0 until the reference has been sent whole or has
+   sent no beat for 1,000 cycles, so the window fills while a slice is busy. In
+   ``top_waiting_header`` the window must stop short of the rows of the waiting container slices,
+   and in ``top_page_generations`` a read of a failed page must carry status 0x40 while the next
+   generation of its rows is written, and a read of a good page must not once a later generation
+   of its rows has failed.
+
+   The ``reset_sweep`` run ends with a sweep of a minimum ring reset across the end of a minimum
+   core reset. The ring clock is fixed and the core reset starts a little earlier at each step, so
+   that the cleared handshake request reaches the core in each of the last cycles of its reset
+   and the first cycles after it. The core clock drifts about 27 ps a step against the ring clock,
+   which with the 0.55 ns step visits every alignment of the two at the run's ring period. After
+   every step a read of ``ID`` must return status 1 within the ring watchdog, retried while its
+   status is 2.
 
 Failing runs
    On the frozen RTL the ``WINDOW_LOW`` check fails the ``workload``, ``window_span``, ``corrupt``
