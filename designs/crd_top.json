@@ -87,7 +87,7 @@
       "+test=crc +case=top_bad_page +few_counters +poll_window +more_cases=top_page_generations",
       "+test=corrupt +case=top_corrupt +reserved=3",
       "+test=core_reset +case=top_latency +late +seed=6 +few_counters",
-      "+test=ring_reset +case=top_latency +ring_period_ns=10.037 +seed=8 +few_counters",
+      "+test=ring_reset +case=top_latency +ring_period_ns=10.037 +seed=8 +few_counters +more_cases=top_insert_early",
       "+test=reset_min +case=top_latency +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +few_counters",
       "+test=reset_sweep",
       "+test=damage +case=top_damage +ready=bursty +seed=5 +more_cases=top_leftover"

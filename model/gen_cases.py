@@ -910,6 +910,28 @@ def top_leftover():
     return case
 
 
+def top_insert_early():
+    # every slice: twelve reads of 40 bases, and only the first read inserts bases, six of them. The series of lane 1
+    # start together, so the round robin issues IN about every tenth cycle, and the rebuilder waits in the insertion
+    # for the last IN symbols while they are still in the lane's pipeline
+    case = TopCase("top_insert_early", 217, 0x0D00, 64, sizes=(16,))
+    word = blocks.WORD_BASES
+    first = reads.Profile(substitutions=(0, 0), insertion=1, insertion_length=(6, 6), deletion=0, clip=0)
+    rest = reads.Profile(substitutions=(1, 3), insertion=0, deletion=0.3, clip=0)
+    for slice_index in range(4):
+        start = case.origin + (2 + 15 * slice_index) * word
+        container_slice = top_slice(case, slice_index, 270 + slice_index, 12, start, start + 12 * word, length=40,
+                                    profile=rest)
+        lead = container_slice.reads[0]
+        substitution = blocks.substitution_table(container_slice.matrix)
+        container_slice.reads[0] = reads.make_read(case.rng, case.reference, lead.position, 40, substitution, first)
+        container_slice.span = max(read.reference_end for read in container_slice.reads) - container_slice.start
+        inserted = [value for code, _, value in container_slice.reads[0].features if code == "I"]
+        check(inserted and len(inserted[0]) == 6 and reads.series_values(container_slice)["IN"] == inserted[0].encode()
+              + b"\0", f"top_insert_early: IN of container slice {container_slice.number} is not the first read's")
+    return case
+
+
 def top_round_robin():
     # the reference is held back until every slice waits for it. The first block frees reads of bank 1 from slices 0
     # and 1, so that slice 1 is the last granted there, and the second frees one read of bank 1 from every slice
@@ -1017,7 +1039,8 @@ def top_page_generations():
 SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
                slice_burst, slice_lengths, slice_damage]
 TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt,
-             top_damage, top_round_robin, top_leftover] + [top_latency_slice(slice_index) for slice_index in range(4)]
+             top_damage, top_round_robin, top_leftover, top_insert_early]
+TOP_CASES += [top_latency_slice(slice_index) for slice_index in range(4)]
 # windows across genome word 0x800000 and up to the top word 0xFFFFFF
 TOP_CASES += [top_window_high("top_window_high", 241, 0x7FFFFF, [(1, 16, 32), (40, 63)]),
               top_window_high("top_window_top", 242, 0xFFFFC0, [(1, 16, 32, 40, 63)])]

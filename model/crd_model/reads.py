@@ -28,6 +28,7 @@ class Read:
 class Profile:
     substitutions: tuple = (0, 2)
     insertion: float = 0.1
+    insertion_length: tuple = (1, 4)
     deletion: float = 0.1
     clip: float = 0.1
     deletions: int = 1
@@ -119,7 +120,7 @@ def make_read(rng, reference, position, length, substitution, profile, substitut
     events = {}
     inner = list(range(first + 4, last - 4))
     if inner and rng.random() < profile.insertion:
-        events[rng.choice(inner)] = ("I", rng.randint(1, 4))
+        events[rng.choice(inner)] = ("I", rng.randint(*profile.insertion_length))
     for _ in range(profile.deletions):
         if inner and rng.random() < profile.deletion:
             spot = rng.choice(inner)
