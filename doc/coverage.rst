@@ -112,8 +112,9 @@ folder's own list, and the top cases that a run adds behind a core reset also in
      - ``top_latency``
      - a core reset in mid-record with a late link acknowledge
    * - ``ring_reset``
-     - ``top_latency``
-     - a ring reset with a frame in flight
+     - ``top_latency``, ``top_insert_early``
+     - a ring reset with a frame in flight, then after a core reset a first record that waits in its
+       insertion for IN symbols while lane 1 shares its issue slots with ten other series
    * - ``reset_min``
      - ``top_latency``
      - minimum resets alone and together from a random start
