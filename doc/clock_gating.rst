@@ -13,7 +13,7 @@ Measured shares
 
 A flip-flop counts as gated when its clock pin reaches the output of an ICG through buffers and
 inverters only. Lockup latches, the gates themselves and macro clock pins are not counted, and at the
-top only the top's own flip-flops are. The synthesized and the final netlists of runs gating-c and closure-d give the
+top only the top's own flip-flops are. The synthesized and the final netlists of run closure-f give the
 same figures at both levels, so one table serves each. Every macro clock pin is gated: the slice's 10
 and the top's 8.
 
@@ -29,8 +29,8 @@ and the top's 8.
      - 424
      - 74.9%
    * - unpacker
-     - 2,512
-     - 2,444
+     - 2,503
+     - 2,435
      - 97.3%
    * - lane 0 pipeline, table and FIFO
      - 2,175
@@ -77,9 +77,9 @@ and the top's 8.
      - 820
      - 97.5%
    * - rebuilder control
-     - 592
-     - 569
-     - 96.1%
+     - 583
+     - 559
+     - 95.9%
    * - packer
      - 2,424
      - 2,286
@@ -93,8 +93,8 @@ and the top's 8.
      - 0
      - 0.0%
    * - total
-     - 32,381
-     - 30,666
+     - 32,363
+     - 30,647
      - 94.7%
 
 .. list-table:: Top level
@@ -125,9 +125,9 @@ and the top's 8.
      - 2,056
      - 99.6%
    * - reference window control
-     - 2,044
-     - 1,953
-     - 95.5%
+     - 2,152
+     - 2,057
+     - 95.6%
    * - latency monitor
      - 364
      - 348
@@ -153,9 +153,9 @@ and the top's 8.
      - 100
      - 100.0%
    * - total
-     - 13,932
-     - 13,033
-     - 93.5%
+     - 14,040
+     - 13,137
+     - 93.6%
 
 Units below 85% are argued in their sections. In the slice these are the block input and the
 reference fetch (registers loaded from an input port), the decoder's own registers (valid bits and
@@ -606,8 +606,8 @@ the lanes and the state machine stay on the free clock.
      - S_SERIES, S_APPLY, S_TABLE_END, S_CONTEXT_START
      -
    * - row passes (rank_index, map_index, rank, rank_byte, rank_context, slot_index, field_index,
-       contexts_left, narrow_byte, loaded_valid, loaded_row, last_slot)
-     - 68
+       contexts_left, narrow_byte, loaded_valid, loaded_row, loaded_spill, last_slot)
+     - 69
      - gated
      - S_CHECK to S_ROWS_WRITE, the states that load them
      -
@@ -646,13 +646,13 @@ the lanes and the state machine stay on the free clock.
      - free
      -
      - loads every cycle (map port stage), not gated
-   * - row_overflow
+   * - table_spill
      - 1
      - free
      -
-     - narrower than 4
+     - loads every cycle with table_write, narrower than 4
 
-Of 2,513 flip-flops in the RTL, 2,445 (97%) are behind 226 gates.
+Of 2,514 flip-flops in the RTL, 2,446 (97%) are behind 226 gates.
 
 Block input
 ~~~~~~~~~~~
@@ -906,13 +906,13 @@ Rebuilder control (``crd_rebuilder``)
      - free
      - state machine, changes in every cycle of traffic
    * - Flags (``error_mode``, ``breach_pending``, ``ap_add``, ``own_status``, ``slice_done``,
-       ``ref_low_valid``, ``clip_at_start``, ``reference_left``, ``reference_overrun``, ``low_clamped_valid``,
-       ``low_stage_valid``)
-     - 12
+       ``slice_records_done``, ``ref_low_valid``, ``clip_at_start``, ``reference_left``,
+       ``reference_overrun``, ``low_clamped_valid``, ``low_stage_valid``)
+     - 13
      - free
      - narrower than 4 bits per condition
 
-Gated 568 of 585 (97 %), 16 gates.
+Gated 568 of 586 (97 %), 16 gates.
 
 ITF8 decoder (``crd_itf8``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
