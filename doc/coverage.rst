@@ -634,3 +634,16 @@ Top testbench after the gating change
    see, because slice 3 never has credits of two series due together in the top runs. The
    control draw keeps its three survivors. The figures are from sign-off's coverage and mutants
    checks in run closure-e (*Release 1.1 at the top*).
+
+Faults of release 1.1
+   The traffic for the faults of release 1.1 went into four slice cases and into phases of four top
+   runs (section Runs), and the mended RTL changed the draws little. At the slice, run closure-f
+   caught 28 of 30 and 17 of 20 with the survivors of release 1.1, and reached 96.8% of lines and
+   92.9% of branches. At the top it caught 26 of 30 and 16 of 20, with 97.4% and 93.5%. The four
+   survivors over all modules stand. The control draw's three survivors are joined by IN's
+   ``pipe_empty`` on lane 1 of slice 1, inverted (``crd_lane.sv:382``), which made the slice hang
+   at the block end until the slice began to drain every stream after the last record. Since then
+   it shows only as a false symbol to a record that waits in its insertion while IN's last symbols
+   are in the lane. ``top_insert_early``, in the ``ring_reset`` run, makes the first record of a
+   container slice on every slice wait so, while ten other series share lane 1, and fails on a copy
+   of the RTL with the mutant applied by hand. Sign-off's function checks of the top on commit 302f4dc then caught 26 of 30 and 17 of 20, with 97.4% of lines and 93.5% of branches.

@@ -6,14 +6,11 @@ one macro for each of the four subsystems. It contains four copies of the harden
 ``crd_slice``, eight 256x256 reference banks and the top's own logic. Ports, formats and registers
 are given in Frogfish-CRD interface, and the structure behind them in Frogfish-CRD specification.
 
-The views of release 1.1 come from commit e28882f, laid out and signed off in run closure-e, and
-were written by ``make handoff`` in that run's checkout (record "Release 1.1 at the top"). The run
-rebuilt the layouts of run closure-d (commit 0c5c96a) byte for byte, since only the top testbench,
-the test cases and the bump rows changed between the two, so the figures below that name closure-d
-hold for these views too. ``signoff run --release`` on these layouts gave ``SIGNOFF PASS`` at both
-levels. Release 1.1
-gates the clocks at both levels and is laid out on a smaller slice and top than release 1.0, which
-came from commit 4b96d1e and run closure-b. Figures below name the run that made them.
+The views come from the RTL and flow of commit c35c38f, laid out and signed off in run closure-f,
+and were written by ``make handoff`` on those layouts (record "Decoder and window faults"). Later
+commits change test cases and documents only. Release 1.1 (commit e28882f, run closure-e) is the
+last release, and release 1.0 came from commit 4b96d1e and run closure-b. Figures below name the
+run that made them.
 
 Clocks
 ------
@@ -45,7 +42,7 @@ The timing views count from the clock pin, with no source latency, so the chip a
 its own tree up to the pin. Port budgets count from the mean clock arrival at the block's registers,
 measured from the clock pin with every input driven by ``BUFx4_ASAP7_75t_L``:
 
-.. list-table:: Mean clock arrival at the registers (``make handoff`` of run closure-d)
+.. list-table:: Mean clock arrival at the registers (``make handoff`` of run closure-f)
    :header-rows: 1
 
    * - clock and registers
@@ -53,17 +50,17 @@ measured from the clock pin with every input driven by ``BUFx4_ASAP7_75t_L``:
      - TT (ps)
      - FF (ps)
    * - ``core_clk``, the top's registers
-     - 534.8
-     - 398.5
-     - 320.6
+     - 530.0
+     - 395.8
+     - 319.4
    * - ``ring_clk``, the top's registers
-     - 239.6
-     - 178.4
-     - 143.0
+     - 278.7
+     - 204.2
+     - 160.8
    * - ``core_clk``, a slice's registers (slice alone)
-     - 311.1
-     - 230.2
-     - 184.3
+     - 322.2
+     - 239.1
+     - 191.9
 
 A register of the DMA or the analysis engine that is clocked earlier or later than this mean takes
 the difference out of its own part of the budget.
@@ -183,7 +180,7 @@ chain ``k`` of ``u_slice0`` to ``u_slice3``, to ``scan_out[k]``. A lockup latch
 between slices, and where a chain changes clock. Chain 0 carries the 433 ring flip-flops in the
 middle of its core segment and so has two more latches. The totals count flip-flops only.
 
-.. list-table:: Chain lengths (stitch report of run closure-d)
+.. list-table:: Chain lengths (stitch report of run closure-f)
    :header-rows: 1
 
    * - chains
@@ -193,35 +190,41 @@ middle of its core segment and so has two more latches. The totals count flip-fl
      - lockup latches
      - ``scan_out`` against ``scan_in``
    * - 0
-     - 870
-     - 2,023
-     - 8,962
+     - 877
+     - 2,022
+     - 8,965
      - 6
-     - true
-   * - 5, 10
-     - 871
-     - 2,023
-     - 8,963
+     - inverted
+   * - 6, 12
+     - 877
+     - 2,022
+     - 8,965
      - 4
      - inverted
-   * - 4, 8, 12
-     - 870
-     - 2,024
+   * - 3, 9
+     - 878
+     - 2,022
      - 8,966
      - 4
      - true
-   * - 1 to 3, 6, 7, 9, 11, 13 to 15
-     - 871
-     - 2,024
-     - 8,967
+   * - 2, 4, 8, 10, 14
+     - 877
+     - 2,023
+     - 8,969
      - 4
      - inverted
+   * - 1, 5, 7, 11, 13, 15
+     - 878
+     - 2,023
+     - 8,970
+     - 4
+     - true
 
 The scan flip-flops have only an inverted output, so the data inverts at every flip-flop and a
 pattern tool must read the stitched netlist. ``scan_en`` is the shift enable, also of every clock
 gate. ``scan_mode`` must be 1 during shift and capture. Both are 0 in the functional mode. The
 project's scan flush of the routed netlists (``make scan-flush-crd_top``) shifted every chain in
-9,223 cycles on run closure-d.
+9,226 cycles on run closure-f.
 
 Power and bumps
 ---------------
@@ -235,15 +238,15 @@ Each rail has 108 bumps in 12 columns and 9 rows at a 50 um pitch, and the two r
    * - rail
      - first column, from the core's west edge
      - first row, above the core's south edge
-     - current (sign-off power of run closure-d)
+     - current (sign-off power of run closure-f)
    * - VDD
      - 49.236 um
      - 18.716 um
-     - 194 mA, 1.8 mA a bump on average
+     - 192 mA, 1.8 mA a bump on average
    * - VSS
      - 24.236 um
      - 43.716 um
-     - 194 mA, 1.8 mA a bump on average
+     - 192 mA, 1.8 mA a bump on average
 
 The core edge lies 4.5 um inside the die on every side. The M9 straps are 2 um wide at a 4.2 um
 pitch. They end at the last M8 strap of their rail that they cross, 1.3 to 8.2 um inside the core's
@@ -256,16 +259,14 @@ The sign-off drop analysis feeds each rail at five points on every strap wholly 
 that rail. Its points are those that ``signoff/crd_top_bumps.toml`` lists, 1,575 for VDD and 1,530
 for VSS. ``make signoff/crd_top_bumps.toml`` writes the file from the core and the routed straps and
 stops on any bump without a strap of its rail wholly under the pad, and ``make bumps-check``
-compares. The currents follow from the top's sign-off power of 136.0 mW on the workload run, at the
+compares. The currents follow from the top's sign-off power of 134.2 mW on the workload run, at the
 0.70 V of the drop analysis.
 
 The static drop limits are 2.5% from the bumps to every pin of the top, the slices' pins included,
-and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-e
-sign-off read 0.59% on VDD and 0.89% on VSS at the top (worst at u_slice1 and u_slice2), and
-0.19% and 0.19% inside the slice. The project's static drop check (``make
-static-drop``), which spreads each slice's current along its pins, read 0.53% and
-0.61% at the top. With the earlier rows, which left 12 VSS bumps unfed, closure-d read 0.58% and
-0.94% in sign-off and 0.52% and 0.62% in the project's check.
+and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-f
+sign-off read 0.59% on VDD and 0.88% on VSS at the top (worst at a clock buffer and at u_slice2),
+and 0.20% and 0.18% inside the slice. The project's static drop check (``make static-drop``), which
+spreads each slice's current along its pins, read 0.60% VDD, 0.59% VSS at the top.
 
 Outline and pins
 ----------------
@@ -301,7 +302,7 @@ utilization (``make slice-outline``). The pins are on M4 alone and the side is a
 pitches, so a copy that is mirrored upside down keeps its pins on the top's tracks, half a pitch off
 the upright copies.
 
-.. list-table:: Placements (DEF of run closure-d)
+.. list-table:: Placements (DEF of run closure-f)
    :header-rows: 1
 
    * - instance
@@ -394,7 +395,7 @@ are dropped, and each switch on the flow's variables keeps the branch that sign-
 session reads the netlist, its SPEF and the written constraints alone, and compares the worst setup
 and hold slack and the setup and hold slack of every port with the first session's, within 0.01 ps:
 
-.. list-table:: Standalone constraints against the committed ones (``make handoff`` of run closure-d)
+.. list-table:: Standalone constraints against the committed ones (``make handoff`` of run closure-f)
    :header-rows: 1
 
    * - level
@@ -405,46 +406,45 @@ and hold slack and the setup and hold slack of every port with the first session
      - differing
    * - ``crd_slice``
      - func
-     - +12.26
-     - +8.77
+     - +15.84
+     - +6.77
      - 1,298
      - 0 at SS, TT and FF
    * - ``crd_slice``
      - shift
-     - +5,944.02
-     - +8.77
+     - +5,973.95
+     - +6.77
      - 1,298
      - 0 at SS, TT and FF
    * - ``crd_top``
      - func
-     - +9.91
-     - +9.13
+     - +12.93
+     - +10.16
      - 698
      - 0 at SS, TT and FF
    * - ``crd_top``
      - shift
-     - +4,108.64
-     - +9.13
+     - +4,122.97
+     - +10.16
      - 698
      - 0 at SS, TT and FF
 
 The same comparison on a copy of the functional constraints at SS with the reference pins taken out
-fails, as it must: the top reads -467.75 ps against +9.91 ps with 690 figures differing, and the
-slice -105.40 ps against +12.26 ps with 1,292.
+fails, as it must: the top reads -432.76 ps against +12.93 ps with 690 figures differing, and the
+slice -105.79 ps against +15.84 ps with 1,292.
 
 What the views leave out
    * The SRAMs have typical timing views only, which the slow and fast timing read too, with a 10%
      derate, so every figure through an SRAM is an estimate, and so are the SRAM power and the drop
      that follows from it. The kit's SRAMs have no layout, and their cells stand empty in the GDS.
-   * Sign-off's DRC deck runs on a sample of windows: 596 of the top's
-     2,976 and 106 of the slice's 529 (run
-     closure-d). Other draws on the same layouts, four at the top and five at the slice, passed
-     as well; all draws together cover about 53% of the top's windows and 61% of the slice's
-     (record "Sign-off of the whole subsystem", section DRC on more windows).
+   * Sign-off's DRC deck runs on a sample of windows: 596 of the top's 2,976 and 106 of the
+     slice's 529 (run closure-f). The further draws that covered about 53% of the top's windows
+     and 61% of the slice's were of release 1.1's layouts (record "Sign-off of the whole
+     subsystem", section DRC on more windows).
    * ASAP7's extraction rules hold one set, so each SPEF serves every corner. The timing models
      are written from the router's SPEF. Sign-off's own extraction of the same layout differs
-     from it: on run closure-d it read the top's setup at +3.8 ps, where the router's SPEF gives
-     +9.91 ps.
+     from it: on run closure-f it read the top's setup at +12.1 ps, where the router's SPEF gives
+     +12.93 ps.
    * The top's SPEF holds its own nets only. Flat timing reads it with each slice's netlist and
      SPEF.
    * The timing models hold no power data, and they leave out path exceptions given with
@@ -458,15 +458,15 @@ Open items
 
 * Flat timing reads the top with both routed netlists and their SPEF, and counts the port budgets
   from the mean clock arrival over every register, the slices' included. ``make flat-timing``
-  judges its setup and hold at the slow and fast corners in both modes. On run closure-d it met
-  setup by 9.0 ps and hold by 8.8 ps, with the mean over all registers 1.6 ps after the top's own
-  at SS (536.4 against 534.8 ps) and 1.4 ps after it at FF (322.0 against 320.6 ps).
+  judges its setup and hold at the slow and fast corners in both modes. On run closure-f it met
+  setup by 8.0 ps and hold by 8.8 ps, with the mean over all registers 4.1 ps after the top's own
+  at SS (530.9 against 526.8 ps) and 6.0 ps after it at FF (319.9 against 313.9 ps).
 * The top's tree takes the latency at the slices' clock pins from a trial stage of the layout flow
   (stage ``clock_trial``), so a changed slice needs no figure typed in. The first trial asks for the
-  slice view's insertion delay less the slice's mean flip-flop arrival (351.9 less 326.5 ps at SS),
+  slice view's insertion delay less the slice's mean flip-flop arrival (343.2 less 322.2 ps at SS),
   and each further trial for 5 ps less, up to nine trials or until one lands within 2 ps. The
   latency whose trial tree lands the slices' registers closest to the top's mean is kept. On run
-  closure-d this was -4.6 ps, with the slices' registers 2.0 ps after the top's in the trial tree.
+  closure-f this was -8.9 ps, with the slices' registers 0.3 ps from the top's in the trial tree.
   Release 1.0 (run closure-b) asked the slices' clock pins for a typed -28 ps measured on run
   closure-a, and its flat timing met setup by 10.6 ps and hold by 6.8 ps.
 * The SRAMs' timing, power and drop are estimates, and the DRC deck runs on a sample of windows,

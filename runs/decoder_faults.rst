@@ -102,3 +102,108 @@ The page-generation case fails first at its failed page, and the receiver does n
 that in the same run, so the reverse direction (a good page read as bad) was seen to fail on a
 copy of the case without the failed page: ``egress record header 0140003c0002c60000003c0300000000
 last 0 matches no slice``.
+
+Layout
+------
+
+Both levels were built again from synthesis with four threads (``make gds-crd_slice``, then ``make
+gds-crd_top`` with its hold-trim ECO stage). The flow and its settings did not change, and no
+stage needed a repair of its own. The RTL changes added 309 cells to the top at synthesis and took
+352 from the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice, closure-e
+     - slice, closure-f
+     - top, closure-e
+     - top, closure-f
+   * - cells at synthesis (sign-off)
+     - 104,766
+     - 104,414
+     - 42,370
+     - 42,679
+   * - setup slack, sign-off
+     - +22.9 ps
+     - +21.8 ps
+     - +3.8 ps
+     - +12.1 ps
+   * - hold slack, sign-off
+     - +8.7 ps
+     - +6.6 ps
+     - +1.7 ps
+     - +9.5 ps
+   * - utilization after routing
+     - 62.86%
+     - 62.75%
+     - n/a
+     - n/a
+   * - routing violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - power on the workload run (TT)
+     - 25.5 mW
+     - 25.1 mW
+     - 136.0 mW
+     - 134.2 mW
+   * - flip-flops behind a clock gate, final netlist
+     - 94.7%
+     - 94.7%
+     - 93.5%
+     - 93.6%
+
+The worst setup path of the slice runs from the rebuilder's read length to its range FIFO count,
+and the top's from ``ing_eob`` to the ingress edge register. Flat timing of the top with both
+routed netlists gave setup +8.0 ps and hold +8.8 ps, with the core clock's mean arrival at the
+slices' registers 4.1 ps from that at the top's own.
+
+Run closure-f
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` ran on commit c35c38f in the working checkout, on
+the layouts above. It gave ``SIGNOFF PASS crd_slice: 28 passed`` and ``SIGNOFF PASS crd_top: 29
+passed``. The slice took 58 minutes and the top 71, on a machine that also ran the top's function
+checks (load average about 20 on 15 cores). Every project check passed but two. The slice's release
+run was started as soon as the top's sign-off had ended, and it emptied the slice's sign-off folder,
+from which ``make static-drop`` and ``make static-drop-bad`` take the slice's power. Both then read
+no power and failed. They passed when run again after that release run had written the folder anew
+(0.60% on VDD and 0.59% on VSS, and the bad input with each rail fed at one bump failed).
+
+The mutant check at the top drew 20 control mutants of which 16 were caught. The three that
+survived in release 1.1 stand, and a fourth is new: bit ``pipe_empty`` of IN on lane 1 of slice 1
+inverted, so that a series counts as complete only while symbols are in flight. It used to hang the
+slice at the block end, and since the slice drains every stream after the last record, it shows
+only as a false symbol to a record that waits in its insertion for IN's last symbols while they are
+still in the lane. The case ``top_insert_early``, in the ``ring_reset`` run, makes the first record
+of a container slice on every slice wait so, while ten other series share lane 1. On a copy of the
+RTL with that mutant applied by hand the run failed (``egress record header
+02040000000000000000000000000000 last 1 matches no slice``, a bound error record), and on the RTL
+it passes, adding 9,154 core cycles to the run.
+
+Runs after closure-f
+--------------------
+
+``make handoff`` on the closure-f layouts wrote the hand-off views of both levels, and the
+standalone constraints matched the committed ones at every corner and mode (slice 1,298 figures,
+top 698, none differing). Their bad input failed as it must.
+
+The slice's release run (``signoff run signoff/crd_slice.toml --release``) was first started beside
+the last project checks of closure-f, ``make handoff`` and a CI run on a fresh clone. A top release
+run was started beside them 45 minutes later, the machine ran out of memory, and the kernel ended
+the slice run's main process 52 minutes in. The CI run and the top release run were then stopped, so
+that the slice's run could be repeated with more room. The repeated run, beside the top's function
+checks, gave ``SIGNOFF PASS crd_slice: 29 passed`` in 59 minutes, with the record check passing 15
+of 15 figures.
+
+The top's function checks on commit 302f4dc, whose ``ring_reset`` run adds ``top_insert_early``
+(``signoff run signoff/crd_top.toml --only bench,coverage,mutants,gatesim``), passed all four
+checks: every run passed, coverage reached 97.4% of lines and 93.5% of branches, the mutant check
+caught 26 of 30 and 17 of 20 with IN's ``pipe_empty`` caught by ``ring_reset``, and the 24
+gate-level runs passed. The runs took 229 s in all.
+
+The top's release run was not repeated in this session, because it takes about an hour alone and
+the session's time was spent. Its layouts, constraints and RTL are those that closure-f signed off,
+and only its testbench differs by the case above.
