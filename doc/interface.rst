@@ -657,16 +657,22 @@ mark belongs to the page and not to its bank rows, so the page written
 2,048 words later into the same rows starts unmarked, while the words of
 the bad page that are still at or above ``low`` go on reading bad.
 
-``low`` is the minimum of one word for each enabled slice. A slice that
+``low`` is the minimum of the newest header start sent to any slice (0
+before the first header) and one word for each enabled slice. A slice that
 works on a container slice (``ref_low_valid`` 1) counts with
 ``ref_low_word``, and a slice with container slice headers waiting for it
 counts with the start word of the oldest of them. A slice to which both
 apply counts with the lower of the two words, and a slice to which neither
-applies counts with the newest header start sent to any slice, or 0 before
-the first header. A header waits from its first beat at ingress until the
-slice's ``ref_low_valid`` next rises. The top takes the start word from the
-header's first beat (bytes 8 to 11, divided by 64, less the window base).
-The DMA must send container slice headers in position order.
+applies counts with the newest header start. A header waits from its first
+beat at ingress until the slice's ``ref_low_valid`` next rises. The top
+takes the start word from the header's first beat (bytes 8 to 11, divided
+by 64, less the window base).
+
+The DMA must send container slice headers in position order, and may send
+a header at any point of the reference stream. A busy slice's low word can
+lie far above the start of a header that has not been sent yet, so the
+newest header start bounds ``low``, and every container slice keeps the
+2,048 words from its start until its slice has finished with them.
 
 Reference credits are returned only while the write pointer plus the words
 of beats granted but not yet received stays below ``low + 2048``, with one

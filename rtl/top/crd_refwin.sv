@@ -251,6 +251,12 @@ module crd_refwin (
     pair_counted[0] = slice_counted[0] | slice_counted[1];
     pair_counted[1] = slice_counted[2] | slice_counted[3];
     minimum_low = (pair_low[0] < pair_low[1]) ? pair_low[0] : pair_low[1];
+
+    // a busy slice's low word can lie above the start of a header not yet sent. Headers come in position
+    // order, so low stays at or below the newest start and every later header keeps its words
+    if ((newest_start < pair_low[0]) && (newest_start < pair_low[1])) begin
+      minimum_low = newest_start;
+    end
   end
 
   // with no slice enabled the low stays where it was
