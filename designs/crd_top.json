@@ -82,7 +82,7 @@
       "+test=workload +case=top_workload",
       "+test=latency +case=top_latency",
       "+test=contention +case=top_contention +ready=bursty +send=random +seed=4 +few_counters +reference_first",
-      "+test=window +case=top_window +few_counters +high_windows +more_cases=top_waiting_header",
+      "+test=window +case=top_window +few_counters +high_windows +more_cases=top_waiting_header,top_late_header",
       "+test=window_span +case=top_window_span +ready=random +seed=7 +span_case=top_long_span",
       "+test=crc +case=top_bad_page +few_counters +poll_window +more_cases=top_page_generations",
       "+test=corrupt +case=top_corrupt +reserved=3",

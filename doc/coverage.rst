@@ -85,12 +85,14 @@ folder's own list, and the top cases that a run adds behind a core reset also in
        and the greatest latency of every bank bounded, then after a core reset one read of bank 1 from
        every slice freed in one cycle, the records leaving in the bank's round-robin order
    * - ``window``
-     - ``top_window``, ``top_window_top``, ``top_window_high``, ``top_waiting_header``
+     - ``top_window``, ``top_window_top``, ``top_window_high``, ``top_waiting_header``,
+       ``top_late_header``
      - container slices whose union exceeds the window, a read across word 2,048, ``WINDOW_LOW`` read
        during the traffic, then after core resets a window whose last word is genome word 0xFFFFFF and
        one across genome word 0x800000, with several runs of the reference fetch in one word, and
        two headers waiting behind a busy slice while the egress is held and the reference is sent
-       as far as the window allows
+       as far as the window allows. Last, headers sent only once the slice has finished the
+       container slice before, whose reads must still find their own words in the window
    * - ``window_span``
      - ``top_window_span``, ``top_long_span``
      - a span over the window flagged, the other slices unaffected, then after a core reset one
@@ -249,17 +251,21 @@ Checks added in the runs
    own allowance. The phase also fails if no read had a bound above the first container slice's
    start.
 
-   The ``window`` and ``crc`` runs end with a phase of their own, ``top_waiting_header`` and
-   ``top_page_generations``, each behind a core reset with the records, counters and window
-   registers checked as in the other runs. Two sending rules of these cases, set in params line 7,
-   make the window reach its limit. A data beat waits until the reference ahead of its container
-   slice's header has been sent and the reference has been quiet for 64 cycles. After a given
-   number of read records ``egr_ready`` is held at 0 until the reference has been sent whole or has
-   sent no beat for 1,000 cycles, so the window fills while a slice is busy. In
-   ``top_waiting_header`` the window must stop short of the rows of the waiting container slices,
-   and in ``top_page_generations`` a read of a failed page must carry status 0x40 while the next
-   generation of its rows is written, and a read of a good page must not once a later generation
-   of its rows has failed.
+   The ``window`` and ``crc`` runs end with phases of their own, ``top_waiting_header`` and
+   ``top_late_header`` in ``window`` and ``top_page_generations`` in ``crc``, each behind a core
+   reset with the records, counters and window registers checked as in the other runs. Three
+   sending rules of these cases, set in params line 7, make the window reach its limit. A data beat
+   waits until the reference ahead of its container slice's header has been sent and the reference
+   has been quiet for 64 cycles. Every beat of a container slice, its header included, waits until
+   its slice has returned the trailers of its earlier container slices. After a given number of
+   read records ``egr_ready`` is held at 0 until the reference has been sent whole or has sent no
+   beat for 1,000 cycles, so the window fills while a slice is busy. In ``top_waiting_header`` the
+   window must stop short of the rows of the waiting container slices. In ``top_late_header`` the
+   only header known while the slice is busy starts at word 5, so the window must stop near word
+   2,053, and the container slice from word 40 that is sent after it must read its own words, not
+   those 2,048 words above them. In ``top_page_generations`` a read of a failed page must carry status
+   0x40 while the next generation of its rows is written, and a read of a good page must not once a
+   later generation of its rows has failed.
 
    The ``reset_sweep`` run ends with a sweep of a minimum ring reset across the end of a minimum
    core reset. The ring clock is fixed and the core reset starts a little earlier at each step, so

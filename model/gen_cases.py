@@ -1036,6 +1036,35 @@ def top_page_generations():
     return case
 
 
+def top_late_header():
+    # slice 0 alone. A from word 5 reads up to about word 1,765 and stays busy while the egress is held. B from
+    # word 40 and C from word 1,200 are each sent only once the container slice before has returned its trailer,
+    # so no header but A's is known while the reference fills the window
+    case = TopCase("top_late_header", 263, 0x0E00, 3000)
+    case.egress_hold_after = 10
+    case.after_trailers = True
+    word = blocks.WORD_BASES
+    for number, (first, count, stride) in enumerate([(5, 12, 160), (40, 6, 11), (1200, 3, 6)]):
+        start = case.origin + first * word
+        positions = [start + (stride * k + 1) * word + case.rng.randint(0, 20) for k in range(count)]
+        container_slice = case.add(reads.make_container_slice(case.rng, case.reference, 280 + number, positions,
+                                                              [100] * count, start=start), None, 0)
+        container_slice.orders["QS"] = rans.ORDER_0
+    first, late, last = (container_slice for _, container_slice in case.containers)
+    words = len(case.reference.words())
+
+    # A's reads fit below A's start plus the window, and C's start lets the whole reference in
+    a_end = (first.start + first.span - 1) // word - case.window_base
+    check(a_end < 5 + blocks.WINDOW_WORDS, "top_late_header: A reads beyond the window of its own start")
+    check(last.start // word - case.window_base + blocks.WINDOW_WORDS >= words,
+          "top_late_header: C's start holds back the end of the reference")
+
+    # the reference runs on into the rows of B's first read
+    b_first = min(read.position for read in late.reads) // word - case.window_base
+    check(b_first + blocks.WINDOW_WORDS < words, "top_late_header: the reference ends before the rows of B's reads")
+    return case
+
+
 SLICE_CASES = [slice_workload, slice_layout, slice_wide, slice_table, slice_corrupt, slice_crc, slice_spacing,
                slice_burst, slice_lengths, slice_damage]
 TOP_CASES = [top_workload, top_latency, top_contention, top_window, top_window_span, top_bad_page, top_corrupt,
@@ -1045,7 +1074,7 @@ TOP_CASES += [top_latency_slice(slice_index) for slice_index in range(4)]
 TOP_CASES += [top_window_high("top_window_high", 241, 0x7FFFFF, [(1, 16, 32), (40, 63)]),
               top_window_high("top_window_top", 242, 0xFFFFC0, [(1, 16, 32, 40, 63)])]
 TOP_CASES.append(top_long_span)
-TOP_CASES += [top_waiting_header, top_page_generations]
+TOP_CASES += [top_waiting_header, top_page_generations, top_late_header]
 
 
 def verify_clean(case, records):
@@ -1072,9 +1101,11 @@ def egress_order_param(case):
 
 
 def hold_param(case):
-    # bit 17: data blocks held until the reference ahead of their header is sent; bits 31:24: read records after
-    # which the egress is held until the reference stops
+    # bit 17: data blocks held until the reference ahead of their header is sent; bit 18: every beat of a
+    # container slice, its header included, held until the earlier container slices of its slice have returned
+    # their trailers; bits 31:24: read records after which the egress is held until the reference stops
     held = 0x20000 if getattr(case, "data_after_reference", False) else 0
+    held |= 0x40000 if getattr(case, "after_trailers", False) else 0
     return held | getattr(case, "egress_hold_after", 0) << 24
 
 

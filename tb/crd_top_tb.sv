@@ -2588,12 +2588,15 @@ module crd_top_tb;
 
   // reference window phases: cases named by +more_cases, comma separated, each after a core reset. With params
   // line 7 bit 17 a data beat waits until every reference beat ahead of its container slice's header in beats.hex
-  // has been sent and the reference has been quiet for 64 cycles. Bits 31:24 give the read records after which
-  // the egress is held until the reference stops
+  // has been sent and the reference has been quiet for 64 cycles. With bit 18 every beat of a container slice,
+  // its header included, waits until its slice has returned the trailers of all its earlier container slices.
+  // Bits 31:24 give the read records after which the egress is held until the reference stops
   localparam int REFERENCE_STOP = 1000;
 
   bit data_after_reference;
+  bit beats_after_trailers;
   int reference_ahead [MAX_BEATS];
+  int earlier_containers [MAX_BEATS];
   int egress_hold_after;
   bit egress_holding;
   bit egress_hold_done;
@@ -2603,9 +2606,11 @@ module crd_top_tb;
   task automatic count_reference_ahead();
     int sent;
     int at_header [SLICES];
+    int headers [SLICES];
     sent = 0;
     for (int slice = 0; slice < slice_count; slice++) begin
       at_header[slice] = 0;
+      headers[slice] = 0;
     end
     for (int index = 0; index < beat_count; index++) begin
       int stream;
@@ -2615,8 +2620,10 @@ module crd_top_tb;
       end else if (!stream_reserved(stream)) begin
         if (stream % 16 == 0 && beat_flags(index)[0]) begin
           at_header[stream / 16] = sent;
+          headers[stream / 16]++;
         end
         reference_ahead[index] = at_header[stream / 16];
+        earlier_containers[index] = headers[stream / 16] - 1;
       end
     end
   endtask
@@ -2624,7 +2631,13 @@ module crd_top_tb;
   function automatic bit data_held(input int stream);
     int index;
     index = stream_cursor[stream];
-    if (!data_after_reference || stream % 16 == 0 || index < 0) begin
+    if (index < 0) begin
+      return 1'b0;
+    end
+    if (beats_after_trailers && rx_container[stream / 16] < earlier_containers[index]) begin
+      return 1'b1;
+    end
+    if (!data_after_reference || stream % 16 == 0) begin
       return 1'b0;
     end
     return stream_sent[REFERENCE_STREAM] < reference_ahead[index] || cycle - reference_moved_cycle < 64;
@@ -2668,6 +2681,7 @@ module crd_top_tb;
       return;
     end
     data_after_reference = params[7][17];
+    beats_after_trailers = params[7][18];
     count_reference_ahead();
     egress_hold_after = int'(params[7][31:24]);
     egress_holding = 1'b0;
@@ -2686,6 +2700,7 @@ module crd_top_tb;
     $display("case %s took %0d core cycles", case_name, cycle - start);
     final_checks(1'b1);
     data_after_reference = 1'b0;
+    beats_after_trailers = 1'b0;
     egress_hold_after = 0;
   endtask
 
