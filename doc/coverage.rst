@@ -174,22 +174,26 @@ Checks added in the runs
    bank passes, because it does not bound the greatest latency. The four passes took the run from
    12,203 to 35,250 core cycles.
 
-   The ``workload``, ``latency``, ``contention``, ``window``, ``window_span``, ``crc``, ``corrupt`` and
-   ``damage`` runs read ``WINDOW_LOW`` over the ring while the traffic flows, and compare each value
-   with the bounds that the interface manual's rule gives at that time. For each enabled slice the
-   bench knows the container slice headers that it has sent to the slice and the trailers that it
-   has received from it. A busy slice counts with a low word from its container slice's start to
-   its span end, or with the start of a header that waits for it if that is lower, and an idle one
-   with a waiting or the newest header start. The slice therefore counts at least the start word
-   of its oldest container slice whose trailer has not been received, or the newest header start if
-   that is lower, and at most the greatest of the newest header start and the span ends of its
-   container slices whose trailer is still due.
+   The ``workload``, ``latency``, ``contention``, ``window``, ``window_span``, ``crc``, ``corrupt``
+   and ``damage`` runs read ``WINDOW_LOW`` over the ring while the traffic flows, and compare each
+   value with the bounds that the interface manual's rule gives at that time. For each enabled slice
+   the bench knows the container slice headers that it has sent to the slice and the trailers that
+   it has received from it. A busy slice counts with a low word from its container slice's start up,
+   or with the start of a header that waits for it if that is lower, and an idle one with a waiting
+   or the newest header start. The slice therefore counts at least the start word of its oldest
+   container slice whose trailer has not been received, or the newest header start if that is lower.
+   The window also counts the newest header start, which is therefore its upper bound.
    ``WINDOW_LOW`` must lie between the least of the slices' lower bounds, taken at its lowest over
-   the cycles from the start of the read frame to its return, and the least of their upper bounds,
-   taken at its highest. A header start counts for the lower bound only 16 cycles after the header's
-   first beat, which allows for the top's pipeline from the ingress port. The ``workload`` and
-   ``window`` runs also fail if the value changes fewer than two times. The check fails on a copy
-   of the RTL whose window takes the least low of slices 2 and 3 only.
+   the cycles from the start of the read frame to its return, and the newest header start sent,
+   taken at its highest over the same cycles. A header start counts for the lower bound only 16
+   cycles after the header's first beat, which allows for the top's pipeline from the ingress port.
+   For the upper bound it counts from its first beat on, because the starts rise in header order and
+   the top can only lag behind with an older, lower start. The ``workload`` and ``window`` runs also
+   fail if the value changes fewer than two times. The check fails on a copy of the RTL whose window
+   takes the least low of slices 2 and 3 only. The upper bound fails the ``contention`` run
+   (``WINDOW_LOW reads 9, outside 0 to 0``) and the long-span phase of ``window_span`` (``long span:
+   WINDOW_LOW reads 944, outside 500 to 750``) on a window that counts a busy slice with its
+   ``ref_low_word`` alone, above the newest header start.
 
    The credit of every dropped beat is checked within 100 cycles of the beat, the interface manual's
    bound. The DMA model sends no other beat of the stream in those 100 cycles and notes the credits

@@ -633,7 +633,6 @@ module crd_top_tb;
   localparam int MAX_CONTAINERS = 256;
   int sent_count [SLICES];
   int sent_start [SLICES][MAX_CONTAINERS];
-  int sent_end [SLICES][MAX_CONTAINERS];
   longint header_sent_cycle [$];
   int header_sent_start [$];
   longint last_activity;
@@ -911,7 +910,6 @@ module crd_top_tb;
       header_position++;
       if (beat_flags(index)[0] && sent_count[stream / 16] < MAX_CONTAINERS) begin
         sent_start[stream / 16][sent_count[stream / 16]] = window_word(beats[index][95:64]);
-        sent_end[stream / 16][sent_count[stream / 16]] = window_word(beats[index][95:64] + beats[index][127:96]);
         sent_count[stream / 16]++;
         header_sent_cycle.push_back(cycle);
         header_sent_start.push_back(window_word(beats[index][95:64]));
@@ -1755,7 +1753,8 @@ module crd_top_tb;
   endtask
 
   // window low, bounded by what the ports show. A slice is busy on a container slice whose trailer has not been
-  // received, with a low word from its start to its span end, or idle with a waiting or the newest header start.
+  // received, with a low word from its start up, or idle with a waiting or the newest header start. The window
+  // also takes the newest header start, which is therefore its upper bound.
   int low_probe_lowest;
   int low_probe_highest;
   bit low_probe;
@@ -1769,36 +1768,25 @@ module crd_top_tb;
     return 0;
   endfunction
 
+  // starts rise in header order, so the newest start sent by this cycle is no lower than any the top has seen
   task automatic low_bounds(output int lowest, output int highest);
-    int newest;
     int newest_seen;
-    newest = newest_header_start(cycle);
+    highest = newest_header_start(cycle);
     newest_seen = newest_header_start(cycle - LOW_LAG);
     lowest = 32'h7fff_ffff;
-    highest = 32'h7fff_ffff;
     for (int slice = 0; slice < slice_count; slice++) begin
       int done;
       int least;
-      int most;
       if (!enable_mask[slice]) begin
         continue;
       end
       done = rx_container[slice];
       least = newest_seen;
-      most = newest;
       if (done < sent_count[slice] && sent_start[slice][done] < least) begin
         least = sent_start[slice][done];
       end
-      for (int container = done; container < sent_count[slice]; container++) begin
-        if (sent_end[slice][container] > most) begin
-          most = sent_end[slice][container];
-        end
-      end
       if (least < lowest) begin
         lowest = least;
-      end
-      if (most < highest) begin
-        highest = most;
       end
     end
   endtask
