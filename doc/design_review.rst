@@ -126,9 +126,15 @@ are named by their plusargs in the design files (slice bench
        later header needs is overwritten.
      - serious
      - Headers are sent in position order. An idle slice counts with the
-       start word of the header most recently sent to it, or the newest
+       start word of the oldest header waiting for it, or the newest
        header start, taken from the header's first beat at ingress.
-     - top bench ``window`` and ``workload`` (records compared under window pressure; ``WINDOW_LOW`` is not checked during traffic)
+       ``low`` never rises above the newest header start, because a busy
+       slice's low word can lie above the start of a header not yet sent.
+     - top bench ``window`` and ``workload``, with records compared under
+       window pressure and ``WINDOW_LOW`` bounded during traffic as for
+       DR-21. In ``top_late_header``, run in ``window``, the headers of a
+       slice's next container slices are sent only once its busy one has
+       finished and the reference has stopped.
    * - DR-14
      - A corrupt size field or a dropped beat makes a drain by header
        sizes remove parts of the following blocks, and later good
