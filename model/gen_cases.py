@@ -895,6 +895,108 @@ def top_damage():
     return case
 
 
+def renormalizations(block, data):
+    # bytes each decoding step takes, and the readable bytes left before it, as the lane counts them
+    states = list(block.states)
+    last = [0] * 4
+    position = block.stream_start
+    for index, state in rans.steps(block.order, block.raw_size):
+        table = block.tables.get(0 if block.order == rans.ORDER_0 else last[state])
+        if table is None:
+            return
+        x = states[state]
+        slot = x & 0xFFF
+        symbol = table.lookup[slot]
+        x = table.freqs[symbol] * (x >> 12) + slot - table.starts[symbol]
+        left = block.stream_end - position
+        taken = 0
+        while x < rans.LOWER and taken < 2 and position < block.stream_end:
+            x = (x << 8) | data[position]
+            position += 1
+            taken += 1
+        yield index, taken, left
+        if x < rans.LOWER and taken < 2:
+            return
+        states[state] = x
+        last[state] = symbol
+
+
+def two_after_idle_at_three(block, data):
+    # the first step that takes two bytes while three are left, after a step that took none at three left
+    idle = False
+    for index, taken, left in renormalizations(block, data):
+        if taken == 2 and idle:
+            return index
+        idle = (taken == 0 and left == 3) or (idle and taken == 0)
+    return None
+
+
+def two_after_idle_at_one(content, read_index):
+    # the compressed size that ends the stream one byte past a two-byte step whose step before took none, with
+    # the step in the given read (five CF bytes each) and no earlier step as in two_after_idle_at_three
+    block = rans.parse(content)
+    table = block.stream_start - 9
+    previous = None
+    position = 0
+    for index, taken, _ in renormalizations(block, content):
+        if taken == 2 and previous == 0 and index // 5 == read_index:
+            size = table + position + 1
+            cut = content[:1] + size.to_bytes(4, "little") + content[5:]
+            if two_after_idle_at_three(rans.parse(cut), cut) is None:
+                return size
+        previous = taken
+        position += taken
+    return None
+
+
+def five_byte_flags(container_slice, attempt):
+    # CF values of five ITF8 bytes, nearly all 0x00 after the first, so that the few other bytes have
+    # frequencies below 16 and their decodes can take two bytes
+    rng = random.Random(1000 * container_slice.number + attempt)
+    for read in container_slice.reads:
+        fields = [rng.randrange(256) if rng.random() < 0.05 else 0 for _ in range(4)]
+        read.compression_flags = ((1 << 28) | (fields[0] << 20) | (fields[1] << 12) | (fields[2] << 4)
+                                  | (fields[3] & 0xF))
+    return reads.block_contents(container_slice)[SERIES["CF"]]
+
+
+def flags_two_after_idle(container_slice):
+    # a lane that keeps its one-byte-left flag from an idle step at three bytes left breaches on a good stream
+    for attempt in range(4000):
+        content = five_byte_flags(container_slice, attempt)
+        if two_after_idle_at_three(rans.parse(content), content) is not None:
+            return
+    raise SystemExit(f"gen_cases: no CF draw of container slice {container_slice.number} meets three bytes left")
+
+
+def flags_cut_after_idle(container_slice, read_index):
+    # a lane that drops its one-byte-left flag on an idle step at one byte left misses the breach of the cut
+    for attempt in range(4000):
+        content = five_byte_flags(container_slice, attempt)
+        size = two_after_idle_at_one(content, read_index)
+        if size is not None:
+            container_slice.block_override[SERIES["CF"]] = \
+                lambda content, size=size: content[:1] + size.to_bytes(4, "little") + content[5:]
+            return
+    raise SystemExit(f"gen_cases: no CF cut of container slice {container_slice.number} in read {read_index}")
+
+
+def add_two_after_idle(case, first_number, first_word, words, breach_read):
+    # every slice: 80 reads of 8 bases whose CF decodes take two bytes at three left right after a step that took
+    # none, then 80 more whose CF compressed size is cut one byte past such a step in read breach_read
+    word = blocks.WORD_BASES
+    profile = reads.Profile(substitutions=(0, 1), insertion=0, deletion=0, clip=0)
+    for place in range(8):
+        cut = place >= 4
+        start = case.origin + (first_word + words * place) * word
+        container_slice = top_slice(case, place % 4, first_number + place, 80, start, start + words * word,
+                                    "bound" if cut else None, length=8, profile=profile)
+        if cut:
+            flags_cut_after_idle(container_slice, breach_read)
+        else:
+            flags_two_after_idle(container_slice)
+
+
 def top_leftover():
     # every slice: five reads whose series encode more symbols than the reads take, then a clean container slice
     case = TopCase("top_leftover", 216, 0x0C00, 448)
@@ -907,6 +1009,9 @@ def top_leftover():
             left.series_override[name] = extra_symbols(count, 100 * left.number + SERIES[name])
         leftover_clean(case, left)
         top_slice(case, slice_index, 261 + 2 * slice_index, 5, start + 50 * word, start + 100 * word)
+
+    # CF decodes that take two bytes right after an idle step, at three bytes left and, in a cut stream, at one
+    add_two_after_idle(case, 290, 420, 3, 60)
     return case
 
 
