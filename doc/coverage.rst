@@ -657,3 +657,12 @@ Faults of release 1.1
    are in the lane. ``top_insert_early``, in the ``ring_reset`` run, makes the first record of a
    container slice on every slice wait so, while ten other series share lane 1, and fails on a copy
    of the RTL with the mutant applied by hand. Sign-off's function checks of the top on commit 302f4dc then caught 26 of 30 and 17 of 20, with 97.4% of lines and 93.5% of branches.
+
+One-byte-left flag
+   The sign-off draw then left CF's ``one_flag`` select on lane 1 of slice 2 uncaught
+   (``crd_lane.sv:493``, ``byte_need == 2'd2`` stuck at 1), which sets the flag as for a two-byte
+   step also on a step that takes no byte. ``top_leftover`` now gives every slice a good CF stream
+   whose decodes take two bytes at three bytes left right after a step that takes none, and a CF
+   stream cut so that such a step finds one byte left, and the ``damage`` run fails on a copy of the
+   RTL with the mutant in slice 2 alone, at a bound error record where slice 2 expects read 71:
+   ``egress record header 02040000000000000000000000000047 last 1 matches no slice``.
