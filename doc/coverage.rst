@@ -611,9 +611,10 @@ Survivors of release 1.1
           fixes the order (section Ingress link, Credits), but the ports do not show when a
           beat leaves its buffer, so a test can't tell which credits were due together.
 
-The control draw of the top leaves three survivors, all gate enables stuck at 1 (a lane's
-``one_flag`` select, the rebuilder's feature state gate and a latency monitor entry gate), which
-change only clock power. With the testbenches of release 1.0, the top's mutant check stood in the
+The control draw of the top leaves three survivors. Two are gate enables stuck at 1 (the
+rebuilder's feature state gate and a latency monitor entry gate), which change only clock power.
+The third, a lane's ``one_flag`` select, changes the flag on a step that takes no byte, and the
+traffic of section One-byte-left flag now catches it. With the testbenches of release 1.0, the top's mutant check stood in the
 pending list of sign-off with these causes.
 
 Top testbench after the gating change
