@@ -13,7 +13,7 @@ Measured shares
 
 A flip-flop counts as gated when its clock pin reaches the output of an ICG through buffers and
 inverters only. Lockup latches, the gates themselves and macro clock pins are not counted, and at the
-top only the top's own flip-flops are. The synthesized and the final netlists of run closure-f give the
+top only the top's own flip-flops are. The synthesized and the final netlists of run closure-g give the
 same figures at both levels, so one table serves each. Every macro clock pin is gated: the slice's 10
 and the top's 8.
 

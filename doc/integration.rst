@@ -6,9 +6,10 @@ one macro for each of the four subsystems. It contains four copies of the harden
 ``crd_slice``, eight 256x256 reference banks and the top's own logic. Ports, formats and registers
 are given in Frogfish-CRD interface, and the structure behind them in Frogfish-CRD specification.
 
-The views come from the RTL and flow of commit c35c38f, laid out and signed off in run closure-f,
-and were written by ``make handoff`` on those layouts (record "Decoder and window faults"). Later
-commits change test cases and documents only. Release 1.1 (commit e28882f, run closure-e) is the
+The views come from the RTL and flow of commit c33857f, laid out and signed off in run closure-g,
+and were written by ``make handoff`` on those layouts (record "Late header in the reference
+window"). The slice's layout is unchanged since run closure-f. Later commits change test cases and
+documents only. Release 1.1 (commit e28882f, run closure-e) is the
 last release, and release 1.0 came from commit 4b96d1e and run closure-b. Figures below name the
 run that made them.
 
@@ -42,7 +43,7 @@ The timing views count from the clock pin, with no source latency, so the chip a
 its own tree up to the pin. Port budgets count from the mean clock arrival at the block's registers,
 measured from the clock pin with every input driven by ``BUFx4_ASAP7_75t_L``:
 
-.. list-table:: Mean clock arrival at the registers (``make handoff`` of run closure-f)
+.. list-table:: Mean clock arrival at the registers (``make handoff`` of run closure-g)
    :header-rows: 1
 
    * - clock and registers
@@ -50,13 +51,13 @@ measured from the clock pin with every input driven by ``BUFx4_ASAP7_75t_L``:
      - TT (ps)
      - FF (ps)
    * - ``core_clk``, the top's registers
-     - 530.0
-     - 395.8
-     - 319.4
+     - 542.8
+     - 404.3
+     - 325.3
    * - ``ring_clk``, the top's registers
-     - 278.7
-     - 204.2
-     - 160.8
+     - 246.6
+     - 180.0
+     - 141.7
    * - ``core_clk``, a slice's registers (slice alone)
      - 322.2
      - 239.1
@@ -180,7 +181,7 @@ chain ``k`` of ``u_slice0`` to ``u_slice3``, to ``scan_out[k]``. A lockup latch
 between slices, and where a chain changes clock. Chain 0 carries the 433 ring flip-flops in the
 middle of its core segment and so has two more latches. The totals count flip-flops only.
 
-.. list-table:: Chain lengths (stitch report of run closure-f)
+.. list-table:: Chain lengths (stitch report of run closure-g)
    :header-rows: 1
 
    * - chains
@@ -224,7 +225,7 @@ The scan flip-flops have only an inverted output, so the data inverts at every f
 pattern tool must read the stitched netlist. ``scan_en`` is the shift enable, also of every clock
 gate. ``scan_mode`` must be 1 during shift and capture. Both are 0 in the functional mode. The
 project's scan flush of the routed netlists (``make scan-flush-crd_top``) shifted every chain in
-9,226 cycles on run closure-f.
+9,226 cycles on run closure-g.
 
 Power and bumps
 ---------------
@@ -238,15 +239,15 @@ Each rail has 108 bumps in 12 columns and 9 rows at a 50 um pitch, and the two r
    * - rail
      - first column, from the core's west edge
      - first row, above the core's south edge
-     - current (sign-off power of run closure-f)
+     - current (sign-off power of run closure-g)
    * - VDD
      - 49.236 um
      - 18.716 um
-     - 192 mA, 1.8 mA a bump on average
+     - 193 mA, 1.8 mA a bump on average
    * - VSS
      - 24.236 um
      - 43.716 um
-     - 192 mA, 1.8 mA a bump on average
+     - 193 mA, 1.8 mA a bump on average
 
 The core edge lies 4.5 um inside the die on every side. The M9 straps are 2 um wide at a 4.2 um
 pitch. They end at the last M8 strap of their rail that they cross, 1.3 to 8.2 um inside the core's
@@ -259,14 +260,14 @@ The sign-off drop analysis feeds each rail at five points on every strap wholly 
 that rail. Its points are those that ``signoff/crd_top_bumps.toml`` lists, 1,575 for VDD and 1,530
 for VSS. ``make signoff/crd_top_bumps.toml`` writes the file from the core and the routed straps and
 stops on any bump without a strap of its rail wholly under the pad, and ``make bumps-check``
-compares. The currents follow from the top's sign-off power of 134.2 mW on the workload run, at the
+compares. The currents follow from the top's sign-off power of 135.4 mW on the workload run, at the
 0.70 V of the drop analysis.
 
 The static drop limits are 2.5% from the bumps to every pin of the top, the slices' pins included,
-and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-f
-sign-off read 0.59% on VDD and 0.88% on VSS at the top (worst at a clock buffer and at u_slice2),
-and 0.20% and 0.18% inside the slice. The project's static drop check (``make static-drop``), which
-spreads each slice's current along its pins, read 0.60% VDD, 0.59% VSS at the top.
+and 0.5% inside a slice, so the chip's bump plan must keep these positions. On run closure-g
+sign-off read 0.58% on VDD and 0.87% on VSS at the top (worst at u_slice1 and at u_slice2), and
+0.20% and 0.18% inside the slice. The project's static drop check (``make static-drop``), which
+spreads each slice's current along its pins, read 0.43% VDD, 0.55% VSS at the top.
 
 Outline and pins
 ----------------
@@ -302,7 +303,7 @@ utilization (``make slice-outline``). The pins are on M4 alone and the side is a
 pitches, so a copy that is mirrored upside down keeps its pins on the top's tracks, half a pitch off
 the upright copies.
 
-.. list-table:: Placements (DEF of run closure-f)
+.. list-table:: Placements (DEF of run closure-g)
    :header-rows: 1
 
    * - instance
@@ -395,7 +396,7 @@ are dropped, and each switch on the flow's variables keeps the branch that sign-
 session reads the netlist, its SPEF and the written constraints alone, and compares the worst setup
 and hold slack and the setup and hold slack of every port with the first session's, within 0.01 ps:
 
-.. list-table:: Standalone constraints against the committed ones (``make handoff`` of run closure-f)
+.. list-table:: Standalone constraints against the committed ones (``make handoff`` of run closure-g)
    :header-rows: 1
 
    * - level
@@ -418,19 +419,19 @@ and hold slack and the setup and hold slack of every port with the first session
      - 0 at SS, TT and FF
    * - ``crd_top``
      - func
-     - +12.93
-     - +10.16
+     - +5.70
+     - +8.86
      - 698
      - 0 at SS, TT and FF
    * - ``crd_top``
      - shift
-     - +4,122.97
-     - +10.16
+     - +4,140.52
+     - +8.86
      - 698
      - 0 at SS, TT and FF
 
 The same comparison on a copy of the functional constraints at SS with the reference pins taken out
-fails, as it must: the top reads -432.76 ps against +12.93 ps with 690 figures differing, and the
+fails, as it must: the top reads -447.67 ps against +5.70 ps with 690 figures differing, and the
 slice -105.79 ps against +15.84 ps with 1,292.
 
 What the views leave out
@@ -438,13 +439,13 @@ What the views leave out
      derate, so every figure through an SRAM is an estimate, and so are the SRAM power and the drop
      that follows from it. The kit's SRAMs have no layout, and their cells stand empty in the GDS.
    * Sign-off's DRC deck runs on a sample of windows: 596 of the top's 2,976 and 106 of the
-     slice's 529 (run closure-f). The further draws that covered about 53% of the top's windows
+     slice's 529 (runs closure-f and closure-g). The further draws that covered about 53% of the top's windows
      and 61% of the slice's were of release 1.1's layouts (record "Sign-off of the whole
      subsystem", section DRC on more windows).
    * ASAP7's extraction rules hold one set, so each SPEF serves every corner. The timing models
      are written from the router's SPEF. Sign-off's own extraction of the same layout differs
-     from it: on run closure-f it read the top's setup at +12.1 ps, where the router's SPEF gives
-     +12.93 ps.
+     from it: on run closure-g it read the top's setup at +10.4 ps, where the router's SPEF gives
+     +5.70 ps.
    * The top's SPEF holds its own nets only. Flat timing reads it with each slice's netlist and
      SPEF.
    * The timing models hold no power data, and they leave out path exceptions given with
@@ -458,15 +459,16 @@ Open items
 
 * Flat timing reads the top with both routed netlists and their SPEF, and counts the port budgets
   from the mean clock arrival over every register, the slices' included. ``make flat-timing``
-  judges its setup and hold at the slow and fast corners in both modes. On run closure-f it met
-  setup by 8.0 ps and hold by 8.8 ps, with the mean over all registers 4.1 ps after the top's own
-  at SS (530.9 against 526.8 ps) and 6.0 ps after it at FF (319.9 against 313.9 ps).
+  judges its setup and hold at the slow and fast corners in both modes. On run closure-g it met
+  setup by 15.8 ps and hold by 2.2 ps, with the mean over all registers 11.3 ps before the top's
+  own at SS (531.5 against 542.8 ps) and 5.8 ps before it at FF (319.5 against 325.3 ps).
 * The top's tree takes the latency at the slices' clock pins from a trial stage of the layout flow
   (stage ``clock_trial``), so a changed slice needs no figure typed in. The first trial asks for the
   slice view's insertion delay less the slice's mean flip-flop arrival (343.2 less 322.2 ps at SS),
   and each further trial for 5 ps less, up to nine trials or until one lands within 2 ps. The
   latency whose trial tree lands the slices' registers closest to the top's mean is kept. On run
-  closure-f this was -8.9 ps, with the slices' registers 0.3 ps from the top's in the trial tree.
+  closure-g this was -8.9 ps, with the slices' registers 1.8 ps from the top's in the trial tree
+  (seven trials).
   Release 1.0 (run closure-b) asked the slices' clock pins for a typed -28 ps measured on run
   closure-a, and its flat timing met setup by 10.6 ps and hold by 6.8 ps.
 * The SRAMs' timing, power and drop are estimates, and the DRC deck runs on a sample of windows,

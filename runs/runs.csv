@@ -99,3 +99,5 @@ closure-e,crd_slice,e28882f,final,119731,22.9,0,8.7,,0,30662,62.86,1.9,,
 closure-e,crd_top,e28882f,final,54237,3.8,0,1.7,,0,,,4.4,,
 closure-f,crd_slice,c35c38f,final,119414,21.8,0,6.6,,0,30610,62.75,3.3,,
 closure-f,crd_top,c35c38f,final,55152,12.1,0,9.5,,0,,,4.3,,
+closure-g,crd_slice,c33857f,final,119414,21.8,0,6.6,,0,30610,62.75,3.3,,
+closure-g,crd_top,c33857f,final,57819,10.4,0,9.8,,0,,,4.3,,
