@@ -130,7 +130,9 @@ folder's own list, and the top cases that a run adds behind a core reset also in
      - data blocks with a bad CRC, a dropped beat, a cut compressed size, a dropped last beat,
        single-word reads in a bad page from every slice on every bank, a 43-symbol CF table and a
        60-symbol QS table, with bursty egress, then after a core reset ``top_leftover``, whose
-       series on every slice encode 40 to 45 more symbols than the reads take
+       series on every slice encode 40 to 45 more symbols than the reads take, followed by CF
+       streams with a two-byte step right after a step that takes no byte, at three bytes left
+       and, cut short, at one
 
 Checks added in the runs
    The ``backpressure`` run holds every reference response and request credit from the cycle in
@@ -660,10 +662,13 @@ Faults of release 1.1
    of the RTL with the mutant applied by hand. Sign-off's function checks of the top on commit 302f4dc then caught 26 of 30 and 17 of 20, with 97.4% of lines and 93.5% of branches.
 
 One-byte-left flag
-   The sign-off draw then left CF's ``one_flag`` select on lane 1 of slice 2 uncaught
-   (``crd_lane.sv:493``, ``byte_need == 2'd2`` stuck at 1), which sets the flag as for a two-byte
-   step also on a step that takes no byte. ``top_leftover`` now gives every slice a good CF stream
+   Run closure-g's control draw at the top left CF's ``one_flag`` select on lane 1 of slice 2
+   (``crd_lane.sv:493``, ``byte_need == 2'd2`` stuck at 1). It is not a gate enable: it sets the
+   flag as for a two-byte step also on a step that takes no byte. ``top_leftover`` now gives every slice a good CF stream
    whose decodes take two bytes at three bytes left right after a step that takes none, and a CF
    stream cut so that such a step finds one byte left, and the ``damage`` run fails on a copy of the
    RTL with the mutant in slice 2 alone, at a bound error record where slice 2 expects read 71:
    ``egress record header 02040000000000000000000000000047 last 1 matches no slice``.
+   The top's release run on commit d21ad60 drew the same 50 mutants as closure-g and caught this one
+   in the ``damage`` run, 26 of 30 and 18 of 20 in all, with 97.4% of lines (2,209 of 2,267) and
+   93.6% of branches (1,011 of 1,080).
