@@ -124,3 +124,12 @@ After release 1.1's records, ``.ci/run`` ran on a fresh clone of commit 3da1899 
 a clean clone of commit 0c5c96a) ran beside it for its first 20 minutes. The top's bench step, which
 holds the mutant check, took 1,433 s. Both final DEF files of the CI run are byte for byte those of
 that rebuild, and so of run closure-d and of run closure-e.
+
+Late header
+-----------
+
+After run closure-g and the top's release run (*Late header in the reference window*), ``.ci/run``
+ran on a fresh clone of commit 5a9a759 with only ``PATH`` and an empty ``HOME`` in the environment,
+alone on the machine: 44 passed and 0 failed in 35 minutes, the top's bench step with its mutant
+check taking 2,097 s. The synthesized netlists, the placed DEF files and the final databases and
+netlists of both levels are byte for byte those of run closure-g.
